@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it (ordinary operation, limits, errors and
+mode changes, and the budgets). A second reading of the plan added the cases
+S1 to S3. Every finding below was shown with a failing case, and the plan in
+:doc:`specification` carries each fix. A finding is closed when the test or run
+named for it exists and passes. The last column says where that stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - A window of 1 camera, 1 landmark and 1 observation, or the drain after
+       the last gather: the inverse of landmark j issues a fixed number of
+       slots after its gather and reads t_j about 20 cycles too early.
+     - high
+     - A ready bit for each landmark in flight; the inverse and the scatter
+       wait on it.
+     - Bench runs ``pipeline_edges`` (1x1x1, three landmarks of two
+       observations, a full window of single-observation landmarks) and an
+       assertion in the sequencer that nothing issues on a clear ready bit. A
+       run at ``LANES`` 2.
+     - open
+   * - R2
+     - With one vector adder the scatter takes 6 cycles an observation and an
+       iteration about 10,200 cycles.
+     - high
+     - ceil(LANES/3) adders of its own in the vector unit; a tree that never
+       drains between steps.
+     - Workload ``FIGURE iteration_cycles``; bench run ``alternating`` (2 and 32
+       observations a landmark); an assertion that no adder is claimed twice
+       in a cycle.
+     - open
+   * - R3
+     - Whole-row trees leave lanes idle unless ``LANES`` divides 6, and 7 or 8
+       lanes can't meet the budget at all.
+     - high
+     - The row buffer packs products across cycle boundaries. ``LANES`` is
+       legal from 2 to 6.
+     - Lane-array unit test at 2 to 6 lanes (cycles per job); workload
+       iteration cycles at the chosen ``LANES`` and at 2.
+     - open
+   * - R4
+     - Nine products on six lanes take two cycles, so the inverse costs 512
+       cycles an iteration instead of 384.
+     - medium
+     - Two landmarks' inverses pack into three ROW3 jobs.
+     - Cycles per step from the workload run.
+     - open
+   * - R5
+     - Eight macros and four channels in one north row need 326 um of a core
+       about 340 um wide.
+     - high
+     - CB0 stands over CB1 with CB2 beside them; the row needs about 293 um.
+     - The floorplan script at the chosen outline and at the ``LANES`` 2
+       outline, with check_placement and the CI floorplan check.
+     - open
+   * - R6
+     - A 62% outline sized from synthesis ends near 66% after scan, hold
+       buffers, tree and repair.
+     - high
+     - Outline from the synthesized area times 1.25 plus the macros; macro
+       clock pins tapped early and delay cells allowed for hold.
+     - Utilization at synthesis, after placement (CI script) and after
+       routing; hold buffer count after the clock tree.
+     - open
+   * - R7
+     - An observation's column straddles two macros of a triad, and two of the
+       straddling reads cross channels.
+     - medium
+     - A field register beside each macro, loaded only after a read, and the
+       triad merge in the band below.
+     - Coupling read paths in the placed timing report; congestion map at
+       global route.
+     - open
+   * - R8
+     - With ``res_ready`` held low the output group's gate is off, so a reset
+       gives those flops no edge and a stale beat leaves afterwards.
+     - high
+     - The reset is ORed into every clock gate's enable.
+     - Bench run ``reset_output`` (reset under held back-pressure), run
+       ``reset_solve`` (configuration beat in the first cycle after reset);
+       gate-level runs from random starts.
+     - open
+   * - R9
+     - b = 0 gives 0/0 in alpha; a flushed b or tol = 0 reach 0/0 later.
+     - high
+     - Stop when delta <= threshold, tested on delta_0 before the first alpha
+       and on each delta' before beta; a cap of 0 returns x = 0.
+     - Bench run ``stop_rules`` (b = 0, b x 2^-70, tol = 0 with cap 50, cap 0,
+       cap 1); the reference model's self-test.
+     - open
+   * - R10
+     - A reset in the middle of a packet leaves both neighbours mid-packet.
+     - medium
+     - The reset aborts both streams; the neighbours' rules are in
+       :doc:`interface`; the load port checks each packet's type and length.
+     - Bench runs ``reset_load`` (reset at beat 1,000 of the coupling packet)
+       and ``reset_output`` (after 10 solution beats), each followed by a
+       transfer in the first cycle after reset.
+     - open
+   * - R11
+     - A beat transfers on the first edge of a reset.
+     - high
+     - The first reset stage sits beside the load pins; transfers on the first
+       two edges belong to the aborted window.
+     - Bench run ``reset_load`` with both handshakes high at the reset, beat
+       counts on both sides.
+     - open
+   * - R12
+     - Nothing checks the observation list: a missing final flag hangs the
+       solve, one flag too many wraps, a camera index of 20 with 16 cameras
+       reads a stale p.
+     - medium
+     - The load port checks entry count, flag count, the final flag and the
+       camera index range.
+     - Bench run ``bad_packets``; the load port's unit test.
+     - open
+   * - R13
+     - Pipeline registers without an enable stay on ungated branches, about a
+       quarter of all flops.
+     - medium
+     - A valid bit through every stage as its enable; field registers load only
+       after a read.
+     - The gating-share script on the netlist; the idle window of the power
+       script.
+     - open
+   * - R14
+     - With a four-stage adder or a radix-2 divider the step size takes 44 or
+       52 cycles against 40.
+     - medium
+     - Three-stage adder, radix-4 divider, split 18 + 1 + 16 + 3.
+     - fp32_add and fp32_div synthesized alone at SS and 851 ps; the 40-cycle
+       bound checked in simulation.
+     - open
+   * - R15
+     - The kit's macro models are an empty stub or OR writes into the old word,
+       so every rewrite reads wrong data.
+     - medium
+     - Our own behavioural models with the kit's pins.
+     - Bench run ``two_windows`` (two windows in a row on the same block).
+     - open
+   * - S1
+     - An indefinite M^-1 gives delta_0 = -1, and -1 <= -1e-6 reports
+       convergence with x = 0.
+     - high
+     - A negative delta or p . q ends the solve with ``BREAKDOWN``, tested
+       before the convergence test; in the specification and the model.
+     - Case ``negative_delta`` in bench run ``stop_rules``; the model's
+       self-test.
+     - open
+   * - S2
+     - Beats accepted after the first reset edge are erased, so a neighbour
+       that restarts early loses its configuration beat.
+     - high
+     - The reset depth is stated: ``ld_ready`` and ``res_valid`` are low from
+       edge e1, the logic is cleared from e2, and transfers on e0 and e1
+       belong to the aborted window.
+     - Bench run ``reset_load`` (``ld_ready`` timing around the reset); the
+       load port's unit test.
+     - open
+   * - S3
+     - A reset between the solution and the status packet leaves a complete
+       solution without a status, which the neighbour pairs with the next
+       window.
+     - medium
+     - The state-update engine discards everything since the last accepted
+       status packet.
+     - Bench run ``reset_output`` (reset while the status beat is held back).
+     - open

@@ -1,0 +1,378 @@
+Khojak-PCG specification
+========================
+
+Khojak-PCG solves the reduced camera system of one bundle-adjustment window
+with block-Jacobi preconditioned conjugate gradients (PCG) in IEEE binary32.
+The mapping accelerator carries two of these blocks and gives them windows in
+turn, so one block loads, solves and returns one window at a time. The block is
+hardened as one flat level, ``khojak_pcg``, in ASAP7 at 851 ps (1.175 GHz). Its
+only sizing parameter is the lane count ``LANES``, legal from 2 to 6.
+
+The conjugate-gradient iteration follows the algorithm in "More FLOPS or More
+Precision? Accuracy Parameterizable Linear Equation Solvers for Model
+Predictive Control", section 2.5, with a block-Jacobi preconditioner and with
+the order of every operation fixed here, so that the hardware and the
+reference model agree bit for bit. The ports and packets are in
+:doc:`interface`.
+
+Problem
+-------
+
+A window holds up to 32 cameras, 256 landmarks and 1,024 observations. We solve
+S x = b with
+
+    S = B - E C^-1 E^T
+
+where B holds the 6x6 camera blocks B_i, C the 3x3 landmark blocks and E the
+6x3 coupling block E_o of each observation o, which links camera cam(o) with
+landmark lm(o). S is never formed. The linearization engine supplies C_j^-1
+for every landmark, and M_i^-1, the inverse of B_i, as the block-Jacobi
+preconditioner.
+
+Arithmetic
+----------
+
+Every value is binary32. Every multiply, add and divide is rounded on its own
+to nearest, ties to even. There are no fused operations.
+
+* A subnormal operand counts as a zero of the same sign.
+* The exact result is rounded to a 24-bit significand with an unbounded
+  exponent. A rounded magnitude below 2^-126 gives a zero with the exact
+  result's sign, and one of 2^128 or more gives an infinity of that sign.
+* x + (-x) is +0, (+0) + (-0) is +0 and (-0) + (-0) is -0. A product or
+  quotient takes the XOR of the operand signs, zeros and infinities included.
+* A NaN operand and every invalid operation (inf - inf, 0 x inf, 0 / 0,
+  inf / inf) give the quiet NaN 0x7FC00000.
+* a - b is a + (-b), where -b flips the sign bit.
+
+Note that -0 is an exact additive identity: x + (-0) = x for every x. The
+order below uses it to start sums.
+
+Reduction order
+~~~~~~~~~~~~~~~
+
+Two fixed trees are used. For six terms v0 to v5,
+
+    sum6(v) = ((v0 + v1) + (v2 + v3)) + (v4 + v5)
+
+and for three terms,
+
+    sum3(v) = (v0 + v1) + v2
+
+Each term is a rounded product. A dot product over all cameras first forms one
+sum6 row for each camera, then accumulates the rows into four interleaved
+partial sums and merges them:
+
+    s_i   = sum6 over c of u_i[c] x v_i[c]
+    P_m   = -0, then P_m = P_m + s_i for i = m, m+4, m+8, ... below C
+    dot(u, v) = (P_0 + P_1) + (P_2 + P_3)
+
+The interleave of four is a constant of the specification. None of this order
+depends on ``LANES``, so every legal lane count returns the same bits.
+
+A matrix row of a 6x6 block uses sum6 over its columns, and a row of a 3x3 block
+sum3. The symmetric blocks are stored as upper triangles, and element (r, c)
+with r > c is read as (c, r).
+
+Iteration
+~~~~~~~~~
+
+Setup, before the first iteration:
+
+    x_i = +0, r_i = b_i, z_i[r] = sum6 over c of M_i^-1[r][c] x r_i[c]
+    delta_0 = dot(r, z), delta = delta_0
+
+Iteration n (n = 1, 2, ...), with the steps in this order:
+
+1. Direction: p_i = z_i if n = 1, else p_i[r] = z_i[r] + (beta x p_i[r]).
+2. Camera product: q_i[r] = sum6 over c of B_i[r][c] x p_i[c].
+3. Landmarks, j = 0 to L-1 in order. The gather accumulates, over the
+   observations o of landmark j in list order,
+
+       g_o[k] = sum6 over r of E_o[r][k] x p_cam(o)[r]
+       t_j[k] = -0, then t_j[k] = t_j[k] + g_o[k]
+
+   The inverse forms u_j[r] = sum3 over c of C_j^-1[r][c] x t_j[c]. The scatter
+   then takes every observation o of landmark j in list order and updates
+
+       w_o[r] = sum3 over k of E_o[r][k] x u_j[k]
+       q_cam(o)[r] = q_cam(o)[r] - w_o[r]
+
+   so the updates of one camera's q apply in observation-list order.
+4. Curvature: pq = dot(p, q), tested as below, then alpha = delta / pq.
+5. Update, for every camera:
+
+       x_i[r] = x_i[r] + (alpha x p_i[r])
+       r_i[r] = r_i[r] - (alpha x q_i[r])
+       z_i[r] = sum6 over c of M_i^-1[r][c] x r_i[c]
+
+   then delta' = dot(r, z), and the iteration count becomes n.
+6. delta' is tested as below. If the solve goes on, beta = delta' / delta and
+   delta = delta'.
+
+Stop rule
+~~~~~~~~~
+
+The threshold is computed once, after delta_0 has passed tests 1 and 2:
+threshold = (tol x tol) x delta_0. Each delta (delta_0, then every delta') is
+tested in this order:
+
+1. a NaN or infinity ends the solve with ``NOT_FINITE``;
+2. a value below zero (sign set and magnitude not zero) ends it with
+   ``BREAKDOWN``;
+3. delta <= threshold ends it with ``CONVERGED``;
+4. n equal to the iteration cap ends it with ``ITERATION_CAP`` (n is 0 for
+   delta_0).
+
+pq is tested before the divide: a NaN or infinity gives ``NOT_FINITE``, a zero
+of either sign ``ZERO_CURVATURE``, and a value below zero ``BREAKDOWN``. An
+alpha or beta that is a NaN or infinite gives ``NOT_FINITE``. The solution
+packet returns x as it stands when the solve ends, and the status packet
+reports n, delta_0 and the last delta computed.
+
+Because delta_0 is tested before the first divide, b = 0 gives delta_0 = 0,
+which is at or below the threshold, and the solve converges after zero
+iterations with x = 0. A cap of 0 returns x = 0 unless delta_0 already
+converged. Because 0 <= tol < 1, the threshold is finite and not above
+delta_0. An indefinite M_i^-1, which rounding can produce for a nearly singular
+camera block, shows as a negative delta and ends with ``BREAKDOWN`` rather than
+as convergence.
+
+Memories
+--------
+
+All 18 memories are single-port ASAP7 fakeram macros, each behind its own
+wrapper. Their clock pins hang on the register clock tree, ungated, and their
+chip enables stop them when idle.
+
+=================  ====================  =====  ===============================================
+Group              Macro                 Count  Contents
+=================  ====================  =====  ===============================================
+Coupling           ``fakeram7_256x256``  9      E, four observations a word, one triad a column
+Landmark inverse   ``fakeram_256x64``    3      the six distinct entries of C_j^-1, word j
+Camera blocks      ``fakeram7_64x256``   3      B_i (word 2i) and M_i^-1 (word 2i+1), 768 bits
+Camera vectors     ``fakeram7_64x256``   2      V0: p, x. V1: q (or z), r
+Observation list   ``fakeram7_256x32``   1      four 8-bit entries a word, in landmark order
+=================  ====================  =====  ===============================================
+
+A full window is 589,824 bits of coupling data, which fills the nine coupling
+macros exactly. Macro 3k+s holds part s of triad k, and triad k holds column k
+of E. Word a of a triad carries the column of observations 4a to 4a+3, 192 bits
+each, so the column of observation 4a+h sits in bits 192h+191:192h of the
+768-bit triad word. Slots 0 and 3 lie in one macro and slots 1 and 2 straddle
+two. Each coupling wrapper keeps a 192-bit register beside its macro, loaded
+only in the cycle after a read with the bits of the requested slot, and the
+triad's column is merged from those registers in the band below the macros.
+
+The camera vectors use words 0 to 31 of V0 for p and 32 to 63 for x, and words
+0 to 31 of V1 for q and 32 to 63 for r, one camera a word in bits 191:0. z needs
+no words of its own. It lives in the q words from the update step, where q is
+read for the last time, to the next direction step, where q is written again.
+Gather reads p from V0 while the scatter works on q in V1, so the two streams
+never meet on one port.
+
+The memories keep their contents through a reset and are not cleared. The
+kit's simulation models of these macros are unusable (the one for
+``fakeram7_64x256`` is an empty stub, and the others OR each write into the old
+word), so the testbench and the gate-level runs use our own behavioural models
+with the kit's pins.
+
+Units
+-----
+
+=====================  ==========================================================
+Module                 Function
+=====================  ==========================================================
+``pcg_load_port``      west edge: input registers, packet decode and checks,
+                       configuration registers, pipelined write bus to every
+                       memory, first reset stage
+``pcg_lane_array``     ``LANES`` multipliers, the row buffer and a six-adder
+                       reduction tree
+``pcg_vector_unit``    the two vector memories, scatter read-modify-write of q
+                       with forwarding, the element-wise adds, x += alpha p
+``pcg_dot_divide``     p . q and r . z accumulation, threshold, stop tests,
+                       the divides for alpha and beta
+``pcg_sequencer``      step state machine, landmark pipeline, memory addressing,
+                       job issue, status
+``pcg_result_port``    east edge: output registers, skid buffer
+``fp32_mul``           three-stage multiplier
+``fp32_add``           three-stage adder
+``fp32_div``           radix-4 divider, 16 cycles
+``pcg_sram_*``         one wrapper for each macro type
+``pcg_clock_gate``     wrapper around the kit's integrated clock gate
+``pcg_reset_stage``    one stage of the reset tree
+=====================  ==========================================================
+
+Lane array
+~~~~~~~~~~
+
+The sequencer hands the lane array jobs of six products. A job is one 6-term
+row (ROW6), two 3-term rows (ROW3) or six separate products (ELEM). The row
+buffer feeds the lanes ``LANES`` consecutive products of the job stream every
+cycle, across job boundaries, so that at four lanes a job takes one and a half
+cycles and no lane waits. After the multipliers the buffer regroups the
+products into whole jobs. Rows pass a fixed tree of six adders: three at the
+first level, two at the second and one at the third. A ROW6 job uses the tree
+as sum6, and a ROW3 job uses the first two levels as two sum3 and passes the
+third through a delay, so every row leaves after the same latency and in job
+order. ELEM products leave before the tree, for the vector unit. The tree never
+drains between steps, because jobs of any kind follow each other without gaps.
+
+At six lanes one job a cycle keeps every multiplier busy. The inverse of two
+landmarks packs into three ROW3 jobs, so it costs 1.5 cycles a landmark.
+
+Sequencer and landmark pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An iteration runs these steps, each one interleaving cameras or landmarks with
+a small lag so that the lanes never wait for one item's latency:
+
+* direction and camera product: an ELEM job for beta x p_i (the vector unit adds
+  z_i), then six ROW6 jobs for the rows of B_i p_i;
+* landmarks: the gather of landmark j (three ROW6 jobs an observation), the
+  inverse of an earlier pair of landmarks (three ROW3 jobs) and the scatter of
+  a still earlier landmark (three ROW3 jobs an observation), in a fixed issue
+  order;
+* curvature: one ROW6 job a camera for p . q;
+* update: an ELEM job for alpha x q_i, six ROW6 jobs for M_i^-1 r_i and one
+  ROW6 job for r_i . z_i, while the vector unit's own multiplier and adder
+  update x.
+
+The gather, inverse and scatter of one landmark depend on each other. Each
+landmark in flight has a ready bit, set when t_j is final and again when u_j
+is written, and the inverse and the scatter wait on it. The lags therefore fix
+only the order, and a one-landmark window or the drain at the end of a pass
+waits instead of reading early. Each observation's whole coupling block is read
+in one cycle from the three triads, once for its gather and once for its
+scatter.
+
+The scatter is a read-modify-write of q on a single-port memory, and
+consecutive observations often hit the same camera. The vector unit keeps the
+newest q of a camera in flight and forwards it, so the updates apply in list
+order as the arithmetic requires.
+
+Step sizes
+~~~~~~~~~~
+
+From a dot product's last product to its step size at the lanes takes at most
+40 cycles: 18 for the reduction (three tree levels, the accumulation and two
+merge levels of four interleaved partial sums with a three-stage adder), 1 to
+transfer, 16 for the radix-4 divider and 3 for the broadcast. Alpha and beta
+reach every lane and the vector unit through registered fan-out stages.
+
+Schedule and budget
+-------------------
+
+One iteration over a full window (32 cameras, 256 landmarks, 1,024
+observations) must take at most 45,000 / ``LANES`` + 500 cycles, which is 8,000
+at six lanes. The lanes carry 42,240 products an iteration.
+
+==================================  ========  ==================
+Step                                Products  Cycles at 6 lanes
+==================================  ========  ==================
+direction and q = B p               1,344     224
+gather                              18,432    3,072
+inverse                             2,304     384
+scatter                             18,432    3,072
+p . q                               192       32
+r update, z = M^-1 r, r . z         1,536     256
+two step sizes                                at most 80
+==================================  ========  ==================
+
+That leaves about 880 cycles at six lanes, and about 1,800 at two, for
+pipeline fill, ready-bit waits and scatter stalls. Seven and eight lanes are
+not legal: one observation a cycle from the coupling memory already makes
+gather and scatter 6,144 cycles, over the 6,125 allowed at eight lanes.
+
+Clocking, reset, gating and scan
+--------------------------------
+
+There is one clock, ``clk``, and two modes, ``func`` at 851 ps and ``shift`` at
+10 ns. There are no asynchronous clocks and no asynchronous resets, because no
+ASAP7 scan flop has one.
+
+``rst_n`` is registered beside the load pins (the first reset stage) and then
+by one register in each unit (the second stage), so every unit leaves reset on
+the same edge. ``ld_ready`` and ``res_valid`` are cleared from the first stage,
+one edge ahead of the rest, which gives the port timing of :doc:`interface`.
+
+Clock gating has one level. Every register group sits behind its own
+``pcg_clock_gate``, and a valid bit travels with the data through every
+pipeline stage (arithmetic units, broadcast, write bus) to serve as that
+stage's enable. Unit-level idle conditions are ANDed into those enables
+rather than gating the clock a second time. The reset is ORed into every
+gate's enable, so a synchronous reset reaches flops whose group is idle (for
+example the output registers while ``res_ready`` is held low). At least 90% of
+the flops must be behind gates. Operand registers load only on valid work, and
+a lane with no product in a cycle holds its multiplier inputs.
+
+The SRAM clock pins hang on the register tree, ungated, so one tree with one
+gate level reaches every sink within 380 ps. The trunk runs on the upper signal
+layers with low-threshold buffers, because the farthest sinks lie about 360 um
+from the clock pin. The macros need 50 ps of hold on every input, so their
+clock pins are tapped ahead of the register leaves (useful skew, checked at both
+corners) and the kit's delay cells are allowed for hold repair.
+
+Full scan uses 16 mux-D chains of SDFH flops, swapped in after the floorplan
+and stitched by placement. The clock gates take ``scan_en`` as their test
+enable.
+
+Floorplan and power grid
+------------------------
+
+The core is about 3:2. Utilization counts standard cells (taps included, fill
+and decap left out) and macros over the core area, on the routed design, and
+must come to 62%. Scan, hold buffers, the clock tree and repair add about a
+quarter to the synthesized cell area, so the outline is the synthesized area
+times 1.25 plus 35,375 um2 of macros, divided by 0.62. At the planned size that
+is about 350 by 233 um. The data flows from west to east::
+
+ +------------------------------------------------------------------------+
+ | E0  E1  E2  E3  E4       (coupling, pins into channels)   CB2  CB0/CB1 |
+ | load   lane array and reduction    sequencer    dot/div  vector   res  |
+ | port   (between the coupling rows)                        unit    port |
+ | E5  E6  E7  E8      LI0/LI1  LI2/OBS      V0  V1                       |
+ +------------------------------------------------------------------------+
+
+The coupling macros stand in a north row and a south row over the western two
+thirds, mirrored in pairs so that the pin edges of each pair face one channel
+of about 15 um. The channel holds the read selects, the field registers and
+room for hold buffers. The lane array sits in the band between the two rows,
+under its operands. The camera-block macros stand in the north-east (CB0 over
+CB1, CB2 beside them across a channel) and the vector macros in the south-east,
+beside the vector unit and the dot and divide unit. The landmark-inverse and
+observation-list macros stack two high in the south row next to the sequencer.
+The north row then needs about 293 um, which sets a floor on the core width.
+Macros are mirrored but never rotated. The clock pin sits in a gap at the
+middle of the south edge with the scan pins beside it, and the reset pin sits
+with the load pins.
+
+Signals route on M1 to M7. The standard-cell rails are tied to a grid whose
+main straps run on M8 and M9, where the power pins are, and the macros' M4
+supply stripes are joined by straps over each macro. Static IR drop must stay
+within 3% per rail, counting 3 mW for each 256x256 macro and 1.2 mW for each
+other macro, fed from points that model the chip's bumps.
+
+Targets
+-------
+
+===============================================  =====================================
+Target                                           Measured by
+===============================================  =====================================
+851 ps at SS (0.63 V, 100 C), hold at FF,        the sign-off command (timing)
+25 ps and 8 ps uncertainty, 5% OCV, both modes
+port budgets (ld 340 ps, res 425 ps, shift 3 ns)  the sign-off command (sdc, timing)
+iteration cycles, 45,000 / LANES + 500           the workload run's FIGURE lines, a
+                                                 goal of the sign-off configuration
+IR drop 3%, signals at or below M7               the sign-off command (ir, routing)
+insertion delay 380 ps to every sink             project script
+62% utilization, 3:2 outline, pin sides,          project script in CI
+macro orientation, chains, layers
+SLVT at most 28% of cells                        project script
+90% of flops behind clock gates                  project script
+idle at most 15% and loading at most 40% of      project power script over windows
+full-load standard-cell power                    of the workload run
+===============================================  =====================================
+
+Figures that rest on the macros' single, typical-only timing view are
+estimates, and the documents that quote them say so.
