@@ -99,6 +99,18 @@ named for it exists and passes. The last column says where that stands.
      - Bench run ``stop_rules`` (b = 0, b x 2^-70, tol = 0 with cap 50, cap 0,
        cap 1); the reference model's self-test.
      - open
+   * - R9b
+     - Found while generating the R9 cases: with tol = 0 and cap 50 on a
+       window at unit scale, the residual falls about tenfold an iteration,
+       and in iteration 44 every product of p . q flushes, so the solve ends
+       with ``ZERO_CURVATURE`` after 43 iterations although it has converged
+       as far as binary32 allows.
+     - medium
+     - None yet. A zero p . q can't tell underflow from a singular system,
+       because a flushed product and an exact zero look alike.
+     - The model's self-test keeps the unit-scale case and its outcome; the
+       bench case ``tol_zero_cap50`` uses b scaled by 2^32 and reaches the cap.
+     - open
    * - R10
      - A reset in the middle of a packet leaves both neighbours mid-packet.
      - medium

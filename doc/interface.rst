@@ -89,7 +89,10 @@ Bits     Field
 =======  ========================================================
 
 A configuration packet starts a new window: it discards every data packet
-received before it. A configuration whose counts or tolerance lie outside these
+received before it. The start packet ends the window's loading, after which
+the block forgets the configuration and the data packets it received, so the
+next window begins with a configuration packet and all five data packets
+again. A configuration whose counts or tolerance lie outside these
 ranges (a NaN or negative ``tol`` included, while -0 counts as zero) is
 recorded as an error, which is reported at the start packet.
 

@@ -1,0 +1,590 @@
+"""Self-test of the reference model."""
+
+import pathlib
+import struct
+import sys
+from fractions import Fraction
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import pcg_model as m  # noqa: E402
+
+
+def bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def pattern(significand, exponent):
+    """Normal binary32 of value significand x 2^(exponent - 23), 2^23 <= significand < 2^24."""
+    return ((exponent + 127) << 23) | (significand - (1 << 23))
+
+
+def exact(a):
+    return Fraction(m.to_float(a))
+
+
+MAX = 0x7F7FFFFF
+SIGN = m.SIGN_BIT
+
+
+# Arithmetic rules
+
+def test_subnormal_operands_count_as_zero():
+    assert m.fmul(0x00000001, bits(1.0)) == m.POSITIVE_ZERO
+    assert m.fmul(0x80400000, bits(1.0)) == m.NEGATIVE_ZERO
+    assert m.fadd(0x00400000, bits(1.0)) == bits(1.0)
+    assert m.fadd(0x00400000, 0x80400000) == m.POSITIVE_ZERO
+    assert m.fadd(0x80000001, 0x80000001) == m.NEGATIVE_ZERO
+    assert m.fdiv(bits(1.0), 0x00000001) == m.INFINITY
+    assert m.fmul(0x00000001, m.INFINITY) == m.CANONICAL_NAN
+
+
+def test_product_near_smallest_normal():
+    # exact product 2^-126 (1 - 355328 x 2^-47) rounds up to 2^-126 and is kept
+    a = pattern(12000000, -63)
+    b = pattern(11728124, -64)
+    assert Fraction(2) ** -126 - exact(a) * exact(b) < Fraction(2) ** -151
+    assert m.fmul(a, b) == 0x00800000
+    assert m.fmul(a ^ SIGN, b) == 0x80800000
+
+    # one step of b lower, the rounded magnitude stays below 2^-126 and flushes
+    b = pattern(11728123, -64)
+    assert m.fmul(a, b) == m.POSITIVE_ZERO
+    assert m.fmul(a, b ^ SIGN) == m.NEGATIVE_ZERO
+
+    # a tie halfway below 2^-126 goes to the even significand, which is 2^-126
+    a = pattern(9539072, -63)
+    b = pattern(14753792, -64)
+    assert Fraction(2) ** -126 - exact(a) * exact(b) == Fraction(2) ** -151
+    assert m.fmul(a, b) == 0x00800000
+
+
+def test_sum_near_smallest_normal():
+    a = 0x00C00000
+    b = 0x80A00000
+    assert m.fadd(a, b) == m.POSITIVE_ZERO
+    assert m.fadd(a ^ SIGN, b ^ SIGN) == m.NEGATIVE_ZERO
+    assert m.fsub(0x00900000, 0x00800000) == m.POSITIVE_ZERO
+    assert m.fsub(0x00800000, 0x00900000) == m.NEGATIVE_ZERO
+    assert m.fsub(0x01000000, 0x00800000) == 0x00800000
+
+
+def test_overflow():
+    assert m.fmul(bits(2.0 ** 127), bits(2.0)) == m.INFINITY
+    assert m.fmul(bits(-(2.0 ** 127)), bits(2.0)) == m.INFINITY | SIGN
+    half_ulp = bits(2.0 ** 103)
+    assert m.fadd(MAX, half_ulp) == m.INFINITY
+    assert m.fadd(MAX, half_ulp - 1) == MAX
+    assert m.fsub(MAX ^ SIGN, half_ulp) == m.INFINITY | SIGN
+    assert m.fdiv(MAX, bits(0.5)) == m.INFINITY
+
+
+def test_ties_to_even():
+    assert m.fadd(bits(1.0), bits(2.0 ** -24)) == bits(1.0)
+    assert m.fadd(0x3F800001, bits(2.0 ** -24)) == 0x3F800002
+    assert m.fadd(bits(1.0), bits(2.0 ** -24 + 2.0 ** -47)) == 0x3F800001
+    assert m.fmul(0x3F800800, 0x3F800800) == 0x3F801000
+    assert m.fmul(0x3F800001, 0x3F800001) == 0x3F800002
+    assert m.fdiv(bits(1.0), bits(3.0)) == 0x3EAAAAAB
+    assert m.fdiv(bits(2.0), bits(3.0)) == 0x3F2AAAAB
+
+
+def test_zero_signs():
+    for x in (m.POSITIVE_ZERO, m.NEGATIVE_ZERO, bits(1.0), bits(-3.5), MAX, m.INFINITY, 0x00800000):
+        assert m.fadd(x, m.NEGATIVE_ZERO) == x
+        assert m.fadd(m.NEGATIVE_ZERO, x) == x
+    assert m.fadd(bits(1.5), bits(-1.5)) == m.POSITIVE_ZERO
+    assert m.fadd(bits(-1.5), bits(1.5)) == m.POSITIVE_ZERO
+    assert m.fsub(bits(2.0), bits(2.0)) == m.POSITIVE_ZERO
+    assert m.fadd(m.POSITIVE_ZERO, m.NEGATIVE_ZERO) == m.POSITIVE_ZERO
+    assert m.fadd(m.NEGATIVE_ZERO, m.NEGATIVE_ZERO) == m.NEGATIVE_ZERO
+    assert m.fsub(m.NEGATIVE_ZERO, m.POSITIVE_ZERO) == m.NEGATIVE_ZERO
+
+
+def test_signs_of_products_and_quotients():
+    assert m.fmul(m.NEGATIVE_ZERO, bits(5.0)) == m.NEGATIVE_ZERO
+    assert m.fmul(m.NEGATIVE_ZERO, bits(-5.0)) == m.POSITIVE_ZERO
+    assert m.fmul(m.INFINITY | SIGN, bits(-2.0)) == m.INFINITY
+    assert m.fmul(m.INFINITY, bits(-2.0)) == m.INFINITY | SIGN
+    assert m.fdiv(bits(1.0), m.NEGATIVE_ZERO) == m.INFINITY | SIGN
+    assert m.fdiv(bits(-1.0), m.POSITIVE_ZERO) == m.INFINITY | SIGN
+    assert m.fdiv(m.NEGATIVE_ZERO, bits(-4.0)) == m.POSITIVE_ZERO
+    assert m.fdiv(bits(3.0), m.INFINITY | SIGN) == m.NEGATIVE_ZERO
+    assert m.fdiv(m.INFINITY, bits(-3.0)) == m.INFINITY | SIGN
+
+
+def test_invalid_operations_give_canonical_nan():
+    nans = (0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFFFFFFF)
+    for nan in nans:
+        for op in (m.fmul, m.fadd, m.fsub, m.fdiv):
+            assert op(nan, bits(1.0)) == m.CANONICAL_NAN
+            assert op(bits(1.0), nan) == m.CANONICAL_NAN
+    assert m.fsub(m.INFINITY, m.INFINITY) == m.CANONICAL_NAN
+    assert m.fadd(m.INFINITY, m.INFINITY | SIGN) == m.CANONICAL_NAN
+    assert m.fadd(m.INFINITY, m.INFINITY) == m.INFINITY
+    assert m.fmul(m.POSITIVE_ZERO, m.INFINITY | SIGN) == m.CANONICAL_NAN
+    assert m.fdiv(m.POSITIVE_ZERO, m.NEGATIVE_ZERO) == m.CANONICAL_NAN
+    assert m.fdiv(m.INFINITY, m.INFINITY | SIGN) == m.CANONICAL_NAN
+
+
+def test_comparisons():
+    assert m.fle(m.NEGATIVE_ZERO, m.POSITIVE_ZERO)
+    assert m.fle(m.POSITIVE_ZERO, m.NEGATIVE_ZERO)
+    assert m.fle(0x00000001, m.NEGATIVE_ZERO)
+    assert not m.fle(m.CANONICAL_NAN, m.INFINITY)
+    assert not m.flt(bits(1.0), bits(1.0))
+    assert m.is_negative(bits(-1.0))
+    assert not m.is_negative(m.NEGATIVE_ZERO)
+    assert not m.is_negative(0x80000001)
+
+
+def test_against_numpy_single_precision():
+    rng = np.random.default_rng(7)
+    exponents = rng.integers(90, 165, size=(2, 3000))
+    fractions = rng.integers(0, 1 << 23, size=(2, 3000))
+    signs = rng.integers(0, 2, size=(2, 3000))
+    patterns = (signs << 31) | (exponents << 23) | fractions
+    a32 = patterns[0].astype(np.uint32).view(np.float32)
+    b32 = patterns[1].astype(np.uint32).view(np.float32)
+    with np.errstate(all="ignore"):
+        references = {m.fmul: a32 * b32, m.fadd: a32 + b32, m.fsub: a32 - b32, m.fdiv: a32 / b32}
+    for op, reference in references.items():
+        expected = reference.view(np.uint32)
+        for n in range(3000):
+            if abs(reference[n]) < 2.0 ** -125:
+                continue
+            assert op(int(patterns[0][n]), int(patterns[1][n])) == int(expected[n])
+
+
+# Reduction order
+
+def test_sum6_tree():
+    tiny = bits(2.0 ** -24)
+    v = [bits(1.0), tiny, tiny, tiny, m.POSITIVE_ZERO, m.POSITIVE_ZERO]
+    assert m.sum6(v) == 0x3F800001
+
+    # a chain from the left rounds every step back to 1.0
+    chain = v[0]
+    for term in v[1:]:
+        chain = m.fadd(chain, term)
+    assert chain == bits(1.0)
+
+    w = [tiny, tiny, bits(1.0), tiny, tiny, bits(-1.0)]
+    assert m.sum6(w) == bits(1.5 * 2.0 ** -23)
+
+
+def test_sum3_tree():
+    tiny = bits(2.0 ** -24)
+    assert m.sum3([tiny, tiny, bits(1.0)]) == 0x3F800001
+    assert m.fadd(tiny, m.fadd(tiny, bits(1.0))) == bits(1.0)
+    assert m.sum3([bits(1.0), tiny, tiny]) == bits(1.0)
+
+
+def test_block_rows_read_upper_triangle():
+    upper = [bits(float(n + 1)) for n in range(21)]
+    unit = [m.POSITIVE_ZERO] * 6
+    unit[0] = bits(1.0)
+    assert m.block6_times(upper, unit) == [bits(1.0), bits(2.0), bits(3.0), bits(4.0), bits(5.0), bits(6.0)]
+    unit = [m.POSITIVE_ZERO] * 6
+    unit[5] = bits(1.0)
+    assert m.block6_times(upper, unit) == [bits(6.0), bits(11.0), bits(15.0), bits(18.0), bits(20.0), bits(21.0)]
+    upper3 = [bits(float(n + 1)) for n in range(6)]
+    assert m.block3_times(upper3, [m.POSITIVE_ZERO, bits(1.0), m.POSITIVE_ZERO]) == [bits(2.0), bits(4.0), bits(5.0)]
+
+
+def column_vectors(rows):
+    return [[row] + [m.POSITIVE_ZERO] * 5 for row in rows]
+
+
+def test_dot_interleave():
+    tiny = bits(2.0 ** -24)
+    rows = [bits(1.0)] + [tiny] * 7
+    ones = column_vectors([bits(1.0)] * 8)
+
+    # P0 = 1, P1 = P2 = P3 = 2^-23, so the merge gives 1 + 3 x 2^-23
+    assert m.dot(column_vectors(rows), ones) == 0x3F800003
+
+    chain = m.NEGATIVE_ZERO
+    for row in rows:
+        chain = m.fadd(chain, row)
+    assert chain == bits(1.0)
+
+
+def test_dot_starts_from_negative_zero():
+    ones = [[bits(1.0)] * 6]
+    assert m.dot([[m.NEGATIVE_ZERO] * 6], ones) == m.NEGATIVE_ZERO
+    assert m.dot([[m.NEGATIVE_ZERO] * 5 + [m.POSITIVE_ZERO]], ones) == m.POSITIVE_ZERO
+    assert m.dot(column_vectors([bits(-2.0)] * 5), column_vectors([bits(1.0)] * 5)) == bits(-10.0)
+
+
+# Solve and stop rule
+
+def binary32(values):
+    patterns = np.asarray(values, dtype=np.float64).astype(np.float32).view(np.uint32)
+    patterns = np.where((patterns & 0x7F800000) == 0, patterns & 0x80000000, patterns)
+    return [int(p) for p in patterns.ravel()]
+
+
+def upper(block):
+    return binary32([block[r, c] for r in range(block.shape[0]) for c in range(r, block.shape[0])])
+
+
+def make_window(seed=1, cameras=3, counts=(2, 3, 1, 4), tol=1e-4, cap=30):
+    rng = np.random.default_rng(seed)
+    camera_hessians = np.zeros((cameras, 6, 6)) + 0.1 * np.eye(6)
+    landmark_hessians = np.zeros((len(counts), 3, 3)) + 0.1 * np.eye(3)
+    couplings = []
+    observations = []
+    for j, count in enumerate(counts):
+        for n in range(count):
+            camera = int(rng.integers(cameras))
+            jc = rng.normal(size=(2, 6))
+            jl = rng.normal(size=(2, 3))
+            camera_hessians[camera] += jc.T @ jc
+            landmark_hessians[j] += jl.T @ jl
+            couplings.append([binary32((jc.T @ jl)[r]) for r in range(6)])
+            observations.append((camera, n == count - 1))
+    return m.Window(
+        tol=bits(tol),
+        cap=cap,
+        camera_blocks=[upper(block) for block in camera_hessians],
+        camera_inverses=[upper(np.linalg.inv(block)) for block in camera_hessians],
+        landmark_inverses=[upper(np.linalg.inv(block)) for block in landmark_hessians],
+        couplings=couplings,
+        rhs=[binary32(row) for row in rng.normal(size=(cameras, 6))],
+        observations=observations,
+    )
+
+
+def changed(window, **changes):
+    fields = dict(window.__dict__)
+    fields.update(changes)
+    return m.Window(**fields)
+
+
+def scaled(window, factor):
+    return [binary32(np.array([m.to_float(v) for v in row]) * factor) for row in window.rhs]
+
+
+def dense(upper_patterns, size):
+    return np.array([[m.to_float(upper_patterns[m.upper_index(size, r, c)]) for c in range(size)]
+                     for r in range(size)])
+
+
+def reduced_system(window):
+    """S and b of the window in float64, read from its binary32 entries."""
+    size = 6 * window.cameras
+    s = np.zeros((size, size))
+    for i in range(window.cameras):
+        s[6 * i:6 * i + 6, 6 * i:6 * i + 6] = dense(window.camera_blocks[i], 6)
+    for j, group in enumerate(m.landmark_groups(window.observations)):
+        inverse = dense(window.landmark_inverses[j], 3)
+        for o in group:
+            for o2 in group:
+                e = np.array([[m.to_float(v) for v in row] for row in window.couplings[o]])
+                e2 = np.array([[m.to_float(v) for v in row] for row in window.couplings[o2]])
+                i, i2 = window.observations[o][0], window.observations[o2][0]
+                s[6 * i:6 * i + 6, 6 * i2:6 * i2 + 6] -= e @ inverse @ e2.T
+    b = np.array([m.to_float(v) for row in window.rhs for v in row])
+    return s, b
+
+
+def solution(result):
+    return np.array([m.to_float(v) for row in result.x for v in row])
+
+
+def test_solve_matches_double_precision():
+    window = make_window()
+    result = m.solve(window)
+    assert result.status == m.CONVERGED
+    assert 2 <= result.iterations < 30
+    s, b = reduced_system(window)
+    x64 = np.linalg.solve(s, b)
+    x = solution(result)
+    assert np.linalg.norm(x - x64) <= 1e-3 * np.linalg.norm(x64)
+    assert np.linalg.norm(b - s @ x) <= 1e-3 * np.linalg.norm(b)
+
+
+def test_zero_rhs_converges_at_once():
+    window = make_window()
+    result = m.solve(changed(window, rhs=[[m.POSITIVE_ZERO] * 6 for _ in window.rhs]))
+    assert (result.status, result.iterations) == (m.CONVERGED, 0)
+    assert m.is_zero(result.delta_0) and result.delta == result.delta_0
+    assert all(v == m.POSITIVE_ZERO for row in result.x for v in row)
+
+
+def test_tiny_rhs_flushes_delta():
+    window = make_window()
+    rhs = scaled(window, 2.0 ** -70)
+    assert all(not m.is_zero(v) for row in rhs for v in row)
+    result = m.solve(changed(window, rhs=rhs))
+    assert (result.status, result.iterations) == (m.CONVERGED, 0)
+    assert m.is_zero(result.delta_0)
+
+
+def test_zero_tolerance_runs_to_cap():
+    window = make_window()
+    result = m.solve(changed(window, tol=m.POSITIVE_ZERO, cap=50, rhs=scaled(window, 2.0 ** 32)))
+    assert (result.status, result.iterations) == (m.ITERATION_CAP, 50)
+    assert not m.is_zero(result.delta)
+
+
+def test_zero_tolerance_ends_on_underflow():
+    # at unit scale the recursive residual decays until p . q flushes to zero
+    result = m.solve(changed(make_window(), tol=m.POSITIVE_ZERO, cap=50))
+    assert result.status == m.ZERO_CURVATURE
+    assert result.iterations < 50
+    assert m.to_float(result.delta) < 1e-30
+
+
+def test_cap_zero_returns_zero_solution():
+    result = m.solve(changed(make_window(), cap=0))
+    assert (result.status, result.iterations) == (m.ITERATION_CAP, 0)
+    assert result.delta == result.delta_0
+    assert all(v == m.POSITIVE_ZERO for row in result.x for v in row)
+
+
+def test_cap_one_stops_after_first_iteration():
+    result = m.solve(changed(make_window(), cap=1))
+    assert (result.status, result.iterations) == (m.ITERATION_CAP, 1)
+    assert m.flt(result.delta, result.delta_0)
+    assert any(not m.is_zero(v) for row in result.x for v in row)
+
+
+def test_negative_delta_is_breakdown():
+    window = make_window(cameras=1, counts=(1,), tol=0.001)
+    inverse = [bits(-1.0)] + window.camera_inverses[0][1:]
+    result = m.solve(changed(window, camera_inverses=[inverse], rhs=[[bits(1.0)] + [m.POSITIVE_ZERO] * 5]))
+    assert (result.status, result.iterations) == (m.BREAKDOWN, 0)
+    assert result.delta_0 == bits(-1.0) and result.delta == bits(-1.0)
+
+
+def test_curvature_checks():
+    window = make_window(cameras=2, counts=(1, 1))
+    identity = upper(np.eye(6))
+    no_coupling = [[[m.POSITIVE_ZERO] * 3 for _ in range(6)] for _ in window.couplings]
+
+    zero = changed(window, camera_blocks=[[m.POSITIVE_ZERO] * 21] * 2, couplings=no_coupling)
+    result = m.solve(zero)
+    assert (result.status, result.iterations) == (m.ZERO_CURVATURE, 0)
+
+    negative = changed(window, camera_blocks=[upper(-np.eye(6))] * 2, camera_inverses=[identity] * 2,
+                       couplings=no_coupling)
+    result = m.solve(negative)
+    assert (result.status, result.iterations) == (m.BREAKDOWN, 0)
+    assert not m.is_negative(result.delta)
+
+
+def test_overflowing_delta_is_not_finite():
+    window = make_window()
+    result = m.solve(changed(window, rhs=scaled(window, 2.0 ** 100)))
+    assert (result.status, result.iterations) == (m.NOT_FINITE, 0)
+    assert not m.is_finite(result.delta_0)
+
+
+# Packets
+
+def field(word, high, low):
+    return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def marked_window():
+    """Two cameras, three landmarks and six observations with entries that name their place."""
+    return m.Window(
+        tol=bits(0.25),
+        cap=1234,
+        camera_blocks=[[0x41000000 | i << 8 | n for n in range(21)] for i in range(2)],
+        camera_inverses=[[0x42000000 | i << 8 | n for n in range(21)] for i in range(2)],
+        landmark_inverses=[[0x43000000 | j << 8 | n for n in range(6)] for j in range(3)],
+        couplings=[[[0x44000000 | o << 8 | r << 4 | k for k in range(3)] for r in range(6)] for o in range(6)],
+        rhs=[[0x45000000 | i << 8 | n for n in range(6)] for i in range(2)],
+        observations=[(0, False), (1, True), (1, False), (0, True), (0, False), (1, True)],
+    )
+
+
+def test_packet_lengths_and_last_flags():
+    window = marked_window()
+    packets = m.load_packets(window)
+    assert [len(p) for p in packets] == [1, 1 + 18, 1 + 3, 1 + 12, 1 + 2, 1 + 2, 1]
+    assert [p[0][1] & 0xFF for p in packets[1:]] == [2, 3, 4, 5, 6, 7]
+    for p in packets:
+        assert [last for last, data in p] == [False] * (len(p) - 1) + [True]
+
+
+def test_full_window_beat_count():
+    zero = [m.POSITIVE_ZERO]
+    window = m.Window(m.POSITIVE_ZERO, 0, [zero * 21] * 32, [zero * 21] * 32, [zero * 6] * 256,
+                      [[zero * 3] * 6] * 1024, [zero * 6] * 32, [(0, True)] * 1024)
+    assert len(m.load_beats(window)) == 3047
+
+
+def test_configuration_fields():
+    header = m.load_packets(marked_window())[0][0][1]
+    assert field(header, 7, 0) == 0x01
+    assert field(header, 23, 16) == 2
+    assert field(header, 40, 32) == 3
+    assert field(header, 58, 48) == 6
+    assert field(header, 79, 64) == 1234
+    assert field(header, 127, 96) == bits(0.25)
+    assert header >> 128 == 0
+
+
+def test_payload_layouts():
+    packets = m.load_packets(marked_window())
+    coupling = [data for last, data in packets[1][1:]]
+    landmarks = [data for last, data in packets[2][1:]]
+    cameras = [data for last, data in packets[3][1:]]
+    rhs = [data for last, data in packets[4][1:]]
+    entries = [data for last, data in packets[5][1:]]
+
+    # E_5[4][2]: word 1, triad 2, float 6 x 1 + 4 = 10, so part 1 float 2 of beat 9 + 6 + 1
+    assert field(coupling[16], 95, 64) == 0x44000542
+    # E_0[0][0] opens the first beat, E_3[5][1] closes triad 1 of word 0
+    assert field(coupling[0], 31, 0) == 0x44000000
+    assert field(coupling[5], 255, 224) == 0x44000351
+    # observations 6 and 7 do not exist and are sent as zeros
+    assert field(coupling[10], 255, 128) == 0
+    assert coupling[11] == 0
+
+    # c12 of landmark 2 is float 4
+    assert field(landmarks[2], 159, 128) == 0x43000204
+    assert field(landmarks[2], 255, 192) == 0
+
+    # B_1 (1,1) is float 6 of beat 6, M_1^-1 (5,5) is float 20, part 2 float 4 of beat 11
+    assert field(cameras[6], 223, 192) == 0x41000106
+    assert field(cameras[11], 159, 128) == 0x42000114
+    assert field(cameras[11], 255, 160) == 0
+
+    assert field(rhs[1], 191, 160) == 0x45000105
+
+    # entry 5 is beat 1, bits 15:8, camera 1 with its flag
+    assert field(entries[0], 31, 0) == 0x80018100
+    assert field(entries[1], 15, 0) == 0x8100
+    assert field(entries[1], 255, 16) == 0
+
+
+def test_result_beats():
+    x = [[bits(float(6 * i + n)) for n in range(6)] for i in range(3)]
+    result = m.Result(x, m.ITERATION_CAP, 700, bits(2.0), bits(0.5))
+    beats = m.result_beats(result)
+    assert [last for last, data in beats] == [False, False, True, True]
+    solution = beats[2][1]
+    assert field(solution, 191, 160) == bits(17.0)
+    assert field(solution, 247, 240) == 2
+    assert field(solution, 255, 248) == 0x01
+    assert field(solution, 239, 192) == 0
+    status = beats[3][1]
+    assert field(status, 3, 0) == 1
+    assert field(status, 31, 16) == 700
+    assert field(status, 63, 32) == bits(2.0)
+    assert field(status, 95, 64) == bits(0.5)
+    assert field(status, 247, 96) == 0
+    assert field(status, 255, 248) == 0x02
+
+
+def test_beat_line():
+    assert m.beat_line(True, 0xAB) == "1" + "0" * 62 + "ab"
+    assert len(m.beat_line(False, (1 << 256) - 1)) == 65
+
+
+# Load port
+
+def results_of(beats):
+    return [(last, data & 0xF) for last, data in m.run_stream(beats)]
+
+
+def test_stream_round_trip():
+    window = make_window()
+    beats = m.load_beats(window)
+    port = m.LoadPort()
+    for last, data in beats[:-1]:
+        port.accept(last, data)
+    assert port.window() == window
+    assert m.run_stream(beats) == m.result_beats(m.solve(window))
+
+
+def test_start_checks():
+    window = make_window()
+    observations = window.observations
+    config_error = [(True, m.CONFIG_ERROR)]
+
+    no_final_flag = observations[:-1] + [(observations[-1][0], False)]
+    assert results_of(m.load_beats(changed(window, observations=no_final_flag))) == config_error
+
+    extra = [(camera, True) for camera, last in observations]
+    assert results_of(m.load_beats(changed(window, observations=extra))) == config_error
+
+    out_of_range = [(window.cameras, observations[0][1])] + observations[1:]
+    assert results_of(m.load_beats(changed(window, observations=out_of_range))) == config_error
+
+
+def test_packet_errors():
+    window = make_window()
+    packets = m.load_packets(window)
+    good = m.run_stream(m.load_beats(window))
+    config_error = [(True, m.CONFIG_ERROR)]
+
+    def stream(packet_list):
+        return [beat for p in packet_list for beat in p]
+
+    short = list(packets)
+    short[1] = m.packet(m.COUPLING, m.coupling_payload(window)[:-1])
+    assert results_of(stream(short)) == config_error
+
+    unknown = packets[:3] + [m.packet(0x09, [0])] + packets[3:]
+    assert results_of(stream(unknown)) == config_error
+
+    assert results_of(stream(packets[1:])) == config_error
+
+    missing = packets[:4] + packets[5:]
+    assert results_of(stream(missing)) == config_error
+
+    # a second configuration clears the earlier packet error
+    assert m.run_stream(stream([m.packet(0x09, [])] + packets)) == good
+
+    # a repeated data packet and a later window from a fresh configuration
+    repeated = packets[:2] + packets[1:]
+    assert m.run_stream(stream(repeated) + stream(packets)) == good + good
+
+    # a start packet closes the window
+    assert results_of(stream(packets) + stream(packets[1:])) == results_of(stream(packets)) + config_error
+
+
+def test_configuration_checks():
+    window = make_window()
+    packets = m.load_packets(window)
+
+    def with_tol(tol):
+        header = m.configuration_header(window.cameras, window.landmarks, window.observation_count,
+                                        window.cap, tol)
+        return [beat for p in [m.packet(header, [])] + packets[1:] for beat in p]
+
+    for tol in (bits(1.0), bits(-0.5), m.CANONICAL_NAN, m.INFINITY):
+        assert results_of(with_tol(tol)) == [(True, m.CONFIG_ERROR)]
+    assert results_of(with_tol(m.NEGATIVE_ZERO))[-1][1] != m.CONFIG_ERROR
+
+    too_many_cameras = make_window(cameras=33, counts=(1,))
+    assert results_of(m.load_beats(too_many_cameras)) == [(True, m.CONFIG_ERROR)]
+
+
+if __name__ == "__main__":
+    try:
+        import pytest
+    except ImportError:
+        pytest = None
+    if pytest is not None:
+        sys.exit(pytest.main([__file__, "-q"]))
+    passed = 0
+    failed = 0
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            try:
+                test()
+                passed += 1
+            except Exception as error:
+                failed += 1
+                print("FAILED %s: %r" % (name, error))
+    print("%d passed, %d failed" % (passed, failed))
+    sys.exit(1 if failed else 0)

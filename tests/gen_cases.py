@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+"""Write the solver test cases under tests/cases from random windows and the reference model."""
+
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import pcg_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+GENERATED = "tests/gen_cases.py, regenerate with: python3 tests/gen_cases.py"
+
+DAMPING = 0.1
+
+
+# Binary32 rounding
+
+def binary32(values):
+    """Patterns of float64 values rounded to binary32, subnormals flushed to signed zeros."""
+    patterns = np.asarray(values, dtype=np.float64).astype(np.float32).view(np.uint32)
+    subnormal = (patterns & 0x7F800000) == 0
+    patterns = np.where(subnormal, patterns & 0x80000000, patterns)
+    return [int(p) for p in patterns.ravel()]
+
+
+def single(value):
+    return binary32([value])[0]
+
+
+def upper_triangle(block):
+    size = block.shape[0]
+    return binary32([block[r, c] for r in range(size) for c in range(r, size)])
+
+
+# Windows
+
+def spread_counts(rng, landmarks, observations):
+    """At least one observation per landmark, the rest spread at random."""
+    return [1 + int(n) for n in rng.multinomial(observations - landmarks, np.full(landmarks, 1.0 / landmarks))]
+
+
+def random_window(seed, cameras, counts, tol, cap):
+    rng = np.random.default_rng(seed)
+    landmarks = len(counts)
+    camera_hessians = np.zeros((cameras, 6, 6))
+    landmark_hessians = np.zeros((landmarks, 3, 3))
+    couplings = []
+    observations = []
+
+    for j, count in enumerate(counts):
+        for n in range(count):
+            camera = int(rng.integers(cameras))
+            camera_jacobian = rng.normal(size=(2, 6))
+            landmark_jacobian = rng.normal(size=(2, 3))
+            camera_hessians[camera] += camera_jacobian.T @ camera_jacobian
+            landmark_hessians[j] += landmark_jacobian.T @ landmark_jacobian
+            coupling = camera_jacobian.T @ landmark_jacobian
+            couplings.append([binary32(coupling[r]) for r in range(6)])
+            observations.append((camera, n == count - 1))
+
+    camera_hessians += DAMPING * np.eye(6)
+    landmark_hessians += DAMPING * np.eye(3)
+
+    return model.Window(
+        tol=single(tol),
+        cap=cap,
+        camera_blocks=[upper_triangle(block) for block in camera_hessians],
+        camera_inverses=[upper_triangle(np.linalg.inv(block)) for block in camera_hessians],
+        landmark_inverses=[upper_triangle(np.linalg.inv(block)) for block in landmark_hessians],
+        couplings=couplings,
+        rhs=[binary32(row) for row in rng.normal(size=(cameras, 6))],
+        observations=observations,
+    )
+
+
+def scaled_rhs(window, factor):
+    return [binary32(np.array([model.to_float(v) for v in row]) * factor) for row in window.rhs]
+
+
+def with_changes(window, **changes):
+    fields = dict(window.__dict__)
+    fields.update(changes)
+    return model.Window(**fields)
+
+
+def with_flags(window, flagged):
+    return [(camera, o in flagged) for o, (camera, last) in enumerate(window.observations)]
+
+
+def tiny_window():
+    return random_window(11, 1, [1], 0.001, 20)
+
+
+def small_window():
+    return random_window(12, 2, [2, 2, 2], 0.001, 20)
+
+
+def medium_window():
+    rng = np.random.default_rng(13)
+    return random_window(14, 16, spread_counts(rng, 64, 256), 0.01, 20)
+
+
+# Case writing
+
+def beats_of(packets):
+    return [beat for one_packet in packets for beat in one_packet]
+
+
+def status_fields(beats):
+    status = beats[-1][1]
+    return status & 0xF, (status >> 16) & 0xFFFF
+
+
+def describe(window, load, expected, header=None):
+    if header is None:
+        header = dict(cameras=window.cameras, landmarks=window.landmarks,
+                      observations=window.observation_count, tol=window.tol, cap=window.cap)
+    status, iterations = status_fields(expected)
+    return dict(header, load_beats=len(load), result_beats=len(expected),
+                status=model.STATUS_NAMES[status], iterations=iterations)
+
+
+def tol_text(tol):
+    return "0x%08X (%.9g)" % (tol, model.to_float(tol))
+
+
+def write_case(name, purpose, segments):
+    """Each segment is a window's load beats and the window it describes."""
+    port = model.LoadPort()
+    load = []
+    expected = []
+    details = []
+    for beats, window, header in segments:
+        results = []
+        for last, data in beats:
+            results += port.accept(last, data)
+        details.append(describe(window, beats, results, header))
+        load += beats
+        expected += results
+
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "load.mem").write_text("".join(model.beat_line(*beat) + "\n" for beat in load))
+    (folder / "expect.mem").write_text("".join(model.beat_line(*beat) + "\n" for beat in expected))
+
+    lines = ["generated = by " + GENERATED, "name = " + name, "purpose = " + purpose,
+             "windows = %d" % len(details)]
+    keys = ("cameras", "landmarks", "observations", "tol", "cap",
+            "load_beats", "result_beats", "status", "iterations")
+    if len(details) == 1:
+        suffixes = [""]
+    else:
+        suffixes = ["_%d" % (n + 1) for n in range(len(details))]
+        lines += ["load_beats = %d" % len(load), "result_beats = %d" % len(expected)]
+    for suffix, detail in zip(suffixes, details):
+        for key in keys:
+            value = detail[key]
+            if key == "tol":
+                value = tol_text(value)
+            lines.append("%s%s = %s" % (key, suffix, value))
+    (folder / "case.txt").write_text("\n".join(lines) + "\n")
+    return details
+
+
+def good(window):
+    """A well-formed window, whose packets must decode back to the same window."""
+    beats = model.load_beats(window)
+    port = model.LoadPort()
+    for last, data in beats[:-1]:
+        port.accept(last, data)
+    if port.window() != window:
+        raise RuntimeError("packet round trip changed the window")
+    return beats, window, None
+
+
+def broken(window, packets):
+    return beats_of(packets), window, None
+
+
+def packets_with(window, position, extra):
+    packets = model.load_packets(window)
+    return packets[:position] + [extra] + packets[position:]
+
+
+def packets_replacing(window, position, replacement):
+    packets = model.load_packets(window)
+    packets[position] = replacement
+    return packets
+
+
+# Cases
+
+def main():
+    started = time.time()
+    tiny = tiny_window()
+    small = small_window()
+    medium = medium_window()
+    counts_rng = np.random.default_rng(1)
+    full = random_window(2, 32, spread_counts(counts_rng, 256, 1024), 1e-5, 64)
+    first = random_window(3, 12, spread_counts(counts_rng, 40, 150), 0.001, 40)
+    second = random_window(4, 32, spread_counts(counts_rng, 96, 384), 0.0001, 40)
+    medium_rhs_tiny = scaled_rhs(medium, 2.0 ** -70)
+
+    # Without the scaling, the recursive residual decays by about a decade per
+    # iteration, p . q flushes to zero in iteration 44 and the solve ends with
+    # ZERO_CURVATURE. Scaling b by 2^32 keeps all 50 iterations clear of underflow.
+    medium_rhs_large = scaled_rhs(medium, 2.0 ** 32)
+
+    negative = with_changes(tiny, rhs=[[model.ONE] + [0] * 5],
+                            camera_inverses=[[single(-1.0)] + tiny.camera_inverses[0][1:]])
+
+    no_config_header = dict(cameras=0, landmarks=0, observations=0, tol=0, cap=0)
+
+    cases = [
+        ("workload_full", "full window (32 cameras, 256 landmarks, 1,024 observations) solved to convergence",
+         [good(full)]),
+        ("two_windows", "two different windows loaded and solved back to back",
+         [good(first), good(second)]),
+        ("tiny_1x1x1", "smallest window, one camera, one landmark, one observation",
+         [good(tiny)]),
+        ("three_landmarks", "two cameras and three landmarks with two observations each",
+         [good(small)]),
+        ("single_obs_full", "full camera and landmark counts with one observation per landmark, cap 3",
+         [good(random_window(5, 32, [1] * 256, 0.0001, 3))]),
+        ("alternating", "landmarks alternating between 2 and 32 observations, cap 3",
+         [good(random_window(6, 32, [2, 32] * 16, 0.0001, 3))]),
+        ("medium", "mid-size window that converges in a few iterations",
+         [good(medium)]),
+        ("rhs_zero", "medium with b = 0, converges before the first iteration",
+         [good(with_changes(medium, rhs=[[0] * 6 for _ in medium.rhs]))]),
+        ("rhs_tiny", "medium with b scaled by 2^-70, so r . z flushes to zero and the solve converges at once",
+         [good(with_changes(medium, rhs=medium_rhs_tiny))]),
+        ("tol_zero_cap50", "medium with tol = 0, cap 50 and b scaled by 2^32, runs until the cap",
+         [good(with_changes(medium, tol=0, cap=50, rhs=medium_rhs_large))]),
+        ("cap_zero", "medium with cap 0, returns x = 0",
+         [good(with_changes(medium, cap=0))]),
+        ("cap_one", "medium with cap 1, stops after one iteration",
+         [good(with_changes(medium, cap=1))]),
+        ("negative_delta", "indefinite M^-1 gives a negative delta_0 and BREAKDOWN",
+         [good(negative)]),
+        ("bad_final_flag", "list entry O-1 carries no flag (flag count still L), then tiny_1x1x1",
+         [broken(small, model.load_packets(with_changes(small, observations=with_flags(small, {1, 3, 4})))),
+          good(tiny)]),
+        ("extra_flag", "L+1 flags in the observation list, then tiny_1x1x1",
+         [broken(small, model.load_packets(with_changes(small, observations=with_flags(small, {0, 1, 3, 5})))),
+          good(tiny)]),
+        ("camera_range", "a camera index equal to C in the observation list, then tiny_1x1x1",
+         [broken(small, model.load_packets(with_changes(
+             small, observations=[(small.cameras if o == 2 else camera, last)
+                                  for o, (camera, last) in enumerate(small.observations)]))),
+          good(tiny)]),
+        ("bad_length", "coupling packet ending one beat early, then tiny_1x1x1",
+         [broken(small, packets_replacing(
+             small, 1, model.packet(model.COUPLING, model.coupling_payload(small)[:-1]))),
+          good(tiny)]),
+        ("unknown_type", "a two-beat packet of type 0x09 inside a window, then tiny_1x1x1",
+         [broken(small, packets_with(small, 3, model.packet(0x09, [0x5A5A]))),
+          good(tiny)]),
+        ("no_config", "data packets and start with no configuration packet, then tiny_1x1x1",
+         [(beats_of(model.load_packets(small)[1:]), small, no_config_header),
+          good(tiny)]),
+    ]
+
+    tiny_result = ("CONVERGED", range(1, 7))
+    expected = {
+        "workload_full": [("CONVERGED", range(8, 13))],
+        "two_windows": [("CONVERGED", range(1, 41)), ("CONVERGED", range(1, 41))],
+        "tiny_1x1x1": [tiny_result],
+        "three_landmarks": [("CONVERGED", range(1, 21))],
+        "single_obs_full": [("ITERATION_CAP", [3])],
+        "alternating": [("ITERATION_CAP", [3])],
+        "medium": [("CONVERGED", range(2, 9))],
+        "rhs_zero": [("CONVERGED", [0])],
+        "rhs_tiny": [("CONVERGED", [0])],
+        "tol_zero_cap50": [("ITERATION_CAP", [50])],
+        "cap_zero": [("ITERATION_CAP", [0])],
+        "cap_one": [("ITERATION_CAP", [1])],
+        "negative_delta": [("BREAKDOWN", [0])],
+    }
+    for name in ("bad_final_flag", "extra_flag", "camera_range", "bad_length", "unknown_type", "no_config"):
+        expected[name] = [("CONFIG_ERROR", [0]), tiny_result]
+
+    failures = []
+    for name, purpose, segments in cases:
+        details = write_case(name, purpose, segments)
+        summary = ", ".join("%s after %d, %d load and %d result beats"
+                            % (d["status"], d["iterations"], d["load_beats"], d["result_beats"]) for d in details)
+        print("%-16s %s" % (name, summary))
+        if len(expected.get(name, [])) != len(details):
+            failures.append("%s has no expected result for every window" % name)
+        for detail, (status, iterations) in zip(details, expected.get(name, [])):
+            if detail["status"] != status or detail["iterations"] not in iterations:
+                failures.append("%s ended with %s after %d iterations"
+                                % (name, detail["status"], detail["iterations"]))
+
+    print("%.1f s" % (time.time() - started))
+    for failure in failures:
+        print("error: " + failure)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
