@@ -582,10 +582,7 @@ module khojak_pcg_tb;
                 if (first_offer_cycle < 0)
                     fail($sformatf("no solution packet seen for %s", where_now()));
                 measured_solve_cycles = first_offer_cycle - start_cycle;
-                // The cycle fields are outside the bit-exact result, so the
-                // count may differ from the port's by a few pipeline stages.
-                if (status_solve_cycles < measured_solve_cycles - 16
-                        || status_solve_cycles > measured_solve_cycles + 16)
+                if (status_solve_cycles != measured_solve_cycles)
                     fail($sformatf("status of %s gives %0d solve cycles, the bench counted %0d",
                                    where_now(), status_solve_cycles, measured_solve_cycles));
                 $display("[%0d] %s status %0d %s, %0d iterations, %0d solve cycles, longest iteration %0d cycles",
