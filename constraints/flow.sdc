@@ -1,0 +1,8 @@
+# Synthesis and layout constraints, with scan_en left free
+
+# No case analysis holds scan_en here. The shift paths into the scan inputs are then timed
+# at the core clock and get hold repair, and scan_en gets a buffer tree. Sign-off reads
+# func.sdc and shift.sdc, which hold scan_en in each mode.
+set constraints [file dirname [info script]]
+source [file join $constraints func_clock.sdc]
+source [file join $constraints func_ports.sdc]

@@ -1,0 +1,58 @@
+# Layout flow settings for khojak_pcg in ASAP7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = khojak_pcg
+export DESIGN_NICKNAME = khojak_pcg
+
+# Top parameter, passed to synthesis
+export LANES ?= 6
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+
+# The flow starts from the synthesized netlist, which the make include passes in.
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Three threshold flavors, regular first for taps, ties and fill
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MEMORY_MASTERS = fakeram7_256x256 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+MEMORY_LIBS = $(foreach master,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export ADDITIONAL_LEFS += $(foreach master,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, so every flop is
+# left as DFFHQN and swapped for SDFH after the floorplan. The platform resets
+# DONT_USE_CELLS after this file is read; override keeps this list.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASR* DHL* DLL*
+
+# Core sizing (flow/floorplan.tcl): the synthesized cell area grows by this factor up to
+# the routed design, and cells plus macros then fill this share of a core of this shape.
+# The margin to the die edge is a whole number of rows, sites and M4 and M5 tracks.
+export CELL_AREA_GROWTH = 1.25
+export TARGET_UTILIZATION = 62
+export CORE_WIDTH_TO_HEIGHT = 1.5
+export CORE_MARGIN = 2.16
+
+# Rows stop this far from every macro edge (um)
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Signals on M2 to M7 (M1 stays inside the cells), supplies on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
