@@ -1,0 +1,59 @@
+# The machine's tools behind the project's Makefile: gatesyn synthesizes, laypnr places
+# through the OpenROAD flow scripts (ORFS) in $(FLOW_HOME)
+
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES) LANES=$(LANES)
+ORFS = $(ORFS_MAKE) OPENROAD_EXE=$(LAYPNR)
+
+# One of the flow's variables, as the design configuration and the platform set it
+orfs_setting = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+orfs_results = $(abspath $(1))/results/asap7/$(DESIGN)/base
+
+# Synthesis reads the layout flow's libraries, barred cells and top parameters
+define synthesize
+	rm -f $@
+	SLOW_LIB_FILES="$(call orfs_setting,SLOW_LIB_FILES)" \
+	DONT_USE_CELLS="$(call orfs_setting,DONT_USE_CELLS)" \
+	VERILOG_TOP_PARAMS="$(call orfs_setting,VERILOG_TOP_PARAMS)" \
+	NUM_CORES=$(NUM_CORES) RTL_LIST=$(RTL_LIST) SDC=constraints/flow.sdc NETLIST=$@ \
+	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-4]|^(cells|registers|area) ' $(@D)/synth.log || true
+endef
+
+# ORFS would run Yosys for 1_2_yosys.v unless make is told with -o that the netlist and
+# its SDC are up to date. The SDC there only sources the committed one.
+define run_floorplan
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects
+	mkdir -p $(call orfs_results,$(@D))
+	cp $(SYNTH_NETLIST) $(call orfs_results,$(@D))/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/flow.sdc" > $(call orfs_results,$(@D))/1_2_yosys.sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+		-o $(call orfs_results,$(@D))/1_2_yosys.v -o $(call orfs_results,$(@D))/1_2_yosys.sdc floorplan
+	cp $(call orfs_results,$(@D))/2_floorplan.odb $(@D)/$(DESIGN).odb
+	cp $(call orfs_results,$(@D))/2_floorplan.sdc $(@D)/$(DESIGN).sdc
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$(@D)/$(DESIGN).def \
+		$(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+endef
+
+# Placement starts from the floorplan stage's database; do-place checks no dates.
+define run_place
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects
+	mkdir -p $(call orfs_results,$(@D))
+	cp $(FLOORPLAN_DIR)/$(DESIGN).odb $(call orfs_results,$(@D))/2_floorplan.odb
+	cp $(FLOORPLAN_DIR)/$(DESIGN).sdc $(call orfs_results,$(@D))/2_floorplan.sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) do-place
+	cp $(call orfs_results,$(@D))/3_place.odb $(@D)/$(DESIGN).odb
+	cp $(call orfs_results,$(@D))/3_place.sdc $(@D)/$(DESIGN).sdc
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$(@D)/$(DESIGN).def \
+		$(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+endef
+
+# The floorplan check reads the DEF in OpenROAD itself, with the flow's variables
+define check_floorplan
+	$(ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) WORK_HOME=$(abspath $(STAGE_DIR)/check) \
+		CHECK_DEF=$(abspath $(1)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+endef
