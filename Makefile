@@ -1,4 +1,4 @@
-# Synthesis, floorplan and placement of khojak_pcg in ASAP7
+# Synthesis and layout of khojak_pcg in ASAP7
 #
 # Each stage builds in its own folder under $(BUILD_DIR) and runs again only when the
 # content of its inputs changes. The tool commands are in tools/flow.mk.
@@ -13,6 +13,10 @@ STAGE_DIR = $(BUILD_DIR)/$(DESIGN)
 SYNTH_DIR = $(STAGE_DIR)/synth
 FLOORPLAN_DIR = $(STAGE_DIR)/floorplan
 PLACE_DIR = $(STAGE_DIR)/place
+CTS_DIR = $(STAGE_DIR)/cts
+GLOBAL_ROUTE_DIR = $(STAGE_DIR)/global_route
+ROUTE_DIR = $(STAGE_DIR)/route
+FINAL_DIR = $(STAGE_DIR)/final
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
@@ -22,11 +26,20 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place check-floorplan clean FORCE
+.PHONY: synth floorplan place cts global-route route final gds signoff-files check-floorplan clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
 place: $(PLACE_DIR)/$(DESIGN).def
+cts: $(CTS_DIR)/$(DESIGN).def
+global-route: $(GLOBAL_ROUTE_DIR)/$(DESIGN).def
+route: $(ROUTE_DIR)/$(DESIGN).def
+final: $(FINAL_DIR)/$(DESIGN).def
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+# The files that the sign-off configuration names
+signoff-files: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
+	@ls -l $^
 
 # Inputs of each stage
 RTL_ENTRIES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null)
@@ -35,7 +48,12 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) flow/config.mk tools/flow.mk tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk tools/flow.mk \
 	flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).odb flow/config.mk tools/flow.mk
+PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).odb flow/config.mk tools/flow.mk flow/scan_stitch.tcl
+LATE_SETTINGS = flow/config.mk flow/stages.mk tools/flow.mk
+CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).odb $(CONSTRAINTS) $(LATE_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl
+GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/global_route.tcl
+ROUTE_INPUTS = $(GLOBAL_ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS)
+FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/final.tcl
 
 # A stage's inputs.sha256 is rewritten only when the content of its inputs or settings
 # changes, so the stage behind it runs again only then.
@@ -49,6 +67,10 @@ endef
 $(eval $(call input_hash,$(SYNTH_DIR),$(SYNTH_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
 $(eval $(call input_hash,$(FLOORPLAN_DIR),$(FLOORPLAN_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
 $(eval $(call input_hash,$(PLACE_DIR),$(PLACE_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+$(eval $(call input_hash,$(CTS_DIR),$(CTS_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+$(eval $(call input_hash,$(GLOBAL_ROUTE_DIR),$(GLOBAL_ROUTE_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+$(eval $(call input_hash,$(ROUTE_DIR),$(ROUTE_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+$(eval $(call input_hash,$(FINAL_DIR),$(FINAL_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
 
 $(RTL_LIST):
 	@echo "The RTL file list $(RTL_LIST) is missing"; exit 1
@@ -64,6 +86,27 @@ $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/$(DESIGN).def
 $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 	$(run_place)
 
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/$(DESIGN).def
+$(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,$(PLACE_DIR),3_place,do-cts,4_cts)
+
+$(GLOBAL_ROUTE_DIR)/$(DESIGN).odb: $(GLOBAL_ROUTE_DIR)/$(DESIGN).def
+$(GLOBAL_ROUTE_DIR)/$(DESIGN).def: $(GLOBAL_ROUTE_DIR)/inputs.sha256
+	$(call run_stage,$(CTS_DIR),4_cts,do-5_1_grt,5_1_grt)
+
+# Detailed routing and filler cells
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).def
+$(ROUTE_DIR)/$(DESIGN).def: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,$(GLOBAL_ROUTE_DIR),5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
+
+# Final report, netlist and DEF, then the GDS from that DEF
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/$(DESIGN).def
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha256
+	$(run_final)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
+	$(run_gds)
+
 # Floorplan and scan targets, on the placed design unless CHECK_DEF names another layout
 CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 
@@ -74,3 +117,10 @@ clean:
 	rm -rf $(STAGE_DIR)
 
 FORCE:
+
+# Tests: the command that CI runs
+include tools/tools.mk
+
+.PHONY: test
+test:
+	scripts/run_tests.sh

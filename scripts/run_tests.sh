@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Test entry point: every step runs, each prints its result, the summary closes the run
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=${BUILD_DIR:-build}
+logs=$build/tests
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-18s %4d s\n' "$name" $((SECONDS - started))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-18s %4d s  (log %s)\n' "$name" $((SECONDS - started)) "$logs/$name.log"
+        tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Sources and documents
+step design-json python3 scripts/make_design_json.py --check
+step model python3 -m pytest -q model
+
+# Unit benches
+step unit-fp32 make -C tests/unit/fp32 BUILD_DIR="$root/$build/unit/fp32" MUL_COUNT=2000000 ADD_COUNT=2000000 DIV_COUNT=1000000
+step unit-lanes env LANES_BUILD_DIR="$root/$build/unit/lanes" bash tests/unit/lanes/run.sh
+step unit-ports make -C tests/unit/ports BUILD_DIR="$root/$build/unit/ports"
+
+# Sign-off on the RTL: lock, design, bench, coverage and mutants
+step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"
+
+# Layout at full size through placement
+step tools make tool-check
+step place make place
+step place-slack python3 scripts/check_stage_slack.py place "$build/khojak_pcg/place/reports/asap7/khojak_pcg/base/3_detailed_place.rpt" signoff/pending
+step floorplan-check make check-floorplan
+step signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
+
+echo "tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
