@@ -210,18 +210,13 @@ module pcg_load_port (
     reg [7:0] beat_index;
     reg [3:0] beat_part;
     reg [7:0] final_index;
+    reg       nine_parts;
+    reg       six_parts;
     reg       complete;
 
-    // Beats per word: nine coupling parts, six camera block parts, else one
-    reg [3:0] final_part;
-
-    always @* begin
-        case (kind)
-            KIND_COUPLING: final_part = 4'd8;
-            KIND_CAMERA:   final_part = 4'd5;
-            default:       final_part = 4'd0;
-        endcase
-    end
+    // A word takes nine beats in the coupling packet, six in the camera
+    // block packet and one beat elsewhere
+    wire [3:0] final_part = {nine_parts, six_parts, 1'b0, six_parts};
 
     wire kind_data = (kind >= KIND_COUPLING) & (kind <= KIND_LIST);
     wire final_beat = (beat_index == final_index) & (beat_part == final_part);
@@ -256,12 +251,16 @@ module pcg_load_port (
             beat_index <= 8'd0;
             beat_part <= 4'd0;
             final_index <= 8'd0;
+            nine_parts <= 1'b0;
+            six_parts <= 1'b0;
             complete <= 1'b0;
         end else if (header) begin
             kind <= header_kind;
             beat_index <= 8'd0;
             beat_part <= 4'd0;
             final_index <= header_final_index;
+            nine_parts <= (in_type[2:0] == KIND_COUPLING);
+            six_parts <= (in_type[2:0] == KIND_CAMERA);
             complete <= 1'b0;
         end else if (write_beat) begin
             if (final_beat) begin
