@@ -384,6 +384,37 @@ def test_overflowing_delta_is_not_finite():
     assert not m.is_finite(result.delta_0)
 
 
+def decoupled(camera_block, camera_inverse, rhs):
+    window = make_window(cameras=1, counts=(1,), tol=0.001)
+    return changed(window, camera_blocks=[upper(camera_block)], camera_inverses=[upper(camera_inverse)],
+                   couplings=[[[m.POSITIVE_ZERO] * 3 for _ in range(6)]], rhs=[binary32(rhs)])
+
+
+def test_overflowing_step_sizes_are_not_finite():
+    alpha = decoupled(2.0 ** -120 * np.eye(6), 2.0 ** -10 * np.eye(6), [2.0 ** 20] * 6)
+    result = m.solve(alpha)
+    assert (result.status, result.iterations) == (m.NOT_FINITE, 0)
+    assert m.is_finite(result.delta_0)
+
+    beta = decoupled(np.diag([2.0 ** -70, 2.0 ** 62, 1, 1, 1, 1]), 2.0 ** -10 * np.eye(6),
+                     [1.0, 2.0 ** -66, 0, 0, 0, 0])
+    result = m.solve(beta)
+    assert (result.status, result.iterations) == (m.NOT_FINITE, 1)
+    assert m.is_finite(result.delta)
+    assert m.to_float(result.delta) / m.to_float(result.delta_0) >= 2.0 ** 128
+
+
+def test_x_update_flushes_and_overflows():
+    low = m.solve(decoupled(6.0 * np.eye(6), np.eye(6), [1.0] * 5 + [1.9 * 2.0 ** -126]))
+    assert (low.status, low.iterations) == (m.CONVERGED, 1)
+    assert low.x[0][5] == m.POSITIVE_ZERO
+    assert all(v == bits(1.0 / 6.0) for v in low.x[0][:5])
+
+    high = m.solve(decoupled(2.0 ** -120 * np.eye(6), np.eye(6), [2.0 ** 10] * 6))
+    assert (high.status, high.iterations) == (m.CONVERGED, 1)
+    assert all(v == m.INFINITY for v in high.x[0])
+
+
 # Packets
 
 def field(word, high, low):

@@ -9,6 +9,7 @@ module khojak_pcg_tb;
     localparam [259:0] EMPTY_ENTRY = {260{1'b1}};
     localparam [255:0] STATUS_MASK = {{88{1'b1}}, {72{1'b0}}, {96{1'b1}}};
     localparam integer RESET_CYCLES = 4;
+    localparam integer MAX_SHAPES = 8;
 
     // clock
     reg clk;
@@ -76,6 +77,7 @@ module khojak_pcg_tb;
     integer expect_end [0:MAX_WINDOWS-1];
     integer coupling_header [0:MAX_WINDOWS-1];
     integer window_cameras [0:MAX_WINDOWS-1];
+    integer window_landmarks [0:MAX_WINDOWS-1];
     integer window_observations [0:MAX_WINDOWS-1];
     integer window_cap [0:MAX_WINDOWS-1];
 
@@ -134,6 +136,14 @@ module khojak_pcg_tb;
     integer status_lanes;
     integer run_lanes;
     integer measured_solve_cycles;
+
+    // zero-iteration solves by window shape
+    integer shape_count;
+    integer shape_bounded;
+    integer shape_cameras [0:MAX_SHAPES-1];
+    integer shape_landmarks [0:MAX_SHAPES-1];
+    integer shape_observations [0:MAX_SHAPES-1];
+    integer shape_cycles [0:MAX_SHAPES-1];
 
     function automatic string status_name(input integer code);
         case (code)
@@ -225,6 +235,7 @@ module khojak_pcg_tb;
             load_begin[0] = 0;
             coupling_header[0] = -1;
             window_cameras[0] = 0;
+            window_landmarks[0] = 0;
             window_observations[0] = 0;
             window_cap[0] = 0;
             for (index = 0; index < load_count; index = index + 1) begin
@@ -233,6 +244,7 @@ module khojak_pcg_tb;
                     packet_type = beat[7:0];
                     if (packet_type == 8'h01) begin
                         window_cameras[window] = {24'd0, beat[23:16]};
+                        window_landmarks[window] = {23'd0, beat[40:32]};
                         window_observations[window] = {21'd0, beat[58:48]};
                         window_cap[window] = {16'd0, beat[79:64]};
                     end
@@ -247,6 +259,7 @@ module khojak_pcg_tb;
                         load_begin[window] = index + 1;
                         coupling_header[window] = -1;
                         window_cameras[window] = 0;
+                        window_landmarks[window] = 0;
                         window_observations[window] = 0;
                         window_cap[window] = 0;
                     end else if (index + 1 < load_count) begin
@@ -546,6 +559,75 @@ module khojak_pcg_tb;
         end
     endtask
 
+    // The cycle fields are not bit-exact, so we hold them to bounds that any
+    // schedule meets. A completed iteration needs at least 90 C + 36 O + 9 L
+    // lane products (the spec's product count without the beta x p products,
+    // which the first iteration skips), and the lanes do at most LANES a
+    // cycle. A zero-iteration solve that reached the threshold test has at
+    // least the setup and tail of any later solve of the same shape, so the
+    // iterations of that later solve fill the rest of its cycles. A solve
+    // ended by p . q or a step size also holds one partial iteration.
+    task automatic check_cycle_fields;
+        integer cameras;
+        integer landmarks;
+        integer observations;
+        integer least;
+        integer shape;
+        integer reference;
+        integer covered;
+        reg threshold_tested;
+        begin
+            cameras = window_cameras[window_index];
+            landmarks = window_landmarks[window_index];
+            observations = window_observations[window_index];
+            threshold_tested = status_code == 0 || status_code == 1;
+
+            if (status_longest >= status_solve_cycles)
+                fail($sformatf("status of %s gives a longest iteration of %0d cycles in a solve of %0d",
+                               where_now(), status_longest, status_solve_cycles));
+
+            if (status_iterations == 0) begin
+                if (threshold_tested && status_longest != 0)
+                    fail($sformatf("status of %s gives a longest iteration of %0d cycles after zero iterations",
+                                   where_now(), status_longest));
+            end else begin
+                least = (90 * cameras + 36 * observations + 9 * landmarks + status_lanes - 1) / status_lanes;
+                if (status_longest < least)
+                    fail($sformatf("status of %s gives a longest iteration of %0d cycles, below the %0d that %0d lanes need",
+                                   where_now(), status_longest, least, status_lanes));
+            end
+
+            // shape of the window
+            reference = -1;
+            for (shape = 0; shape < shape_count; shape = shape + 1)
+                if (shape_cameras[shape] == cameras && shape_landmarks[shape] == landmarks
+                        && shape_observations[shape] == observations)
+                    reference = shape;
+
+            if (status_iterations == 0 && threshold_tested) begin
+                if (reference < 0) begin
+                    if (shape_count == MAX_SHAPES)
+                        fail($sformatf("more than %0d window shapes end after zero iterations", MAX_SHAPES));
+                    reference = shape_count;
+                    shape_count = shape_count + 1;
+                    shape_cameras[reference] = cameras;
+                    shape_landmarks[reference] = landmarks;
+                    shape_observations[reference] = observations;
+                    shape_cycles[reference] = 0;
+                end
+                if (status_solve_cycles > shape_cycles[reference])
+                    shape_cycles[reference] = status_solve_cycles;
+            end else if (status_iterations > 0 && reference >= 0) begin
+                covered = threshold_tested ? status_iterations : status_iterations + 1;
+                shape_bounded = shape_bounded + 1;
+                if (covered * status_longest < status_solve_cycles - shape_cycles[reference])
+                    fail($sformatf("status of %s gives %0d iterations of at most %0d cycles, which cannot fill %0d solve cycles less the %0d of a zero-iteration solve",
+                                   where_now(), status_iterations, status_longest, status_solve_cycles,
+                                   shape_cycles[reference]));
+            end
+        end
+    endtask
+
     task automatic finish_window;
         integer load_cycles;
         begin
@@ -585,6 +667,7 @@ module khojak_pcg_tb;
                 if (status_solve_cycles != measured_solve_cycles)
                     fail($sformatf("status of %s gives %0d solve cycles, the bench counted %0d",
                                    where_now(), status_solve_cycles, measured_solve_cycles));
+                check_cycle_fields;
                 $display("[%0d] %s status %0d %s, %0d iterations, %0d solve cycles, longest iteration %0d cycles",
                          cycle, where_now(), status_code, status_name(status_code), status_iterations,
                          measured_solve_cycles, status_longest);
@@ -665,25 +748,29 @@ module khojak_pcg_tb;
         end
     endtask
 
+    // The zero-iteration cases come first, so that they bound the cycle
+    // fields of the longer solves of medium after them.
     task automatic test_stop_rules;
-        string names [0:5];
+        string names [0:12];
         integer index;
-        integer window;
         begin
             names[0] = "rhs_zero";
             names[1] = "rhs_tiny";
-            names[2] = "tol_zero_cap50";
-            names[3] = "cap_zero";
+            names[2] = "cap_zero";
+            names[3] = "tol_zero_cap50";
             names[4] = "cap_one";
-            names[5] = "negative_delta";
-            for (index = 0; index < 6; index = index + 1) begin
-                load_case(names[index]);
-                for (window = 0; window < window_count; window = window + 1) begin
-                    run_window(window);
-                    if (status_code == 4)
-                        fail($sformatf("%s ended with ZERO_CURVATURE", where_now()));
-                end
-            end
+            names[5] = "tol_zero_unit_scale";
+            names[6] = "negative_delta";
+            names[7] = "zero_curvature";
+            names[8] = "negative_curvature";
+            names[9] = "not_finite_data";
+            names[10] = "not_finite_step";
+            names[11] = "x_range";
+            names[12] = "beta_underflow";
+            for (index = 0; index < 13; index = index + 1)
+                run_case(names[index]);
+            if (shape_bounded == 0)
+                fail("no zero-iteration solve bounded the cycle fields of a later one");
         end
     endtask
 
@@ -724,6 +811,15 @@ module khojak_pcg_tb;
                 fail("res_ready was held low with no result beat offered");
             $display("[%0d] res_ready held low for 200 cycles, a beat offered in %0d of them",
                      cycle, hold_valid_cycles);
+
+            // hold with two solution beats left, so the status beat queues behind them
+            load_case("cap_one");
+            hold_after_beats = window_cameras[0] - 2;
+            hold_valid_cycles = 0;
+            run_window(0);
+            if (hold_valid_cycles == 0)
+                fail("res_ready was held low before the last solution beat with no beat offered");
+            $display("[%0d] res_ready held low for 200 cycles with two solution beats left", cycle);
         end
     endtask
 
@@ -871,6 +967,8 @@ module khojak_pcg_tb;
         status_lanes = 0;
         run_lanes = -1;
         measured_solve_cycles = 0;
+        shape_count = 0;
+        shape_bounded = 0;
         case_name = "";
 
         if (!$value$plusargs("test=%s", test_name))
@@ -904,6 +1002,7 @@ module khojak_pcg_tb;
         end else if (test_name == "pipeline_edges") begin
             run_case("tiny_1x1x1");
             run_case("three_landmarks");
+            run_case("odd_landmarks");
             run_case("single_obs_full");
         end else if (test_name == "alternating") begin
             run_case("alternating");

@@ -105,6 +105,68 @@ def medium_window():
     return random_window(14, 16, spread_counts(rng, 64, 256), 0.01, 20)
 
 
+# Hand-made windows
+
+NO_COUPLING = [[model.POSITIVE_ZERO] * 3 for _ in range(6)]
+OVERFLOWING_HALF = 1.5 ** 0.5 * 2.0 ** 63.5
+
+
+def decoupled(window, camera_block, camera_inverse, rhs):
+    """Every camera gets the same diagonal-like blocks and b, and no observation couples them."""
+    return with_changes(window, camera_blocks=[upper_triangle(camera_block)] * window.cameras,
+                        camera_inverses=[upper_triangle(camera_inverse)] * window.cameras,
+                        couplings=[NO_COUPLING] * window.observation_count,
+                        rhs=[binary32(rhs)] * window.cameras)
+
+
+def with_entry(upper, index, value):
+    changed = list(upper)
+    changed[index] = value
+    return changed
+
+
+def not_finite_windows(tiny):
+    """tiny_1x1x1 with a non-finite value in b, M^-1, E and B in turn, then finite data whose r . z overflows."""
+    positive = upper_triangle(np.eye(6) + 0.1)
+    ones = [model.ONE] * 6
+    coupling = [list(row) for row in tiny.couplings[0]]
+    coupling[5][2] = model.CANONICAL_NAN
+    return [
+        # every z element is +inf, so delta_0 is +inf rather than a NaN
+        with_changes(tiny, camera_inverses=[positive], rhs=[ones[:4] + [model.INFINITY, model.ONE]]),
+        # M^-1[5][5] x b[5] is inf x 0
+        with_changes(tiny, camera_inverses=[with_entry(positive, 20, model.INFINITY)], rhs=[ones[:5] + [0]]),
+        with_changes(tiny, couplings=[coupling]),
+        with_changes(tiny, camera_blocks=[with_entry(tiny.camera_blocks[0], 20, model.INFINITY)]),
+        # b[0]^2 = b[1]^2 = 1.5 x 2^127, so only their sum overflows
+        decoupled(tiny, np.eye(6), np.eye(6), [OVERFLOWING_HALF, OVERFLOWING_HALF, 0, 0, 0, 0]),
+    ]
+
+
+def step_overflow_windows(tiny):
+    """alpha = 2^130 in the first iteration, then beta = 2^130 after it."""
+    alpha = decoupled(tiny, 2.0 ** -120 * np.eye(6), 2.0 ** -10 * np.eye(6), [2.0 ** 20] * 6)
+    # r moves almost all of its length into the element whose curvature is 2^132 times larger
+    beta = decoupled(tiny, np.diag([2.0 ** -70, 2.0 ** 62, 1, 1, 1, 1]), 2.0 ** -10 * np.eye(6),
+                     [1.0, 2.0 ** -66, 0, 0, 0, 0])
+    return [alpha, beta]
+
+
+def x_range_windows(tiny):
+    """alpha x p underflows in one element, then overflows in all six."""
+    # alpha = 1/6 and p[5] = 1.9 x 2^-126 give a significand product above 2 and
+    # a product exponent below 2^-126 even after normalization, so x[5] flushes
+    low = decoupled(tiny, 6.0 * np.eye(6), np.eye(6), [1.0] * 5 + [1.9 * 2.0 ** -126])
+    high = decoupled(tiny, 2.0 ** -120 * np.eye(6), np.eye(6), [2.0 ** 10] * 6)
+    return [low, high]
+
+
+def beta_underflow_window(tiny):
+    """After one iteration only r[1] = -2^-63 is left, so beta = 2^-126 / 4 flushes to zero."""
+    return with_changes(decoupled(tiny, np.diag([1, 2, 1, 1, 1, 1]), np.eye(6), [2.0, 2.0 ** -63, 0, 0, 0, 0]),
+                        tol=0)
+
+
 # Case writing
 
 def beats_of(packets):
@@ -214,6 +276,15 @@ def main():
     negative = with_changes(tiny, rhs=[[model.ONE] + [0] * 5],
                             camera_inverses=[[single(-1.0)] + tiny.camera_inverses[0][1:]])
 
+    flat = with_changes(small, camera_blocks=[[0] * 21] * small.cameras,
+                        couplings=[NO_COUPLING] * small.observation_count)
+    concave = with_changes(small, camera_blocks=[upper_triangle(-np.eye(6))] * small.cameras,
+                           camera_inverses=[upper_triangle(np.eye(6))] * small.cameras,
+                           couplings=[NO_COUPLING] * small.observation_count)
+    odd_rng = np.random.default_rng(15)
+    odd_first = random_window(16, 8, spread_counts(odd_rng, 33, 99), 0.001, 20)
+    odd_second = random_window(17, 5, [2, 12, 3, 1, 5, 4, 6, 2, 10], 0.001, 20)
+
     no_config_header = dict(cameras=0, landmarks=0, observations=0, tol=0, cap=0)
 
     cases = [
@@ -243,6 +314,22 @@ def main():
          [good(with_changes(medium, cap=1))]),
         ("negative_delta", "indefinite M^-1 gives a negative delta_0 and BREAKDOWN",
          [good(negative)]),
+        ("zero_curvature", "three_landmarks with B = 0 and no coupling, so p . q = 0 ends with ZERO_CURVATURE",
+         [good(flat)]),
+        ("negative_curvature", "three_landmarks with B = -I, M^-1 = I and no coupling, so p . q < 0 is BREAKDOWN",
+         [good(concave)]),
+        ("tol_zero_unit_scale", "medium with tol = 0 and cap 50 at unit scale, ended by an underflowed p . q",
+         [good(with_changes(medium, tol=0, cap=50))]),
+        ("not_finite_data", "tiny_1x1x1 with an infinity in b, M^-1, E (a NaN) or B, then an overflowing r . z",
+         [good(window) for window in not_finite_windows(tiny)]),
+        ("not_finite_step", "alpha overflows in the first iteration, then beta after the first iteration",
+         [good(window) for window in step_overflow_windows(tiny)]),
+        ("x_range", "alpha x p underflows to zero in one element of x, then overflows to infinity",
+         [good(window) for window in x_range_windows(tiny)]),
+        ("beta_underflow", "beta below 2^-126 flushes to zero, so the second direction is z alone",
+         [good(beta_underflow_window(tiny))]),
+        ("odd_landmarks", "33 and then 9 landmarks, so every pass ends on a single inverse, O = 99 and 45",
+         [good(odd_first), good(odd_second)]),
         ("bad_final_flag", "list entry O-1 carries no flag (flag count still L), then tiny_1x1x1",
          [broken(small, model.load_packets(with_changes(small, observations=with_flags(small, {1, 3, 4})))),
           good(tiny)]),
@@ -281,6 +368,14 @@ def main():
         "cap_zero": [("ITERATION_CAP", [0])],
         "cap_one": [("ITERATION_CAP", [1])],
         "negative_delta": [("BREAKDOWN", [0])],
+        "zero_curvature": [("ZERO_CURVATURE", [0])],
+        "negative_curvature": [("BREAKDOWN", [0])],
+        "tol_zero_unit_scale": [("ZERO_CURVATURE", range(1, 50))],
+        "not_finite_data": [("NOT_FINITE", [0])] * 5,
+        "not_finite_step": [("NOT_FINITE", [0]), ("NOT_FINITE", [1])],
+        "x_range": [("CONVERGED", [1])] * 2,
+        "beta_underflow": [("CONVERGED", [2])],
+        "odd_landmarks": [("CONVERGED", range(1, 21))] * 2,
     }
     for name in ("bad_final_flag", "extra_flag", "camera_range", "bad_length", "unknown_type", "no_config"):
         expected[name] = [("CONFIG_ERROR", [0]), tiny_result]
@@ -290,13 +385,29 @@ def main():
         details = write_case(name, purpose, segments)
         summary = ", ".join("%s after %d, %d load and %d result beats"
                             % (d["status"], d["iterations"], d["load_beats"], d["result_beats"]) for d in details)
-        print("%-16s %s" % (name, summary))
+        print("%-20s %s" % (name, summary))
         if len(expected.get(name, [])) != len(details):
             failures.append("%s has no expected result for every window" % name)
         for detail, (status, iterations) in zip(details, expected.get(name, [])):
             if detail["status"] != status or detail["iterations"] not in iterations:
                 failures.append("%s ended with %s after %d iterations"
                                 % (name, detail["status"], detail["iterations"]))
+
+    # what the status alone does not show
+    low, high = [model.solve(window) for window in x_range_windows(tiny)]
+    if low.x[0][5] != model.POSITIVE_ZERO or not all(model.is_finite(v) and not model.is_zero(v) for v in low.x[0][:5]):
+        failures.append("x_range window 1 does not flush x[5] alone")
+    if not all(model.is_infinite(v) for v in high.x[0]):
+        failures.append("x_range window 2 does not overflow x")
+    unknown = not_finite_windows(tiny)
+    if model.solve(unknown[0]).delta_0 != model.INFINITY:
+        failures.append("not_finite_data window 1 does not give delta_0 = +inf")
+    half = unknown[4].rhs[0][0]
+    if not model.is_finite(model.fmul(half, half)) or model.solve(unknown[4]).delta_0 != model.INFINITY:
+        failures.append("not_finite_data window 5 does not overflow in the sum of r . z alone")
+    first = model.solve(with_changes(beta_underflow_window(tiny), cap=1))
+    if model.is_zero(first.delta) or not model.is_zero(model.fdiv(first.delta, first.delta_0)):
+        failures.append("beta_underflow does not flush beta")
 
     print("%.1f s" % (time.time() - started))
     for failure in failures:
