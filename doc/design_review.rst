@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it (ordinary operation, limits, errors and
 mode changes, and the budgets). A second reading of the plan added the cases
 S1 to S3. Every finding below was shown with a failing case, and the plan in
-:doc:`specification` carries each fix. A finding is closed when the test or run
+the specification carries each fix. A finding is closed when the test or run
 named for it exists and passes. The last column says where that stands.
 
 .. list-table::
@@ -29,17 +29,18 @@ named for it exists and passes. The last column says where that stands.
        observations, a full window of single-observation landmarks) and an
        assertion in the sequencer that nothing issues on a clear ready bit. A
        run at ``LANES`` 2.
-     - open
+     - closed: ``pipeline_edges`` passes at LANES 6 and 2, and the assertion never fires
    * - R2
      - With one vector adder the scatter takes 6 cycles an observation and an
        iteration about 10,200 cycles.
      - high
-     - ceil(LANES/3) adders of its own in the vector unit; a tree that never
-       drains between steps.
+     - Two adders of its own in the vector unit at every lane count (the
+       plan's ceil(LANES/3) is two at six lanes, and one more at two or three
+       lanes costs little); a tree that never drains between steps.
      - Workload ``FIGURE iteration_cycles``; bench run ``alternating`` (2 and 32
        observations a landmark); an assertion that no adder is claimed twice
        in a cycle.
-     - open
+     - closed: 7,396 cycles against 8,000; ``alternating`` passes
    * - R3
      - Whole-row trees leave lanes idle unless ``LANES`` divides 6, and 7 or 8
        lanes can't meet the budget at all.
@@ -48,14 +49,14 @@ named for it exists and passes. The last column says where that stands.
        legal from 2 to 6.
      - Lane-array unit test at 2 to 6 lanes (cycles per job); workload
        iteration cycles at the chosen ``LANES`` and at 2.
-     - open
+     - closed: the unit bench sustains 6/LANES cycles a job at 2 to 6 lanes; 21,257 cycles at LANES 2
    * - R4
      - Nine products on six lanes take two cycles, so the inverse costs 512
        cycles an iteration instead of 384.
      - medium
      - Two landmarks' inverses pack into three ROW3 jobs.
      - Cycles per step from the workload run.
-     - open
+     - open: the landmark pass measured within 6 cycles of 6,528 once, outside the committed runs
    * - R5
      - Eight macros and four channels in one north row need 326 um of a core
        about 340 um wide.
@@ -63,7 +64,7 @@ named for it exists and passes. The last column says where that stands.
      - CB0 stands over CB1 with CB2 beside them; the row needs about 293 um.
      - The floorplan script at the chosen outline and at the ``LANES`` 2
        outline, with check_placement and the CI floorplan check.
-     - open
+     - open: passes at the LANES 6 outline; the LANES 2 outline is not run
    * - R6
      - A 62% outline sized from synthesis ends near 66% after scan, hold
        buffers, tree and repair.
@@ -72,7 +73,7 @@ named for it exists and passes. The last column says where that stands.
        clock pins tapped early and delay cells allowed for hold.
      - Utilization at synthesis, after placement (CI script) and after
        routing; hold buffer count after the clock tree.
-     - open
+     - open: 61.4% after placement; routed figure pending
    * - R7
      - An observation's column straddles two macros of a triad, and two of the
        straddling reads cross channels.
@@ -90,7 +91,7 @@ named for it exists and passes. The last column says where that stands.
      - Bench run ``reset_output`` (reset under held back-pressure), run
        ``reset_solve`` (configuration beat in the first cycle after reset);
        gate-level runs from random starts.
-     - open
+     - open: the RTL runs pass; gate-level runs pending
    * - R9
      - b = 0 gives 0/0 in alpha; a flushed b or tol = 0 reach 0/0 later.
      - high
@@ -98,7 +99,7 @@ named for it exists and passes. The last column says where that stands.
        and on each delta' before beta; a cap of 0 returns x = 0.
      - Bench run ``stop_rules`` (b = 0, b x 2^-70, tol = 0 with cap 50, cap 0,
        cap 1); the reference model's self-test.
-     - open
+     - closed: every case passes with its expected status
    * - R9b
      - Found while generating the R9 cases: with tol = 0 and cap 50 on a
        window at unit scale, the residual falls about tenfold an iteration,
@@ -108,18 +109,19 @@ named for it exists and passes. The last column says where that stands.
      - medium
      - None yet. A zero p . q can't tell underflow from a singular system,
        because a flushed product and an exact zero look alike.
-     - The model's self-test keeps the unit-scale case and its outcome; the
-       bench case ``tol_zero_cap50`` uses b scaled by 2^32 and reaches the cap.
-     - open
+     - Case ``tol_zero_unit_scale`` in bench run ``stop_rules`` (ends with
+       ``ZERO_CURVATURE`` after 43 iterations, bit-exact with the model); case
+       ``tol_zero_cap50`` uses b scaled by 2^32 and reaches the cap.
+     - open: case ``tol_zero_unit_scale`` documents the outcome
    * - R10
      - A reset in the middle of a packet leaves both neighbours mid-packet.
      - medium
      - The reset aborts both streams; the neighbours' rules are in
-       :doc:`interface`; the load port checks each packet's type and length.
+       the interface document; the load port checks each packet's type and length.
      - Bench runs ``reset_load`` (reset at beat 1,000 of the coupling packet)
        and ``reset_output`` (after 10 solution beats), each followed by a
        transfer in the first cycle after reset.
-     - open
+     - closed
    * - R11
      - A beat transfers on the first edge of a reset.
      - high
@@ -127,7 +129,7 @@ named for it exists and passes. The last column says where that stands.
        two edges belong to the aborted window.
      - Bench run ``reset_load`` with both handshakes high at the reset, beat
        counts on both sides.
-     - open
+     - closed: two beats on e0 and e1, the first new beat on f2
    * - R12
      - Nothing checks the observation list: a missing final flag hangs the
        solve, one flag too many wraps, a camera index of 20 with 16 cameras
@@ -136,7 +138,7 @@ named for it exists and passes. The last column says where that stands.
      - The load port checks entry count, flag count, the final flag and the
        camera index range.
      - Bench run ``bad_packets``; the load port's unit test.
-     - open
+     - closed
    * - R13
      - Pipeline registers without an enable stay on ungated branches, about a
        quarter of all flops.
@@ -145,7 +147,7 @@ named for it exists and passes. The last column says where that stands.
        after a read.
      - The gating-share script on the netlist; the idle window of the power
        script.
-     - open
+     - open: 97.1% of flops gated; the idle power window is pending
    * - R14
      - With a four-stage adder or a radix-2 divider the step size takes 44 or
        52 cycles against 40.
@@ -153,14 +155,14 @@ named for it exists and passes. The last column says where that stands.
      - Three-stage adder, radix-4 divider, split 18 + 1 + 16 + 3.
      - fp32_add and fp32_div synthesized alone at SS and 851 ps; the 40-cycle
        bound checked in simulation.
-     - open
+     - open: both units meet about 700 ps a stage synthesized alone; not placed alone
    * - R15
      - The kit's macro models are an empty stub or OR writes into the old word,
        so every rewrite reads wrong data.
      - medium
      - Our own behavioural models with the kit's pins.
      - Bench run ``two_windows`` (two windows in a row on the same block).
-     - open
+     - closed
    * - S1
      - An indefinite M^-1 gives delta_0 = -1, and -1 <= -1e-6 reports
        convergence with x = 0.
@@ -169,7 +171,7 @@ named for it exists and passes. The last column says where that stands.
        before the convergence test; in the specification and the model.
      - Case ``negative_delta`` in bench run ``stop_rules``; the model's
        self-test.
-     - open
+     - closed
    * - S2
      - Beats accepted after the first reset edge are erased, so a neighbour
        that restarts early loses its configuration beat.
@@ -179,7 +181,7 @@ named for it exists and passes. The last column says where that stands.
        belong to the aborted window.
      - Bench run ``reset_load`` (``ld_ready`` timing around the reset); the
        load port's unit test.
-     - open
+     - closed
    * - S3
      - A reset between the solution and the status packet leaves a complete
        solution without a status, which the neighbour pairs with the next
@@ -188,4 +190,4 @@ named for it exists and passes. The last column says where that stands.
      - The state-update engine discards everything since the last accepted
        status packet.
      - Bench run ``reset_output`` (reset while the status beat is held back).
-     - open
+     - closed

@@ -5,7 +5,7 @@ These notes are for the engineers who place two ``khojak_pcg`` blocks in the
 mapping accelerator. The block is hardened flat, with its 18 SRAM macros inside,
 and is delivered as GDS, LEF, Liberty at the slow (SS, 0.63 V, 100 C) and fast
 (FF) corners, the routed netlist, SPEF and the SDC of both modes. The ports and
-packets are in :doc:`interface`.
+packets are in the interface document.
 
 Placement and pins
 ------------------
@@ -46,7 +46,7 @@ Reset
 cycles. The block needs no reset sequence beyond that, and a reset of one block
 alone is allowed at any time. What the neighbours must do around a reset
 (restart with a configuration packet, discard a result without its status) is
-in :doc:`interface`, section "Reset".
+in the interface document, section "Reset".
 
 Scan
 ----

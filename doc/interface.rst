@@ -6,8 +6,7 @@ engine loads the window through the load stream on the west edge, the block
 solves it, and the solution and a status packet leave through the result stream
 on the east edge to the state-update engine. This document gives everything that
 is visible at the ports, so that a testbench can be written from it. The
-arithmetic and its order are in the specification (:doc:`specification`,
-section "Arithmetic").
+arithmetic and its order are in the specification, section "Arithmetic".
 
 Ports
 -----

@@ -13,7 +13,7 @@ Precision? Accuracy Parameterizable Linear Equation Solvers for Model
 Predictive Control", section 2.5, with a block-Jacobi preconditioner and with
 the order of every operation fixed here, so that the hardware and the
 reference model agree bit for bit. The ports and packets are in
-:doc:`interface`.
+the interface document.
 
 Problem
 -------
@@ -189,7 +189,8 @@ Module                 Function
 ``pcg_lane_array``     ``LANES`` multipliers, the row buffer and a six-adder
                        reduction tree
 ``pcg_vector_unit``    the two vector memories, scatter read-modify-write of q
-                       with forwarding, the element-wise adds, x += alpha p
+                       with forwarding on two adders of its own, the
+                       element-wise adds, x += alpha p
 ``pcg_dot_divide``     p . q and r . z accumulation, threshold, stop tests,
                        the divides for alpha and beta
 ``pcg_sequencer``      step state machine, landmark pipeline, memory addressing,
@@ -294,7 +295,7 @@ ASAP7 scan flop has one.
 ``rst_n`` is registered beside the load pins (the first reset stage) and then
 by one register in each unit (the second stage), so every unit leaves reset on
 the same edge. ``ld_ready`` and ``res_valid`` are cleared from the first stage,
-one edge ahead of the rest, which gives the port timing of :doc:`interface`.
+one edge ahead of the rest, which gives the port timing of the interface document.
 
 Clock gating has one level. Every register group sits behind its own
 ``pcg_clock_gate``, and a valid bit travels with the data through every
@@ -356,23 +357,33 @@ other macro, fed from points that model the chip's bumps.
 Targets
 -------
 
-===============================================  =====================================
-Target                                           Measured by
-===============================================  =====================================
-851 ps at SS (0.63 V, 100 C), hold at FF,        the sign-off command (timing)
-25 ps and 8 ps uncertainty, 5% OCV, both modes
-port budgets (ld 340 ps, res 425 ps, shift 3 ns)  the sign-off command (sdc, timing)
-iteration cycles, 45,000 / LANES + 500           the workload run's FIGURE lines, a
-                                                 goal of the sign-off configuration
-IR drop 3%, signals at or below M7               the sign-off command (ir, routing)
-insertion delay 380 ps to every sink             project script
-62% utilization, 3:2 outline, pin sides,          project script in CI
-macro orientation, chains, layers
-SLVT at most 28% of cells                        project script
-90% of flops behind clock gates                  project script
-idle at most 15% and loading at most 40% of      project power script over windows
-full-load standard-cell power                    of the workload run
-===============================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Measured by
+   * - 851 ps at SS (0.63 V, 100 C), hold at FF, 25 ps and 8 ps
+       uncertainty, 5% OCV, both modes
+     - the sign-off command (timing)
+   * - port budgets (ld 340 ps, res 425 ps, shift 3 ns)
+     - the sign-off command (sdc, timing)
+   * - iteration cycles, 45,000 / LANES + 500
+     - the workload run's FIGURE lines, a goal of the sign-off configuration
+   * - IR drop 3%, signals at or below M7
+     - the sign-off command (ir, routing)
+   * - insertion delay 380 ps to every sink
+     - project script
+   * - 62% utilization, 3:2 outline, pin sides, macro orientation, chains,
+       layers
+     - project script in CI
+   * - SLVT at most 28% of cells
+     - project script
+   * - 90% of flops behind clock gates
+     - project script
+   * - idle at most 15% and loading at most 40% of full-load standard-cell
+       power
+     - project power script over windows of the workload run
 
 Figures that rest on the macros' single, typical-only timing view are
 estimates, and the documents that quote them say so.

@@ -28,7 +28,7 @@ run follows the table.
      -
      -
      - 9,109 (LANES 6), 8,285 (LANES 2)
-     - :doc:`trial_synthesis`
+     - Trial synthesis
    * - first placement, LANES 6
      - 0463bf8
      - detailed placement
@@ -38,4 +38,4 @@ run follows the table.
      - 0.10 (placer's estimate)
      - not routed
      - 11,763 placed, 61.4% utilization
-     - :doc:`first_placement`
+     - First placement
