@@ -6,7 +6,6 @@ create_clock -name clk -period 851 [get_ports clk]
 # so each stage is held to about 700 ps of logic here
 set_clock_uncertainty -setup 151 [get_clocks clk]
 
-# Operands leave the caller's registers and arrive late in the cycle
 # Callers drive the operands from their own registers through at most a small mux
 set_input_delay 150 -clock clk [delete_from_list [all_inputs] [get_ports {clk rst}]]
 set_output_delay 425 -clock clk [all_outputs]
