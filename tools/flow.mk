@@ -1,5 +1,5 @@
-# The machine's tools behind the project's Makefile: gatesyn synthesizes, laypnr places
-# through the OpenROAD flow scripts (ORFS) in $(FLOW_HOME)
+# The machine's tools behind the project's Makefile: gatesyn synthesizes, laypnr places,
+# builds the clock tree and routes through the OpenROAD flow scripts (ORFS) in $(FLOW_HOME)
 
 GATESYN := gatesyn
 LAYPNR := $(shell command -v laypnr)
@@ -48,8 +48,58 @@ define run_place
 	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) do-place
 	cp $(call orfs_results,$(@D))/3_place.odb $(@D)/$(DESIGN).odb
 	cp $(call orfs_results,$(@D))/3_place.sdc $(@D)/$(DESIGN).sdc
+	cp $(call orfs_results,$(@D))/$(DESIGN).scan $(@D)/$(DESIGN).scan
 	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$(@D)/$(DESIGN).def \
 		$(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+endef
+
+# A later stage: $(1) the stage folder it starts from, $(2) the name ORFS gives that
+# database, $(3) the ORFS steps, $(4) the name of the database they leave
+define run_stage
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects
+	mkdir -p $(call orfs_results,$(@D))
+	cp $(1)/$(DESIGN).odb $(call orfs_results,$(@D))/$(2).odb
+	cp $(1)/$(DESIGN).sdc $(call orfs_results,$(@D))/$(2).sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) $(3)
+	cp $(call orfs_results,$(@D))/$(4).odb $(@D)/$(DESIGN).odb
+	cp $(call orfs_results,$(@D))/$(4).sdc $(@D)/$(DESIGN).sdc
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$(@D)/$(DESIGN).def \
+		$(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+endef
+
+# The ECO script loads the routed design itself through the flow's load.tcl.
+define run_eco
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects
+	mkdir -p $(call orfs_results,$(@D))
+	cp $(ROUTE_DIR)/$(DESIGN).odb $(call orfs_results,$(@D))/5_route.odb
+	cp $(ROUTE_DIR)/$(DESIGN).sdc $(call orfs_results,$(@D))/5_route.sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(call orfs_results,$(@D))/5_eco.odb $(@D)/$(DESIGN).odb
+	cp $(call orfs_results,$(@D))/5_eco.sdc $(@D)/$(DESIGN).sdc
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$(@D)/$(DESIGN).def \
+		$(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+endef
+
+# The final report writes the DEF (without routing obstructions) and the netlist itself.
+define run_final
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/$(DESIGN).gds
+	mkdir -p $(call orfs_results,$(@D))
+	cp $(ECO_DIR)/$(DESIGN).odb $(call orfs_results,$(@D))/5_route.odb
+	cp $(ECO_DIR)/$(DESIGN).sdc $(call orfs_results,$(@D))/5_route.sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) do-finish
+	for kind in odb sdc v; do cp $(call orfs_results,$(@D))/6_final.$$kind $(@D)/$(DESIGN).$$kind; done
+	cp $(PLACE_DIR)/$(DESIGN).scan $(@D)/$(DESIGN).scan
+	cp $(call orfs_results,$(@D))/6_final.def $(@D)/$(DESIGN).def
+endef
+
+# The flow's KLayout merge reads the LEFs relative to the DEF, so it streams in the
+# stage's own results folder.
+define run_gds
+	rm -f $@
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) do-gds
+	cp $(call orfs_results,$(@D))/6_final.gds $@
 endef
 
 # The floorplan check reads the DEF in OpenROAD itself, with the flow's variables

@@ -44,7 +44,11 @@ foreach {name value} $env(VERILOG_TOP_PARAMS) {
 read_rtl -top khojak_pcg {*}$parameters {*}$files
 read_sdc -read_dir /opt/signoff $env(SDC)
 
-synthesize
+# The inner stages guide the equivalence check (tools/equivalence.mk) and leave the
+# netlist as it is.
+set stages [file join [file dirname $env(NETLIST)] stages]
+file delete -force $stages
+synthesize -stages $stages
 
 report_results
 report_cell_usage
