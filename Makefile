@@ -16,6 +16,7 @@ PLACE_DIR = $(STAGE_DIR)/place
 CTS_DIR = $(STAGE_DIR)/cts
 GLOBAL_ROUTE_DIR = $(STAGE_DIR)/global_route
 ROUTE_DIR = $(STAGE_DIR)/route
+ECO_DIR = $(STAGE_DIR)/eco
 FINAL_DIR = $(STAGE_DIR)/final
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
@@ -26,7 +27,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts global-route route final gds signoff-files check-floorplan clean FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds signoff-files check-floorplan clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
@@ -34,6 +35,7 @@ place: $(PLACE_DIR)/$(DESIGN).def
 cts: $(CTS_DIR)/$(DESIGN).def
 global-route: $(GLOBAL_ROUTE_DIR)/$(DESIGN).def
 route: $(ROUTE_DIR)/$(DESIGN).def
+eco: $(ECO_DIR)/$(DESIGN).def
 final: $(FINAL_DIR)/$(DESIGN).def
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -53,7 +55,8 @@ LATE_SETTINGS = flow/config.mk flow/stages.mk tools/flow.mk
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).odb $(CONSTRAINTS) $(LATE_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/global_route.tcl
 ROUTE_INPUTS = $(GLOBAL_ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS)
-FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/final.tcl
+ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/eco.tcl tools/routed_repair.tcl
+FINAL_INPUTS = $(ECO_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/final.tcl
 
 # A stage's inputs.sha256 is rewritten only when the content of its inputs or settings
 # changes, so the stage behind it runs again only then.
@@ -70,6 +73,7 @@ $(eval $(call input_hash,$(PLACE_DIR),$(PLACE_INPUTS),LANES=$(LANES) NUM_CORES=$
 $(eval $(call input_hash,$(CTS_DIR),$(CTS_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
 $(eval $(call input_hash,$(GLOBAL_ROUTE_DIR),$(GLOBAL_ROUTE_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
 $(eval $(call input_hash,$(ROUTE_DIR),$(ROUTE_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+$(eval $(call input_hash,$(ECO_DIR),$(ECO_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
 $(eval $(call input_hash,$(FINAL_DIR),$(FINAL_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
 
 $(RTL_LIST):
@@ -99,8 +103,13 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).def
 $(ROUTE_DIR)/$(DESIGN).def: $(ROUTE_DIR)/inputs.sha256
 	$(call run_stage,$(GLOBAL_ROUTE_DIR),5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
 
+# Timing repair on extracted wires of the routed design
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/$(DESIGN).def
+$(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/inputs.sha256
+	$(run_eco)
+
 # Final report, netlist and DEF, then the GDS from that DEF
-$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/$(DESIGN).def
+$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).v: $(FINAL_DIR)/$(DESIGN).def
 $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha256
 	$(run_final)
 
@@ -124,3 +133,8 @@ include tools/tools.mk
 .PHONY: test
 test:
 	scripts/run_tests.sh
+
+
+# Equivalence of the synthesized, placed and final netlists with the RTL
+include tools/equivalence.mk
+.PHONY: equivalence-synth equivalence-place equivalence-final

@@ -56,3 +56,15 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Scan chains, stitched by location after global placement. Each chain covers a strip of
+# the core in this many columns (an even count, so that both ends are at the south edge).
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_COLUMNS = 4
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_CHAINS_FILE = $(RESULTS_DIR)/$(DESIGN_NAME).scan
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Settings of the stages from the clock tree to the GDS. They are kept apart so that a
+# change there reruns only those stages.
+include $(FLOW_DIR)/stages.mk

@@ -16,6 +16,10 @@ set sliver 14.0
 set least_middle_band 40.0
 set track 0.048
 
+# Macros that would abut stand this far apart instead. Abutting macros put their pins and
+# obstructions closer than the M1 to M4 spacing rules allow.
+set macro_gap 1.008
+
 # Macro groups by master, count and instance name (the RTL may add a prefix to the path)
 set groups {
     coupling         {fakeram7_256x256 9 {u_coupling_(\d+)}}
@@ -75,8 +79,8 @@ lassign [size_of [dict get $macros landmark_inverse 0]] inverse_width inverse_he
 set coupling_count [dict size [dict get $macros coupling]]
 set north_count [expr {($coupling_count + 1) / 2}]
 set south_count [expr {$coupling_count - $north_count}]
-set north_span [expr {$north_count * $coupling_width + (($north_count + 1) / 2) * $channel}]
-set south_span [expr {$south_count * $coupling_width + (($south_count + 1) / 2) * $channel}]
+set north_span [expr {$north_count * $coupling_width + (($north_count + 1) / 2) * ($channel + $macro_gap) - $macro_gap}]
+set south_span [expr {$south_count * $coupling_width + (($south_count + 1) / 2) * ($channel + $macro_gap) - $macro_gap}]
 
 if {![llength [$block getRows]]} {
     # Core size from the synthesized area
@@ -166,7 +170,7 @@ for {set index 0} {$index < $coupling_count} {incr index} {
         set column [expr {$index - $north_count}]
         set y $y0
     }
-    set x [expr {$x0 + ($column / 2) * (2 * $coupling_width + $channel)}]
+    set x [expr {$x0 + ($column / 2) * (2 * $coupling_width + $channel + $macro_gap)}]
     if {$column % 2} {
         set x [expr {$x + $coupling_width + $channel}]
         set orient R0
@@ -179,7 +183,7 @@ for {set index 0} {$index < $coupling_count} {incr index} {
 # Camera blocks in the north-east: block 0 over block 1 at the edge, block 2 across a channel
 set camera_x [expr {$x1 - $camera_width}]
 lassign [place_on_track [dict get $macros camera_block 0] $camera_x [expr {$y1 - $camera_height}] R0] x y
-place_on_track [dict get $macros camera_block 1] $x [expr {$y - $camera_height}] R0
+place_on_track [dict get $macros camera_block 1] $x [expr {$y - $camera_height - $macro_gap}] R0
 place_on_track [dict get $macros camera_block 2] [expr {$x - $channel - $camera_width}] $y MY
 
 # Vectors in the south-east, facing a channel
@@ -194,9 +198,9 @@ set gap_east [expr {$gap_west + $pin_gap}]
 set inverse_x $gap_east
 set stack_x [expr {$inverse_x + $inverse_width + $channel}]
 lassign [place_on_track [dict get $macros landmark_inverse 0] $inverse_x $y0 MY] x y
-place_on_track [dict get $macros landmark_inverse 1] $x [expr {$y + $inverse_height}] MY
+place_on_track [dict get $macros landmark_inverse 1] $x [expr {$y + $inverse_height + $macro_gap}] MY
 lassign [place_on_track [dict get $macros landmark_inverse 2] $stack_x $y0 R0] x y
-place_on_track [dict get $macros observation_list 0] $x [expr {$y + $inverse_height}] R0
+place_on_track [dict get $macros observation_list 0] $x [expr {$y + $inverse_height + $macro_gap}] R0
 
 # Placed macro boxes (um)
 set boxes {}

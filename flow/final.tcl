@@ -1,0 +1,4 @@
+# Final report: resistance of the M8 and M9 straps, from the kit's extraction rules
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
