@@ -728,16 +728,16 @@ module khojak_pcg_tb;
         real idle_start_ns;
         real idle_end_ns;
         integer window;
+        integer workload_longest;
         begin
             load_case("workload_full");
             for (window = 0; window < window_count; window = window + 1)
                 run_window(window);
+            workload_longest = status_longest;
             idle(20);
             idle_start_ns = edge_ns;
             idle(2000);
             idle_end_ns = edge_ns;
-            $display("FIGURE lanes %0d", status_lanes);
-            $display("FIGURE iteration_cycles %0d", status_longest);
             $display("FIGURE cycles %0d", measured_solve_cycles);
             $display("FIGURE load_start_ns %0.3f", window_load_ns);
             $display("FIGURE load_end_ns %0.3f", window_start_ns);
@@ -745,6 +745,15 @@ module khojak_pcg_tb;
             $display("FIGURE solve_end_ns %0.3f", window_offer_ns);
             $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
             $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
+
+            // Runs of one-observation landmarks set the longest iteration, not the mean
+            run_case("uneven_full");
+            $display("FIGURE workload_iteration_cycles %0d", workload_longest);
+            $display("FIGURE uneven_iteration_cycles %0d", status_longest);
+            if (status_longest > workload_longest)
+                workload_longest = status_longest;
+            $display("FIGURE lanes %0d", status_lanes);
+            $display("FIGURE iteration_cycles %0d", workload_longest);
         end
     endtask
 
