@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it (ordinary operation, limits, errors and
 mode changes, and the budgets). A second reading of the plan added the cases
-S1 to S3. Every finding below was shown with a failing case, and the plan in
+S1 to S5. Every finding below was shown with a failing case, and the plan in
 the specification carries each fix. A finding is closed when the test or run
 named for it exists and passes. The last column says where that stands.
 
@@ -40,7 +40,7 @@ named for it exists and passes. The last column says where that stands.
      - Workload ``FIGURE iteration_cycles``; bench run ``alternating`` (2 and 32
        observations a landmark); an assertion that no adder is claimed twice
        in a cycle.
-     - closed: 7,396 cycles against 8,000; ``alternating`` passes
+     - closed: 7,470 cycles against 8,000 (``uneven_full``; 7,396 on ``workload_full``); ``alternating`` passes
    * - R3
      - Whole-row trees leave lanes idle unless ``LANES`` divides 6, and 7 or 8
        lanes can't meet the budget at all.
@@ -191,3 +191,27 @@ named for it exists and passes. The last column says where that stands.
        status packet.
      - Bench run ``reset_output`` (reset while the status beat is held back).
      - closed
+   * - S4
+     - With the plan's fallback to a four-stage adder and two partial sums,
+       p . q delivers one camera row a cycle at six lanes but two partial sums
+       absorb one row every two cycles, so the step size arrives about 70
+       cycles after the last product against 40.
+     - medium
+     - The adder keeps three stages, so the fallback is not used. The
+       specification states that a four-stage adder would also need p . q
+       issued at one row every two cycles.
+     - ``fp32_add`` synthesized alone at three stages (R14); the assertion of
+       at most 27 cycles from the last dot row to the step register in the dot
+       and divide unit, active in every bench run.
+     - closed: the fallback is not built; the assertion holds in every run
+       and fails in ``two_windows`` with its bound lowered to 5 cycles
+   * - S5
+     - A full window of 224 one-observation landmarks and 32 of 25: with fixed
+       lags, each short landmark could wait for its t_j, adding about 1,680
+       cycles to an iteration.
+     - medium
+     - None needed: the ready bits and the landmark pipeline keep the short
+       landmarks issuing.
+     - Case ``uneven_full`` in the workload run, which reports the longer of
+       its two windows as ``FIGURE iteration_cycles``.
+     - closed: 7,470 cycles against 8,000 at LANES 6

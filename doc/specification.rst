@@ -261,6 +261,15 @@ merge levels of four interleaved partial sums with a three-stage adder), 1 to
 transfer, 16 for the radix-4 divider and 3 for the broadcast. Alpha and beta
 reach every lane and the vector unit through registered fan-out stages.
 
+The adder has three stages, and the bound depends on it. With a four-stage
+adder, two interleaved partial sums would each take a new row only every four
+cycles, so at six lanes, where p . q delivers one camera row a cycle, the
+accumulation would end about 30 cycles after the last product and miss the
+bound, and four partial sums would give 44 cycles. A four-stage adder would
+therefore also need p . q issued at one camera row every two cycles (32 more
+cycles an iteration at six lanes). Because the interleave is part of the
+summation order, that change would reach the reference model too.
+
 Schedule and budget
 -------------------
 
