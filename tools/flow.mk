@@ -102,6 +102,24 @@ define run_gds
 	cp $(call orfs_results,$(@D))/6_final.gds $@
 endef
 
+# Hand-off views, one session a corner (flow/views.tcl)
+define run_views
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+		libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
+		[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
+		VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_LIB_FILES="$$libraries" VIEW_ODB=$(FINAL_DIR)/$(DESIGN).odb \
+		VIEW_SDC=constraints/views.sdc SET_RC_TCL="$(call orfs_setting,SET_RC_TCL)" \
+		RCX_RULES="$(call orfs_setting,RCX_RULES)" \
+		$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+		|| { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds $(@D)/
+	cp constraints/func_clock.sdc constraints/func_ports.sdc constraints/views.sdc $(@D)/
+	touch $@
+endef
+
 # The floorplan check reads the DEF in OpenROAD itself, with the flow's variables
 define check_floorplan
 	$(ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) WORK_HOME=$(abspath $(STAGE_DIR)/check) \
