@@ -18,6 +18,7 @@ GLOBAL_ROUTE_DIR = $(STAGE_DIR)/global_route
 ROUTE_DIR = $(STAGE_DIR)/route
 ECO_DIR = $(STAGE_DIR)/eco
 FINAL_DIR = $(STAGE_DIR)/final
+VIEWS_DIR = $(STAGE_DIR)/views
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
@@ -27,7 +28,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts global-route route eco final gds signoff-files check-floorplan clean FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views signoff-files check-floorplan clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
@@ -38,6 +39,7 @@ route: $(ROUTE_DIR)/$(DESIGN).def
 eco: $(ECO_DIR)/$(DESIGN).def
 final: $(FINAL_DIR)/$(DESIGN).def
 gds: $(FINAL_DIR)/$(DESIGN).gds
+views: $(VIEWS_DIR)/done
 
 # The files that the sign-off configuration names
 signoff-files: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
@@ -115,6 +117,10 @@ $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha256
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 	$(run_gds)
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
+$(VIEWS_DIR)/done: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl constraints/views.sdc
+	$(run_views)
 
 # Floorplan and scan targets, on the placed design unless CHECK_DEF names another layout
 CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def

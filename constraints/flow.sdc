@@ -5,4 +5,5 @@
 # func.sdc and shift.sdc, which hold scan_en in each mode.
 set constraints [file dirname [info script]]
 source [file join $constraints func_clock.sdc]
+source [file join $constraints func_boundary.sdc]
 source [file join $constraints func_ports.sdc]

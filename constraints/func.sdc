@@ -7,4 +7,5 @@ source [file join $constraints func_clock.sdc]
 # its enable.
 set_case_analysis 0 [get_ports scan_en]
 
+source [file join $constraints func_boundary.sdc]
 source [file join $constraints func_ports.sdc]

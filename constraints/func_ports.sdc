@@ -2,9 +2,6 @@
 
 source /opt/signoff/sdc.tcl
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-
 set outside [at_mean_arrival clk]
 
 # Load stream, west edge (reset arrives with it)

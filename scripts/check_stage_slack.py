@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on negative setup slack of a flow stage unless signoff/pending lists it."""
+"""Fails on negative setup or hold slack of a flow stage unless signoff/pending lists it."""
 
 import pathlib
 import re
@@ -16,27 +16,41 @@ def pending_keys(path):
     return keys
 
 
+def last_figure(text, patterns):
+    for pattern in patterns:
+        found = re.findall(pattern, text, re.M)
+        if found:
+            return float(found[-1])
+    return None
+
+
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_stage_slack.py STAGE REPORT PENDING")
+    if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "--hold"):
+        print("usage: check_stage_slack.py STAGE REPORT PENDING [--hold]")
         return 2
-    stage, report, pending = sys.argv[1:]
+    stage, report, pending = sys.argv[1:4]
+    checks = [("setup", [r"^worst slack max (\S+)", r"^wns max (\S+)"])]
+    if len(sys.argv) == 5:
+        checks.append(("hold", [r"^worst slack min (\S+)"]))
+
     text = pathlib.Path(report).read_text()
-    found = re.findall(r"^wns max (\S+)", text, re.M)
-    if not found:
-        print(f"FAIL {stage}: no 'wns max' line in {report}")
-        return 1
-    wns = float(found[-1])
-    key = f"flow_setup_{stage}"
-    if wns >= 0:
-        print(f"PASS {stage}: setup WNS {wns:.2f} ps")
-        return 0
-    listed = pending_keys(pending).get(key)
-    if listed:
-        print(f"PENDING {stage}: setup WNS {wns:.2f} ps, listed as {key}: {listed}")
-        return 0
-    print(f"FAIL {stage}: setup WNS {wns:.2f} ps and {pending} has no row {key}")
-    return 1
+    listed = pending_keys(pending)
+    failed = False
+    for kind, patterns in checks:
+        slack = last_figure(text, patterns)
+        if slack is None:
+            print(f"FAIL {stage}: no {kind} slack line in {report}")
+            failed = True
+            continue
+        key = f"flow_{kind}_{stage}"
+        if slack >= 0:
+            print(f"PASS {stage}: {kind} slack {slack:.2f} ps")
+        elif key in listed:
+            print(f"PENDING {stage}: {kind} slack {slack:.2f} ps, listed as {key}: {listed[key]}")
+        else:
+            print(f"FAIL {stage}: {kind} slack {slack:.2f} ps and {pending} has no row {key}")
+            failed = True
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# The flow's slack and DRC checks on small made-up reports: each must pass a clean one
+# and fail a bad one
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$(mktemp -d "${TMPDIR:-/tmp}/khojak-checks.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+failed=0
+
+expect() {
+    local want=$1 what=$2
+    shift 2
+    local status=0
+    "$@" > "$work/out" 2>&1 || status=$?
+    local got=pass
+    [ "$status" -ne 0 ] && got=fail
+    if [ "$got" = "$want" ]; then
+        printf 'ok    %-44s %s\n' "$what" "$(tail -n 1 "$work/out")"
+    else
+        printf 'WRONG %-44s expected %s, got %s: %s\n' "$what" "$want" "$got" "$(tail -n 1 "$work/out")"
+        failed=1
+    fi
+}
+
+# pending lists
+echo "# none" > "$work/pending_empty"
+printf 'flow_setup_cts -3.0 ps, made up\nflow_route_drc 2 shorts, made up\n' > "$work/pending_listed"
+
+# stage reports
+printf 'worst slack max 12.5\nworst slack min 3.1\n' > "$work/clean.rpt"
+printf 'worst slack max -3.0\nworst slack min 3.1\n' > "$work/late.rpt"
+printf 'worst slack max 12.5\nworst slack min -0.4\n' > "$work/early.rpt"
+printf 'tns max 0.0\n' > "$work/no_slack.rpt"
+slack=$root/scripts/check_stage_slack.py
+expect pass "clean setup and hold" python3 "$slack" cts "$work/clean.rpt" "$work/pending_empty" --hold
+expect fail "negative setup, not listed" python3 "$slack" cts "$work/late.rpt" "$work/pending_empty"
+expect pass "negative setup, listed" python3 "$slack" cts "$work/late.rpt" "$work/pending_listed"
+expect fail "negative hold, not listed" python3 "$slack" cts "$work/early.rpt" "$work/pending_listed" --hold
+expect fail "no slack line" python3 "$slack" cts "$work/no_slack.rpt" "$work/pending_empty"
+expect fail "missing report" python3 "$slack" cts "$work/none.rpt" "$work/pending_empty"
+
+# router log and DRC report
+printf '[INFO DRT-0199]   Number of violations = 7.\n[INFO DRT-0199]   Number of violations = 0.\n' > "$work/clean.log"
+: > "$work/clean_drc.rpt"
+printf '[INFO DRT-0199]   Number of violations = 2.\n' > "$work/dirty.log"
+printf 'violation type: Short\n  srcs: net1 net2\nviolation type: Metal Spacing\n  srcs: net3\n' > "$work/dirty_drc.rpt"
+printf 'routing finished\n' > "$work/no_count.log"
+drc=$root/scripts/check_route_drc.py
+expect pass "no violations" python3 "$drc" "$work/clean.log" "$work/clean_drc.rpt" "$work/pending_empty"
+expect fail "violations, not listed" python3 "$drc" "$work/dirty.log" "$work/dirty_drc.rpt" "$work/pending_empty"
+expect pass "violations, listed" python3 "$drc" "$work/dirty.log" "$work/dirty_drc.rpt" "$work/pending_listed"
+expect fail "report and log disagree" python3 "$drc" "$work/dirty.log" "$work/clean_drc.rpt" "$work/pending_listed"
+expect fail "no count in the log" python3 "$drc" "$work/no_count.log" "$work/clean_drc.rpt" "$work/pending_empty"
+
+exit $failed
