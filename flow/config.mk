@@ -34,8 +34,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 
 # Core sizing (flow/floorplan.tcl): the synthesized cell area grows by this factor up to
 # the routed design, and cells plus macros then fill this share of a core of this shape.
-# The margin to the die edge is a whole number of rows, sites and M4 and M5 tracks.
-export CELL_AREA_GROWTH = 1.25
+# The margin to the die edge is a whole number of rows, sites and M4 and M5 tracks. The
+# first routed design grew by 1.27 (10,042 um2 synthesized, 12,792 um2 routed with taps),
+# so the factor keeps half a point of utilization in hand.
+export CELL_AREA_GROWTH = 1.30
 export TARGET_UTILIZATION = 62
 export CORE_WIDTH_TO_HEIGHT = 1.5
 export CORE_MARGIN = 2.16

@@ -17,9 +17,11 @@ proc fail {name text} {
 
 # A check that stops with an error has failed
 proc check {name body} {
+    set started [clock milliseconds]
     if {[catch {uplevel 1 $body} message]} {
         fail $name "could not run: $message"
     }
+    puts [format "  %s took %.1f s" $name [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
 
 proc setting {name} {

@@ -44,12 +44,25 @@ step four-state bash tools/four_state.sh "$outside/four_state"
 # Sign-off on the RTL: lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"
 
+# The project's own flow checks on made-up reports
+step flow-checks bash tests/checks/run.sh
+
 # Layout at full size through placement
 step tools make tool-check
 step place make place
 step place-slack python3 scripts/check_stage_slack.py place "$build/khojak_pcg/place/reports/asap7/khojak_pcg/base/3_detailed_place.rpt" signoff/pending
 step floorplan-check make check-floorplan
 step signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
+
+# Clock tree, routing, the timing ECO, the final report and the GDS
+step route make gds
+stages=$build/khojak_pcg
+step route-drc python3 scripts/check_route_drc.py "$stages/route/logs/asap7/khojak_pcg/base/5_2_route.log" \
+    "$stages/route/reports/asap7/khojak_pcg/base/5_route_drc.rpt" signoff/pending
+step eco-slack python3 scripts/check_stage_slack.py eco "$stages/eco/logs/asap7/khojak_pcg/base/5_4_eco.log" signoff/pending --hold
+step final-slack python3 scripts/check_stage_slack.py final "$stages/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
+step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/final/khojak_pcg.scan" "$outside/scan"
+step views make views
 
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
