@@ -62,6 +62,8 @@ step route-drc python3 scripts/check_route_drc.py "$stages/route/logs/asap7/khoj
 step eco-slack python3 scripts/check_stage_slack.py eco "$stages/eco/logs/asap7/khojak_pcg/base/5_4_eco.log" signoff/pending --hold
 step final-slack python3 scripts/check_stage_slack.py final "$stages/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
 step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/final/khojak_pcg.scan" "$outside/scan"
+step equivalence make equivalence-final
+step equivalence-fails make equivalence-mutant
 step views make views
 
 echo "tests: $passed passed, $failed failed"
