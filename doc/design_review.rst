@@ -64,7 +64,8 @@ named for it exists and passes. The last column says where that stands.
      - CB0 stands over CB1 with CB2 beside them; the row needs about 293 um.
      - The floorplan script at the chosen outline and at the ``LANES`` 2
        outline, with check_placement and the CI floorplan check.
-     - open: passes at the LANES 6 outline; the LANES 2 outline is not run
+     - closed: the floorplan check passes at the LANES 6 outline (342.3 by
+       228.4 um) and at the LANES 2 outline (338.9 by 226.0 um)
    * - R6
      - A 62% outline sized from synthesis ends near 66% after scan, hold
        buffers, tree and repair.
@@ -73,7 +74,9 @@ named for it exists and passes. The last column says where that stands.
        clock pins tapped early and delay cells allowed for hold.
      - Utilization at synthesis, after placement (CI script) and after
        routing; hold buffer count after the clock tree.
-     - open: 61.4% after placement; routed figure pending
+     - closed: 61.5% routed, with the outline sized from the measured
+       growth of 1.27 (62.3% on the first routed design, sized at 1.25);
+       1,533 hold buffers after the clock tree
    * - R7
      - An observation's column straddles two macros of a triad, and two of the
        straddling reads cross channels.
@@ -82,7 +85,10 @@ named for it exists and passes. The last column says where that stands.
        triad merge in the band below.
      - Coupling read paths in the placed timing report; congestion map at
        global route.
-     - open
+     - closed: on the routed design at SS, macro to field register +294.6 ps,
+       field register to the triad merge +144.9 ps, into the macros +111.8 ps;
+       at global route 0.4% of the die is above capacity and detailed
+       routing ends with no violation
    * - R8
      - With ``res_ready`` held low the output group's gate is off, so a reset
        gives those flops no edge and a stale beat leaves afterwards.
@@ -155,7 +161,9 @@ named for it exists and passes. The last column says where that stands.
      - Three-stage adder, radix-4 divider, split 18 + 1 + 16 + 3.
      - fp32_add and fp32_div synthesized alone at SS and 851 ps; the 40-cycle
        bound checked in simulation.
-     - open: both units meet about 700 ps a stage synthesized alone; not placed alone
+     - closed: both units meet about 700 ps a stage synthesized alone, and
+       every instance meets 851 ps at SS in the routed design; neither was
+       placed alone
    * - R15
      - The kit's macro models are an empty stub or OR writes into the old word,
        so every rewrite reads wrong data.

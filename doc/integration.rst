@@ -7,6 +7,14 @@ and is delivered as GDS, LEF, Liberty at the slow (SS, 0.63 V, 100 C) and fast
 (FF) corners, the routed netlist, SPEF and the SDC of both modes. The ports and
 packets are in the interface document.
 
+``make views`` builds the set in ``build/khojak_pcg/views/``: the GDS, the
+abstract LEF, ``khojak_pcg_slow.lib`` and ``khojak_pcg_fast.lib``, the routed
+netlist, the SPEF and the functional constraints. Each Liberty model is written
+in a session that has only its own corner loaded, from constraints without the
+outside drivers (``constraints/views.sdc``), so the models carry no driver
+delay of ours and the fast model keeps the fast clock-to-output delays. The
+scan-shift constraints are in ``constraints/shift.sdc``.
+
 Placement and pins
 ------------------
 

@@ -332,10 +332,12 @@ Floorplan and power grid
 
 The core is about 3:2. Utilization counts standard cells (taps included, fill
 and decap left out) and macros over the core area, on the routed design, and
-must come to 62%. Scan, hold buffers, the clock tree and repair add about a
-quarter to the synthesized cell area, so the outline is the synthesized area
-times 1.25 plus 35,375 um2 of macros, divided by 0.62. At the planned size that
-is about 350 by 233 um. The data flows from west to east::
+must come to 62% at most. Scan, hold buffers, the clock tree and repair add
+about a quarter to the synthesized cell area. The first routed design grew
+from 10,042 um2 synthesized to 12,792 um2 routed (1.27), so the outline is the
+synthesized cell area times 1.30 plus 35,375 um2 of macros, divided by 0.62,
+on a core of 3:2. At ``LANES`` 6 that gives a core of 342.3 by 228.4 um, which
+the routed design fills to 61.5%. The data flows from west to east::
 
  +------------------------------------------------------------------------+
  | E0  E1  E2  E3  E4       (coupling, pins into channels)   CB2  CB0/CB1 |

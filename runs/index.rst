@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty; hold is at the fast
-corner. Placement runs use ideal clocks and estimated wires. A record of each
-run follows the table.
+corner. Placement runs use ideal clocks and estimated wires, routed runs
+extracted wires. A record of each run follows the table. ``signoff.csv`` holds
+the figures of the last full sign-off run and is written by ``signoff run
+signoff/khojak_pcg.toml --record``.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +41,23 @@ run follows the table.
      - not routed
      - 11,763 placed, 61.4% utilization
      - First placement
+   * - first full pass, outline at 1.25
+     - 1b873fe
+     - GDS
+     - +15.6 (flow, after the ECO)
+     - 0
+     - +5.9 (flow)
+     - 1,771 tracks over the adjusted capacity, none short
+     - 0
+     - 12,792 with taps, 62.3% utilization
+     - First full pass
+   * - first full pass, outline at 1.30, signed off
+     - 57a6429
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +20.0 (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 294 tracks over the adjusted capacity, none short
+     - 0
+     - 12,736 with taps (12,491 at sign-off), 61.5% utilization
+     - First full pass
