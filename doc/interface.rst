@@ -119,7 +119,8 @@ M_i^-1, each as three 256-bit parts, lowest first. A word holds the upper
 triangle row by row: (0,0), (0,1), ... (0,5), (1,1), ... (1,5), (2,2), ...
 (5,5) as floats 0 to 20. Bits 767:672 are ignored.
 
-*Right-hand side.* Payload beat i carries b_i[0] to b_i[5] as floats 0 to 5.
+*Right-hand side.* Payload beat i carries b_i[0] to b_i[5] as floats 0 to 5. Bits
+255:192 are ignored.
 
 *Observation list.* Payload beat a carries list entries 4a to 4a+3 in bits
 31:0, entry 4a+h in bits 8h+7:8h. An entry holds the camera index in bits 6:0

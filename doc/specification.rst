@@ -316,6 +316,16 @@ example the output registers while ``res_ready`` is held low). At least 90% of
 the flops must be behind gates. Operand registers load only on valid work, and
 a lane with no product in a cycle holds its multiplier inputs.
 
+The write bus is isolated by memory group for the same reason. Its data
+crosses the die from the west edge to every macro, and at first one 256-bit
+register drove all 18 macros' inputs, so that while a window loaded the bus
+trees took half of the standard-cell power. The bus now keeps coupling beats
+and the other packets on separate registers, and its last stage has one data
+register for each group (the three coupling triads, the landmark inverses,
+the camera blocks, the vectors and the list), each behind its own gate. A beat
+then toggles only the wires towards the memories it fills. The vector memories'
+top 64 bits are written as zero during the load.
+
 The SRAM clock pins hang on the register tree, ungated, so one tree with one
 gate level reaches every sink within 380 ps. The trunk runs on the upper signal
 layers with low-threshold buffers, because the farthest sinks lie about 360 um

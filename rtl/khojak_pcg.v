@@ -79,7 +79,13 @@ module khojak_pcg #(
     wire         wr_valid;
     wire [4:0]   wr_memory;
     wire [7:0]   wr_address;
-    wire [255:0] wr_data;
+    wire [255:0] wr_triad0_data;
+    wire [255:0] wr_triad1_data;
+    wire [255:0] wr_triad2_data;
+    wire [191:0] wr_landmark_data;
+    wire [255:0] wr_camera_data;
+    wire [191:0] wr_vector_data;
+    wire [31:0]  wr_list_data;
     wire [5:0]   cfg_cameras;
     wire [8:0]   cfg_landmarks;
     wire [10:0]  cfg_observations;
@@ -102,7 +108,13 @@ module khojak_pcg #(
         .wr_valid         (wr_valid),
         .wr_memory        (wr_memory),
         .wr_address       (wr_address),
-        .wr_data          (wr_data),
+        .wr_triad0_data   (wr_triad0_data),
+        .wr_triad1_data   (wr_triad1_data),
+        .wr_triad2_data   (wr_triad2_data),
+        .wr_landmark_data (wr_landmark_data),
+        .wr_camera_data   (wr_camera_data),
+        .wr_vector_data   (wr_vector_data),
+        .wr_list_data     (wr_list_data),
         .cfg_cameras      (cfg_cameras),
         .cfg_landmarks    (cfg_landmarks),
         .cfg_observations (cfg_observations),
@@ -167,7 +179,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[0] : load_write[0]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad0_data),
         .slot       (coupling_slot),
         .field      (coupling_field[191:0])
     );
@@ -181,7 +193,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[1] : load_write[1]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad0_data),
         .slot       (coupling_slot),
         .field      (coupling_field[383:192])
     );
@@ -195,7 +207,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[2] : load_write[2]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad0_data),
         .slot       (coupling_slot),
         .field      (coupling_field[575:384])
     );
@@ -209,7 +221,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[3] : load_write[3]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad1_data),
         .slot       (coupling_slot),
         .field      (coupling_field[767:576])
     );
@@ -223,7 +235,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[4] : load_write[4]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad1_data),
         .slot       (coupling_slot),
         .field      (coupling_field[959:768])
     );
@@ -237,7 +249,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[5] : load_write[5]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad1_data),
         .slot       (coupling_slot),
         .field      (coupling_field[1151:960])
     );
@@ -251,7 +263,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[6] : load_write[6]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad2_data),
         .slot       (coupling_slot),
         .field      (coupling_field[1343:1152])
     );
@@ -265,7 +277,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[7] : load_write[7]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad2_data),
         .slot       (coupling_slot),
         .field      (coupling_field[1535:1344])
     );
@@ -279,7 +291,7 @@ module khojak_pcg #(
         .ce         (solving ? coupling_ce[8] : load_write[8]),
         .we         (~solving),
         .address    (coupling_port_address),
-        .write_data (wr_data),
+        .write_data (wr_triad2_data),
         .slot       (coupling_slot),
         .field      (coupling_field[1727:1536])
     );
@@ -291,7 +303,7 @@ module khojak_pcg #(
         .ce         (solving ? landmark_ce : load_write[9]),
         .we         (~solving),
         .address    (landmark_port_address),
-        .write_data (wr_data[63:0]),
+        .write_data (wr_landmark_data[63:0]),
         .read_data  (landmark_read_data[63:0])
     );
 
@@ -300,7 +312,7 @@ module khojak_pcg #(
         .ce         (solving ? landmark_ce : load_write[9]),
         .we         (~solving),
         .address    (landmark_port_address),
-        .write_data (wr_data[127:64]),
+        .write_data (wr_landmark_data[127:64]),
         .read_data  (landmark_read_data[127:64])
     );
 
@@ -309,7 +321,7 @@ module khojak_pcg #(
         .ce         (solving ? landmark_ce : load_write[9]),
         .we         (~solving),
         .address    (landmark_port_address),
-        .write_data (wr_data[191:128]),
+        .write_data (wr_landmark_data[191:128]),
         .read_data  (landmark_read_data[191:128])
     );
 
@@ -320,7 +332,7 @@ module khojak_pcg #(
         .ce         (solving ? camera_ce : load_write[12]),
         .we         (~solving),
         .address    (camera_port_address),
-        .write_data (wr_data),
+        .write_data (wr_camera_data),
         .read_data  (camera_read_data[255:0])
     );
 
@@ -329,7 +341,7 @@ module khojak_pcg #(
         .ce         (solving ? camera_ce : load_write[13]),
         .we         (~solving),
         .address    (camera_port_address),
-        .write_data (wr_data),
+        .write_data (wr_camera_data),
         .read_data  (camera_read_data[511:256])
     );
 
@@ -338,7 +350,7 @@ module khojak_pcg #(
         .ce         (solving ? camera_ce : load_write[14]),
         .we         (~solving),
         .address    (camera_port_address),
-        .write_data (wr_data),
+        .write_data (wr_camera_data),
         .read_data  (camera_read_data[767:512])
     );
 
@@ -348,7 +360,7 @@ module khojak_pcg #(
         .ce         (solving ? v0_ce : load_write[15]),
         .we         (solving ? v0_we : 1'b1),
         .address    (solving ? v0_address : wr_address[5:0]),
-        .write_data (solving ? v0_write_data : wr_data),
+        .write_data (solving ? v0_write_data : {64'd0, wr_vector_data}),
         .read_data  (v0_read_data)
     );
 
@@ -357,7 +369,7 @@ module khojak_pcg #(
         .ce         (solving ? v1_ce : load_write[16]),
         .we         (solving ? v1_we : 1'b1),
         .address    (solving ? v1_address : wr_address[5:0]),
-        .write_data (solving ? v1_write_data : wr_data),
+        .write_data (solving ? v1_write_data : {64'd0, wr_vector_data}),
         .read_data  (v1_read_data)
     );
 
@@ -367,7 +379,7 @@ module khojak_pcg #(
         .ce         (solving ? list_ce : load_write[17]),
         .we         (~solving),
         .address    (list_port_address),
-        .write_data (wr_data[31:0]),
+        .write_data (wr_list_data),
         .read_data  (list_read_data)
     );
 

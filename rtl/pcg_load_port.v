@@ -1,6 +1,9 @@
 // Load port on the west edge. Every beat is registered beside the pins before
 // it is decoded, and each payload beat is steered onto the write bus, which
-// has two more register stages so that it can cross the die. The port keeps
+// has two more register stages so that it can cross the die. The bus keeps
+// coupling beats and the rest on separate registers, and its last stage has
+// one data register for each group of memories, so that a beat moves only the
+// wires towards the memories it fills. The port keeps
 // the configuration, checks the packets and the observation list as they pass,
 // and hands the window over with start_valid once its last write has left the
 // bus.
@@ -19,7 +22,13 @@ module pcg_load_port (
     output reg          wr_valid,
     output reg  [4:0]   wr_memory,
     output reg  [7:0]   wr_address,
-    output reg  [255:0] wr_data,
+    output reg  [255:0] wr_triad0_data,
+    output reg  [255:0] wr_triad1_data,
+    output reg  [255:0] wr_triad2_data,
+    output reg  [191:0] wr_landmark_data,
+    output reg  [255:0] wr_camera_data,
+    output reg  [191:0] wr_vector_data,
+    output reg  [31:0]  wr_list_data,
 
     output reg  [5:0]   cfg_cameras,
     output reg  [8:0]   cfg_landmarks,
@@ -397,20 +406,56 @@ module pcg_load_port (
         .gated_clk   (clk_bus)
     );
 
-    reg [4:0]   bus_memory;
-    reg [7:0]   bus_address;
-    reg [255:0] bus_data;
+    reg [4:0] bus_memory;
+    reg [7:0] bus_address;
 
     always @(posedge clk_bus) begin
         if (rst) begin
             bus_memory <= 5'd0;
             bus_address <= 8'd0;
-            bus_data <= 256'd0;
         end else begin
             bus_memory <= write_memory;
             bus_address <= write_address;
-            bus_data <= write_data;
         end
+    end
+
+    // Operand isolation: the coupling packet is most of a window and fills
+    // only the western macros
+    wire write_coupling = write_beat & (kind == KIND_COUPLING);
+    wire write_other = write_beat & (kind != KIND_COUPLING);
+
+    wire clk_bus_coupling;
+    wire clk_bus_other;
+
+    pcg_clock_gate u_gate_bus_coupling (
+        .clk         (clk),
+        .enable      (write_coupling | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bus_coupling)
+    );
+
+    pcg_clock_gate u_gate_bus_other (
+        .clk         (clk),
+        .enable      (write_other | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bus_other)
+    );
+
+    reg [255:0] bus_coupling_data;
+    reg [255:0] bus_other_data;
+
+    always @(posedge clk_bus_coupling) begin
+        if (rst)
+            bus_coupling_data <= 256'd0;
+        else
+            bus_coupling_data <= write_data;
+    end
+
+    always @(posedge clk_bus_other) begin
+        if (rst)
+            bus_other_data <= 256'd0;
+        else
+            bus_other_data <= write_data;
     end
 
     // Write bus, second stage
@@ -434,12 +479,86 @@ module pcg_load_port (
         if (rst) begin
             wr_memory <= 5'd0;
             wr_address <= 8'd0;
-            wr_data <= 256'd0;
         end else begin
             wr_memory <= bus_memory;
             wr_address <= bus_address;
-            wr_data <= bus_data;
         end
+    end
+
+    // Data registers by memory group: three coupling triads, the landmark
+    // inverses, the camera blocks, the right-hand side in V1, the list
+    wire [6:0] group_write;
+
+    assign group_write[0] = bus_valid & (bus_memory <= 5'd2);
+    assign group_write[1] = bus_valid & (bus_memory >= 5'd3) & (bus_memory <= 5'd5);
+    assign group_write[2] = bus_valid & (bus_memory >= 5'd6) & (bus_memory <= 5'd8);
+    assign group_write[3] = bus_valid & (bus_memory == MEMORY_LANDMARK);
+    assign group_write[4] = bus_valid & (bus_memory >= MEMORY_CAMERA) & (bus_memory < MEMORY_CAMERA + 5'd3);
+    assign group_write[5] = bus_valid & (bus_memory == MEMORY_V1);
+    assign group_write[6] = bus_valid & (bus_memory == MEMORY_LIST);
+
+    wire [6:0] clk_group;
+
+    genvar group;
+
+    generate
+        for (group = 0; group < 7; group = group + 1) begin : g_group_gate
+            pcg_clock_gate u_gate_group (
+                .clk         (clk),
+                .enable      (group_write[group] | rst),
+                .test_enable (scan_en),
+                .gated_clk   (clk_group[group])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk_group[0]) begin
+        if (rst)
+            wr_triad0_data <= 256'd0;
+        else
+            wr_triad0_data <= bus_coupling_data;
+    end
+
+    always @(posedge clk_group[1]) begin
+        if (rst)
+            wr_triad1_data <= 256'd0;
+        else
+            wr_triad1_data <= bus_coupling_data;
+    end
+
+    always @(posedge clk_group[2]) begin
+        if (rst)
+            wr_triad2_data <= 256'd0;
+        else
+            wr_triad2_data <= bus_coupling_data;
+    end
+
+    always @(posedge clk_group[3]) begin
+        if (rst)
+            wr_landmark_data <= 192'd0;
+        else
+            wr_landmark_data <= bus_other_data[191:0];
+    end
+
+    always @(posedge clk_group[4]) begin
+        if (rst)
+            wr_camera_data <= 256'd0;
+        else
+            wr_camera_data <= bus_other_data;
+    end
+
+    always @(posedge clk_group[5]) begin
+        if (rst)
+            wr_vector_data <= 192'd0;
+        else
+            wr_vector_data <= bus_other_data[191:0];
+    end
+
+    always @(posedge clk_group[6]) begin
+        if (rst)
+            wr_list_data <= 32'd0;
+        else
+            wr_list_data <= bus_other_data[31:0];
     end
 
     // Observation list entries, first stage

@@ -54,7 +54,14 @@ module ports_tb;
     wire          wr_valid;
     wire [4:0]    wr_memory;
     wire [7:0]    wr_address;
-    wire [255:0]  wr_data;
+    wire [255:0]  wr_triad0_data;
+    wire [255:0]  wr_triad1_data;
+    wire [255:0]  wr_triad2_data;
+    wire [191:0]  wr_landmark_data;
+    wire [255:0]  wr_camera_data;
+    wire [191:0]  wr_vector_data;
+    wire [31:0]   wr_list_data;
+    reg  [255:0]  wr_data;
     wire [5:0]    cfg_cameras;
     wire [8:0]    cfg_landmarks;
     wire [10:0]   cfg_observations;
@@ -99,7 +106,13 @@ module ports_tb;
         .wr_valid         (wr_valid),
         .wr_memory        (wr_memory),
         .wr_address       (wr_address),
-        .wr_data          (wr_data),
+        .wr_triad0_data   (wr_triad0_data),
+        .wr_triad1_data   (wr_triad1_data),
+        .wr_triad2_data   (wr_triad2_data),
+        .wr_landmark_data (wr_landmark_data),
+        .wr_camera_data   (wr_camera_data),
+        .wr_vector_data   (wr_vector_data),
+        .wr_list_data     (wr_list_data),
         .cfg_cameras      (cfg_cameras),
         .cfg_landmarks    (cfg_landmarks),
         .cfg_observations (cfg_observations),
@@ -109,6 +122,35 @@ module ports_tb;
         .start_ok         (start_ok),
         .window_done      (window_done)
     );
+
+    // The write data that the addressed memory sees, from its group's register
+    always @* begin
+        if (wr_memory <= 5'd2)
+            wr_data = wr_triad0_data;
+        else if (wr_memory <= 5'd5)
+            wr_data = wr_triad1_data;
+        else if (wr_memory <= 5'd8)
+            wr_data = wr_triad2_data;
+        else if (wr_memory == 5'd9)
+            wr_data = {64'd0, wr_landmark_data};
+        else if (wr_memory <= 5'd14)
+            wr_data = wr_camera_data;
+        else if (wr_memory <= 5'd16)
+            wr_data = {64'd0, wr_vector_data};
+        else
+            wr_data = {224'd0, wr_list_data};
+    end
+
+    // Bits of a beat that reach each memory: 192 for the landmark inverses, 32 for the list
+    function automatic logic [255:0] write_width(input logic [4:0] memory);
+        if (memory == 5'd9)
+            return {64'd0, {192{1'b1}}};
+        else if (memory == 5'd17)
+            return {224'd0, {32{1'b1}}};
+        else
+            return {256{1'b1}};
+    endfunction
+
 
     pcg_result_port u_result (
         .clk         (clk),
@@ -351,7 +393,7 @@ module ports_tb;
                         if (wr_memory !== write.memory || wr_address !== write.address)
                             fail($sformatf("write to memory %0d address %0d, expected memory %0d address %0d",
                                            wr_memory, wr_address, write.memory, write.address));
-                        else if (wr_data !== write.data)
+                        else if (wr_data !== (write.data & write_width(wr_memory)))
                             fail($sformatf("write to memory %0d address %0d carries other data",
                                            wr_memory, wr_address));
                         if (edge_index != write.accepted + 3)
