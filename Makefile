@@ -140,6 +140,21 @@ include tools/tools.mk
 test:
 	scripts/run_tests.sh
 
+include scripts/measure.mk
+
+# The whole sign-off from the checkout: the flow to the GDS and the views, the sign-off
+# command, and the project's own checks of what it leaves out. Every step runs, and the
+# target fails if any of them failed.
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	signoff run signoff/khojak_pcg.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def || status=1; \
+	bash tools/scan_shift.sh $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-scan-shift || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	$(MAKE) --no-print-directory -k measure || status=1; \
+	exit $$status
+
 
 # Equivalence of the synthesized, placed and final netlists with the RTL
 include tools/equivalence.mk

@@ -52,6 +52,7 @@ step tools make tool-check
 step place make place
 step place-slack python3 scripts/check_stage_slack.py place "$build/khojak_pcg/place/reports/asap7/khojak_pcg/base/3_detailed_place.rpt" signoff/pending
 step floorplan-check make check-floorplan
+step measure-checks make measure-test
 step signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
 
 # Clock tree, routing, the timing ECO, the final report and the GDS
@@ -65,6 +66,11 @@ step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/f
 step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
 step views make views
+
+# Own measurements on the delivered layout (power runs in make signoff)
+step clock-gating make measure-gating
+step slvt-share make measure-vt
+step insertion make measure-insertion
 
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
