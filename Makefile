@@ -128,6 +128,15 @@ CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 check-floorplan: $(CHECK_DEF)
 	$(call check_floorplan,$(CHECK_DEF))
 
+# Layout pictures in runs/, written from the placed and final DEFs
+PICTURE = QT_QPA_PLATFORM=offscreen RESOLUTION=0.46 openroad -exit scripts/layout_image.tcl
+
+.PHONY: pictures
+pictures: $(PLACE_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
+	DEF=$(PLACE_DIR)/$(DESIGN).def PNG=runs/placed.png $(PICTURE) > $(FINAL_DIR)/pictures.log 2>&1
+	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/final.png $(PICTURE) >> $(FINAL_DIR)/pictures.log 2>&1
+	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/routed.png SHOW_ROUTING=1 $(PICTURE) >> $(FINAL_DIR)/pictures.log 2>&1
+
 clean:
 	rm -rf $(STAGE_DIR)
 

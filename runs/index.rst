@@ -61,3 +61,25 @@ signoff/khojak_pcg.toml --record``.
      - 0
      - 12,736 with taps (12,491 at sign-off), 61.5% utilization
      - First full pass
+   * - write bus isolated by memory group, signed off
+     - 6e78f2a
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +18.7 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 391 tracks over the adjusted capacity, none short
+     - 0
+     - 13,374 with taps (13,129 at sign-off), 61.6% utilization
+     - Write bus isolation
+
+Records
+-------
+
+* Trial synthesis: cells by unit at two lane counts.
+* First placement: the designed floorplan at LANES 6.
+* First full pass: the first two layouts to GDS and
+  the first full sign-off run.
+* Write bus isolation: the loading power miss, its
+  fix in the RTL, and the layout that was signed off.
+* Mutant survivors: the four mutants that no bench
+  run can catch, and why.
