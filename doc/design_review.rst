@@ -74,9 +74,9 @@ named for it exists and passes. The last column says where that stands.
        clock pins tapped early and delay cells allowed for hold.
      - Utilization at synthesis, after placement (CI script) and after
        routing; hold buffer count after the clock tree.
-     - closed: 61.5% routed, with the outline sized from the measured
+     - closed: 61.6% routed, with the outline sized from the measured
        growth of 1.27 (62.3% on the first routed design, sized at 1.25);
-       1,533 hold buffers after the clock tree
+       2,059 hold buffers after the clock tree
    * - R7
      - An observation's column straddles two macros of a triad, and two of the
        straddling reads cross channels.
@@ -85,7 +85,7 @@ named for it exists and passes. The last column says where that stands.
        triad merge in the band below.
      - Coupling read paths in the placed timing report; congestion map at
        global route.
-     - closed: on the routed design at SS, macro to field register +294.6 ps,
+     - closed: on the routed design of the first full pass at SS, macro to field register +294.6 ps,
        field register to the triad merge +144.9 ps, into the macros +111.8 ps;
        at global route 0.4% of the die is above capacity and detailed
        routing ends with no violation
@@ -97,7 +97,9 @@ named for it exists and passes. The last column says where that stands.
      - Bench run ``reset_output`` (reset under held back-pressure), run
        ``reset_solve`` (configuration beat in the first cycle after reset);
        gate-level runs from random starts.
-     - open: the RTL runs pass; gate-level runs pending
+     - closed: the RTL runs pass, and every run passes on the synthesized
+       and final netlists from three random starts and from all ones
+       (sign-off gatesim)
    * - R9
      - b = 0 gives 0/0 in alpha; a flushed b or tol = 0 reach 0/0 later.
      - high
@@ -153,7 +155,9 @@ named for it exists and passes. The last column says where that stands.
        after a read.
      - The gating-share script on the netlist; the idle window of the power
        script.
-     - open: 97.1% of flops gated; the idle power window is pending
+     - closed: 97.4% of flops behind gates; idle power 9.1% and loading
+       power 29.4% of full load, after the write bus was isolated by memory
+       group
    * - R14
      - With a four-stage adder or a radix-2 divider the step size takes 44 or
        52 cycles against 40.

@@ -72,3 +72,12 @@ within 3% of the supply per rail, counted with 3 mW for each of the nine
 256x256 macros and 1.2 mW for each other macro. Standard-cell power at idle
 (clock running, no window) is at most 15% of full load, and while a window
 loads at most 40%.
+
+``make measure-power`` gives the power of the three load cases with their
+activity, in ``build/khojak_pcg/measure/power/``. The workload run of the
+testbench is simulated on the final netlist, and its full-load, loading and
+idle windows are cut from the recorded toggles (``saif/*.activity``). The power
+of each window at the typical corner, with the extracted wires of the slow
+view, is in ``power_full.json``, ``power_loading.json`` and ``power_idle.json``
+(watts, split into sequential, combinational, clock and macro power). The
+macro figures there come from the memories' typical views and are estimates.
