@@ -74,7 +74,9 @@ within 3% of the supply per rail, counted with 3 mW for each of the nine
 loads at most 40%.
 
 ``make measure-power`` gives the power of the three load cases with their
-activity, in ``build/khojak_pcg/measure/power/``. The workload run of the
+activity, in ``build/khojak_pcg/measure/power/`` (in
+``$TMPDIR/khojak_pcg-measure/power/`` when ``build/`` is a plain folder of the
+checkout rather than a link). The workload run of the
 testbench is simulated on the final netlist, and its full-load, loading and
 idle windows are cut from the recorded toggles (``saif/*.activity``). The power
 of each window at the typical corner, with the extracted wires of the slow

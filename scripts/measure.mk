@@ -1,6 +1,9 @@
 # Measurements of the layout that the sign-off leaves to the project. They build no stage.
 
-MEASURE_DIR ?= $(STAGE_DIR)/measure
+# The scripts take no work folder inside the checkout, so a build folder that is a plain
+# folder of the checkout (not a link) measures under TMPDIR
+MEASURE_INSIDE = $(filter $(abspath .)/%,$(realpath $(BUILD_DIR)))
+MEASURE_DIR ?= $(if $(MEASURE_INSIDE),$(or $(TMPDIR),/tmp)/$(DESIGN)-measure,$(STAGE_DIR)/measure)
 MEASURE_THREADS ?= 3
 
 # The delivered layout with the extracted wires of its hand-off views (make views)

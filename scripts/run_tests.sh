@@ -52,7 +52,7 @@ step tools make tool-check
 step place make place
 step place-slack python3 scripts/check_stage_slack.py place "$build/khojak_pcg/place/reports/asap7/khojak_pcg/base/3_detailed_place.rpt" signoff/pending
 step floorplan-check make check-floorplan
-step measure-checks make measure-test
+step measure-checks make measure-test MEASURE_DIR="$outside/measure"
 step signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
 
 # Clock tree, routing, the timing ECO, the final report and the GDS
@@ -68,9 +68,9 @@ step equivalence-fails make equivalence-mutant
 step views make views
 
 # Own measurements on the delivered layout (power runs in make signoff)
-step clock-gating make measure-gating
-step slvt-share make measure-vt
-step insertion make measure-insertion
+step clock-gating make measure-gating MEASURE_DIR="$outside/measure"
+step slvt-share make measure-vt MEASURE_DIR="$outside/measure"
+step insertion make measure-insertion MEASURE_DIR="$outside/measure"
 
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
