@@ -112,8 +112,8 @@ else
 fi
 cp -r "$stages" "$folder/in/stages"
 
-# Negative test: the first two-input AND that drives a memory's write data becomes an
-# OR, and the check has to find it.
+# Negative test: the first inverter that drives a memory's write data becomes a buffer,
+# and the check has to find it. The write data comes from flops, whose only output is QN.
 if [ "$mutant" = 1 ]; then
     python3 - "$folder/in/netlist.v" "$folder/mutant.json" "$name" <<'END' || fail "no gate to change"
 import json, re, sys
@@ -132,15 +132,16 @@ for match in instance.finditer(text):
 for match in instance.finditer(text):
     cell, name, body = match.groups()
     output = dict(connection.findall(body)).get("Y", "").strip()
-    if re.match(r"AND2x\d+_", cell) and re.fullmatch(r"\w+", name) and output in written:
+    if re.match(r"INVx\d+_", cell) and re.fullmatch(r"\w+", name) and output in written:
         start, end = match.span(1)
-        open(path, "w").write(text[:start] + cell.replace("AND2", "OR2", 1) + text[end:])
+        buffer = re.sub(r"^INVx\w+?_", "BUFx2_", cell)
+        open(path, "w").write(text[:start] + buffer + text[end:])
         change = {"instance": name, "cell": cell, "net": output, "pins": written[output]}
         json.dump(change, open(sys.argv[2], "w"), indent=1)
-        print(f"eqcheck {sys.argv[3]}: {name} ({cell}) drives {', '.join(change['pins'])} and is now an OR")
+        print(f"eqcheck {sys.argv[3]}: {name} ({cell}) drives {', '.join(change['pins'])} and is now {buffer}")
         break
 else:
-    sys.exit("no AND2 drives a memory's write data")
+    sys.exit("no inverter drives a memory's write data")
 END
 fi
 
