@@ -55,8 +55,12 @@ named for it exists and passes. The last column says where that stands.
        cycles an iteration instead of 384.
      - medium
      - Two landmarks' inverses pack into three ROW3 jobs.
-     - Cycles per step from the workload run.
-     - open: the landmark pass measured within 6 cycles of 6,528 once, outside the committed runs
+     - Cycles per step from the workload run: a probe bound into the
+       sequencer counts the landmark pass and its inverse jobs on every
+       full window (``tests/pass_cycles/run.sh``). A pass with unpacked
+       inverses can't finish under 6,656 cycles.
+     - closed: 384 inverse jobs a pass; the longest pass takes 6,608 cycles
+       (6,534 on ``workload_full``) against 6,655; lowered limits fail
    * - R5
      - Eight macros and four channels in one north row need 326 um of a core
        about 340 um wide.

@@ -36,10 +36,11 @@ step unit-fp32 make -C tests/unit/fp32 BUILD_DIR="$root/$build/unit/fp32" MUL_CO
 step unit-lanes env LANES_BUILD_DIR="$root/$build/unit/lanes" bash tests/unit/lanes/run.sh
 step unit-ports make -C tests/unit/ports BUILD_DIR="$root/$build/unit/ports"
 
-# Own checks on the RTL: a run at two lanes and the four-state reset check
+# Own checks on the RTL: a run at two lanes, the four-state reset check and the landmark pass
 outside=$(mktemp -d "${TMPDIR:-/tmp}/khojak-tests.XXXXXX")
 step bench-lanes2 bash tests/run_bench_lanes.sh 2 "$outside/lanes2"
 step four-state bash tools/four_state.sh "$outside/four_state"
+step pass-cycles bash tests/pass_cycles/run.sh "$outside/pass_cycles"
 
 # Sign-off on the RTL: lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"

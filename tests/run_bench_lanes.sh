@@ -5,15 +5,20 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 lanes=${1:?usage: tests/run_bench_lanes.sh LANES [BUILD_DIR]}
-build=$(realpath -m "${2:-/var/cache/khojak/bench_lanes/lanes$lanes}")
+given=${2:-${TMPDIR:-/tmp}/khojak-bench-lanes$lanes}
+build=$(realpath -m "$given")
 
 case "$lanes" in
     2|3|4|5|6) ;;
     *) echo "LANES must be 2 to 6, not $lanes" >&2; exit 2 ;;
 esac
-case "$build" in
-    "$root"|"$root"/*) echo "build folder must lie outside the repository" >&2; exit 2 ;;
-esac
+# The checkout's build folder can be a link out of it, so the path as given is
+# refused too
+for path in "$build" "$(realpath -m -s "$given")"; do
+    case "$path" in
+        "$root"|"$root"/*) echo "build folder must lie outside the repository" >&2; exit 2 ;;
+    esac
+done
 mkdir -p "$build"
 cd "$root"
 

@@ -29,6 +29,7 @@ that includes them is an estimate.
 | Function | bit for bit against the model | every case of the 11 bench runs matches, on the RTL and on the synthesized and final netlists | sign-off: bench, gatesim |
 | Iteration over a full window | 45,000 / LANES + 500 = 8,000 at LANES 6 | 7,470 cycles (uneven window), 7,396 (workload window) | sign-off: bench |
 | Same at LANES 2 | 23,000 | 21,257 cycles | `tests/run_bench_lanes.sh 2` |
+| Landmark pass (review R4) | under 6,656 cycles, 384 inverse jobs | 6,608 cycles, 384 jobs | `tests/pass_cycles/run.sh` |
 | Setup at SS, 851 ps, 5% OCV, 25 ps uncertainty | slack >= 0 | +18.7 ps (func), +6.6 ns (shift) | sign-off: slack |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +6.5 ps | sign-off: slack |
 | Scan shift at 100 MHz, full scan | every flop on a chain | 16 chains of 1,006 and 1,007 flops (16,111), pattern through every chain | `tools/scan_shift.sh`, floorplan check |
@@ -75,14 +76,12 @@ through scan stitching, the clock tree, routing, the routed ECO and the GDS;
 the hand-off views; a full sign-off run with SIGNOFF PASS; the scan shift,
 four-state, floorplan, insertion-delay, SLVT, clock-gating and power scripts;
 the write-bus isolation that brought loading power within its target; review
-findings R1 to R3, R5 to R15 except R9b, and S1 to S5.
+findings R1 to R15 except R9b, and S1 to S5.
 
 Open:
 
 - Placement slack before repair is -74.0 ps at SS (the flow repairs after the
   clock tree, where it closes); it stands in `signoff/pending`.
-- Review finding R4: the landmark pass was measured once outside the committed
-  runs; no committed run reports cycles per step.
 - Review finding R9b: with tol = 0 on a window at unit scale, p . q underflows
   after 43 iterations and the solve ends with `ZERO_CURVATURE`; no fix yet.
 
