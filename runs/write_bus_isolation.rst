@@ -103,3 +103,9 @@ through all 16 chains (with the swapped, cut and reordered copies failing),
 the four-state reset check, the equivalence of the final netlist with the RTL
 (4,747 points), and the insertion-delay, SLVT, clock-gating and power scripts
 above. With the RTL change above, the RTL is frozen at commit 6e78f2a.
+
+``make signoff`` from a clean clone of commit 24a4cd7 then rebuilt the whole
+layout, whose final DEF was byte-identical to this one, and ran the sign-off
+command (``SIGNOFF PASS khojak_pcg: 28 passed``, with its figures equal to
+``runs/signoff.csv``) and every project check, the power windows included. All
+passed, in 78 minutes at 8 threads.

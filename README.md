@@ -16,7 +16,7 @@ decided something are in `runs/`, after the table of runs.
 
 ## Targets and results
 
-Every figure below comes from commit 6e78f2a (the later commits change no input of the flow), built from an
+Every figure below comes from the RTL and layout of commit 6e78f2a (the later commits change no input of the flow; the landmark-pass probe came with dc98ed2), built from an
 empty build folder with `make views` at 8 threads. "Sign-off" is the full run
 of the `signoff` command on that layout (`signoff run signoff/khojak_pcg.toml
 --record`, figures in `runs/signoff.csv`); the other figures come from the
@@ -49,8 +49,10 @@ that includes them is an estimate.
 | Equivalence | final netlist equal to the RTL | equivalent (4,747 points) | `make equivalence-final` |
 | DRC, LVS | no class of error beyond a stock block's | pass; see the notes below | sign-off: drc, lvs |
 
-The design is signed off: the full sign-off run on the layout above ended with
-`SIGNOFF PASS khojak_pcg: 28 passed` (44 minutes at 8 threads), and every project script passed.
+The design is signed off. `make signoff` from a clean clone of commit 24a4cd7
+rebuilt the layout (its final DEF is byte-identical to the one above), ended
+the sign-off run with `SIGNOFF PASS khojak_pcg: 28 passed`, and passed every
+project script, the power windows included, in 78 minutes at 8 threads.
 
 Notes on what was not checked in full:
 
@@ -96,7 +98,7 @@ versions and the steps they run.
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI runs: model self-test, unit benches, the sign-off command on the RTL (bench, coverage, mutants), the flow at full size to the GDS and the views with its slack, DRC, floorplan, scan, equivalence and measurement checks |
-| `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on every group, and every project check, power included (about 90 minutes) |
+| `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on every group, and every project check, power included (about 80 minutes) |
 | `make synth` ... `make gds` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`), each rebuilt only when its inputs change |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make measure` | insertion delay, SLVT share, clock gating and the power of the three load cases on the final layout |
