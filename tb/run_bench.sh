@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$(realpath -m "${1:-/var/cache/khojak/bench/build}")
+build=$(realpath -m "${1:-${TMPDIR:-/tmp}/khojak-bench}")
 shift || true
 extra=("$@")
 

@@ -2,7 +2,7 @@
 
 HERE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(HERE)/../../..)
-BUILD_DIR ?= /var/cache/khojak/fp/unit
+BUILD_DIR ?= $(or $(TMPDIR),/tmp)/khojak-unit-fp32
 VERILATOR ?= verilator
 JOBS ?= 4
 SEED ?= 1

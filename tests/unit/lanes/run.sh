@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${LANES_BUILD_DIR:-/var/cache/khojak/lanes}
+build=${LANES_BUILD_DIR:-${TMPDIR:-/tmp}/khojak-unit-lanes}
 seed=${SEED:-1}
 counts=${*:-2 3 4 5 6}
 

@@ -2,7 +2,7 @@
 
 HERE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(HERE)/../../..)
-BUILD_DIR ?= /var/cache/khojak/ports/unit
+BUILD_DIR ?= $(or $(TMPDIR),/tmp)/khojak-unit-ports
 RTL_DIR ?= $(ROOT)/rtl
 MODELS_DIR ?= $(ROOT)/tb/models
 VERILATOR ?= verilator
