@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$(realpath -m "${1:-/var/cache/khojak/four_state}")
+build=$(realpath -m "${1:-${TMPDIR:-/tmp}/khojak-four-state}")
 rtl=$(realpath -m "${2:-$root/rtl}")
 seed=${3:-1}
 

@@ -4,7 +4,7 @@ set -eu
 
 lanes=${1:-6}
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${LANE_SYNTH_DIR:-/var/cache/khojak/lanes/synth}
+work=${LANE_SYNTH_DIR:-${TMPDIR:-/tmp}/khojak-lane-synth}
 out=$work/lanes$lanes
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 sdc=$root/tests/unit/lanes/unit.sdc

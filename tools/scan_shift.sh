@@ -11,7 +11,7 @@ if [ "${1:-}" = "--no-negative" ]; then
 fi
 netlist=$(realpath -m "${1:-$root/build/khojak_pcg/final/khojak_pcg.v}")
 scan_file=$(realpath -m "${2:-$(dirname "$netlist")/khojak_pcg.scan}")
-build=$(realpath -m "${3:-/var/cache/khojak/scan}")
+build=$(realpath -m "${3:-${TMPDIR:-/tmp}/khojak-scan}")
 threads=${SCAN_SHIFT_THREADS:-3}
 started=$SECONDS
 

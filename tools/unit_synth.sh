@@ -9,7 +9,7 @@ fi
 
 unit=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${UNIT_SYNTH_DIR:-/var/cache/khojak/fp/synth}
+work=${UNIT_SYNTH_DIR:-${TMPDIR:-/tmp}/khojak-unit-synth}
 out=$work/$unit
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 sdc=$root/tests/unit/fp32/unit.sdc
