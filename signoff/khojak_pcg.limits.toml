@@ -76,3 +76,9 @@ load_ff = 10
 figure = "iteration_cycle_margin"
 value = "45000 / bench_lanes + 500 - bench_iteration_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: 62% utilization of cells with taps and macros on a
+# 3:2 core of 344.5 x 229.8 um, which gives a die of 81,647 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 82000
