@@ -1,85 +1,429 @@
 Integration notes
 =================
 
-These notes are for the engineers who place two ``khojak_pcg`` blocks in the
-mapping accelerator. The block is hardened flat, with its 18 SRAM macros inside,
-and is delivered as GDS, LEF, Liberty at the slow (SS, 0.63 V, 100 C) and fast
-(FF) corners, the routed netlist, SPEF and the SDC of both modes. The ports and
-packets are in the interface document.
+The mapping accelerator carries two ``khojak_pcg`` blocks, which take
+bundle-adjustment windows in turn. Each block is a hard macro of 348.786 by
+234.090 um (a core of 344.5 by 229.8 um) with its 18 SRAM macros inside, one
+clock, one synchronous reset and one supply. The load stream comes in on the
+west edge from the linearization engine, the result stream leaves on the east
+edge towards the state-update engine, and the clock and scan pins sit together
+in the middle of the south edge. Signals inside the block use M1 to M7, and the
+main supply straps run on M8 and M9. The ports and packets are defined in the
+interface document.
 
-``make views`` builds the set in ``build/khojak_pcg/views/``: the GDS, the
-abstract LEF, ``khojak_pcg_slow.lib`` and ``khojak_pcg_fast.lib``, the routed
-netlist, the SPEF and the functional constraints. Each Liberty model is written
-in a session that has only its own corner loaded, from constraints without the
-outside drivers (``constraints/views.sdc``), so the models carry no driver
-delay of ours and the fast model keeps the fast clock-to-output delays. The
-scan-shift constraints are in ``constraints/shift.sdc``.
+The figures below belong to the layout of commit 6e78f2a, which was signed off.
+The last column of each table names the run that gave the figure:
 
-Placement and pins
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-The load stream (``ld_*``) and ``rst_n`` leave the west edge, and the result
-stream (``res_*``) the east edge, so the block sits with its west edge towards
-the linearization engine and its east edge towards the state-update engine.
-``clk`` sits in a gap at the middle of the south edge with ``scan_en``,
-``scan_in`` and ``scan_out`` beside it. Signals use M1 to M7 inside the block.
-Power arrives on the straps of M8 and M9, which the chip's grid must join from
-above.
+   * - Run
+     - What was run
+   * - layout
+     - the final DEF and the hand-off views of commit 6e78f2a, built from an
+       empty build folder with ``make views`` at 8 threads
+   * - sign-off
+     - ``make signoff`` on that layout, the sign-off command's full run with
+       SIGNOFF PASS (figures in ``runs/signoff.csv``, key lines in the run
+       record Write bus isolation)
+   * - insertion
+     - ``make measure-insertion`` on that layout, with the extracted wires of
+       the slow view
+   * - insertion FF
+     - the same measurement at the fast corner, with the fast libraries and the
+       fast extracted wires of the hand-off views (the project's script reports
+       the slow corner only)
+   * - power windows
+     - ``make measure-power`` on that layout
+   * - scan list
+     - ``scripts/scan_chains.py check`` on the final netlist and its chain list
 
-Timing at the boundary
-----------------------
+A rebuilt layout changes the tables and the worked example under Port budgets.
+The budgets and rules in the text are the specification's.
 
-================  =========================================================
-Item              Budget
-================  =========================================================
-clock period      851 ps in function, 10 ns in scan shift
-load stream       340 ps of input delay (``ld_valid``, ``ld_data``,
-                  ``ld_last``, ``rst_n``) and of output delay (``ld_ready``)
-result stream     425 ps of input delay (``res_ready``) and of output delay
-                  (``res_valid``, ``res_data``, ``res_last``), because the
-                  state-update engine lies farther away
-scan shift        3 ns on every port
-insertion delay   at most 380 ps from the ``clk`` pin to every sink, so the
-                  block's tree balances with both neighbours' trees
-================  =========================================================
+Pins
+----
 
-The budgets count from the mean clock arrival at the port registers. Port
-registers sit beside their pins, and ``ld_ready`` and ``res_valid`` come
-straight from registers.
+Every signal pin is a rectangle of 24 by 84 nm at the block's boundary.
+Positions are pin centres in um from the block's lower-left corner, in the
+orientation of the views. The abstract LEF carries the same shapes as the DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 7 22 38 8
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span along the edge
+     - Order, from the south or west end
+     - Run
+   * - west
+     - ``ld_*`` and ``rst_n`` (260)
+     - M4
+     - y = 88.284 to 145.788, at 0.192 or 0.240 um
+     - ``ld_data[0]`` to ``ld_data[127]``, ``ld_last``, ``ld_ready``,
+       ``ld_valid``, ``rst_n``, ``ld_data[128]`` to ``ld_data[255]``
+     - layout
+   * - east
+     - ``res_*`` (259)
+     - M4
+     - y = 51.132 to 135.132, at 0.288 or 0.336 um
+     - ``res_data[0]`` to ``res_data[127]``, ``res_last``, ``res_ready``,
+       ``res_valid``, ``res_data[128]`` to ``res_data[255]``
+     - layout
+   * - south
+     - ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` (34)
+     - M5
+     - x = 167.196 to 189.180, mostly at 0.672 um
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[9]``, ``clk`` (x = 174.396),
+       ``scan_in[10]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
+     - layout
+   * - north
+     - none
+     -
+     -
+     -
+     -
+   * - top
+     - ``VDD``, ``VSS``
+     - M9
+     - 16 straps each, given under Power grid
+     -
+     - layout
+
+Each stream keeps its control pins between bits 127 and 128 of its data, with
+bit 0 southmost, so the neighbours' buses can reach the edges in the same order
+without crossing. The port registers sit beside their pins, and ``ld_ready`` and
+``res_valid`` come straight from registers. The abstract obstructs M1 to M9
+over the whole block, so no route of the chip crosses it.
+
+Clock
+-----
+
+``clk`` drives one tree with one level of clock gates, which reaches every flop
+and the clock pins of the 18 memories. The memories hang on the same
+tree, ungated, and are tapped ahead of the register leaves so that they get
+their 50 ps of input hold. Their branches are therefore shorter than those of
+the flops. Insertion delay is counted on the rising edge from the ``clk`` pin,
+driven as the constraints assume (by a BUFx4 cell), to each clock pin. The
+specification limits it to 380 ps at SS so that the block's tree balances with
+those of both neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS (0.63 V, 100 C)
+     - FF
+     - Run
+   * - flops, minimum to maximum
+     - 314.9 to 358.1 ps
+     - 182.3 to 212.4 ps
+     - insertion, insertion FF
+   * - flops, mean
+     - 331.9 ps
+     - 193.0 ps
+     - insertion, insertion FF
+   * - memory branches, minimum to maximum
+     - 271.4 to 322.4 ps
+     - 160.7 to 193.9 ps
+     - insertion, insertion FF
+   * - all sinks with the 5% OCV derates (early minimum, late maximum)
+     - 250.3 to 376.0 ps
+     - 148.8 to 223.0 ps
+     - insertion, insertion FF
+   * - mean arrival at the registers, the reference of the port budgets
+     - 327.0 ps
+     - 192.1 ps
+     - sign-off
+   * - skew of the 558 port registers (limit 42.6 ps)
+     - 15.2 ps
+     - 9.9 ps
+     - sign-off
+
+The chip's tree should reach the neighbours' port registers at the block's
+mean arrival, because the port budgets below count from it.
+
+Port budgets
+------------
+
+A budget is the neighbour's share of the cycle. The block takes the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``ld_valid``, ``ld_data``, ``ld_last``, ``rst_n``
+     - 340 ps
+     -
+   * - ``ld_ready``
+     -
+     - 340 ps
+   * - ``res_ready``
+     - 425 ps
+     -
+   * - ``res_valid``, ``res_data``, ``res_last``
+     -
+     - 425 ps
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` in function
+     - 340 ps
+     - 425 ps
+   * - every port in scan shift (10 ns)
+     - 3 ns
+     - 3 ns
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the ``clk`` pin. The constraints take as their reference the register
+whose arrival lies nearest that mean at every corner, so the budgets follow the
+built tree. Take the load stream at SS, where the mean arrival is 327.0 ps.
+Data launched by an edge at the ``clk`` pin must reach the ``ld`` pins within
+327.0 + 340 = 667.0 ps of that edge, and the block has the remaining 511 ps of
+the 851 ps cycle, less the 25 ps uncertainty and its own skew, from the pin to
+its register. In the other direction ``ld_ready`` must be at its pin within
+511 ps of the mean arrival, again less the uncertainty, which leaves the
+linearization engine 340 ps to its register. If the chip balances the
+neighbours' port registers to the same arrival, each side sees exactly its
+budget, and any offset of a neighbour's registers from the mean comes out of
+that neighbour's share. The result stream
+works the same way with 425 ps, because the state-update engine lies farther
+away, which leaves the block 426 ps.
+
+Every minimum delay is zero. An input may therefore change at the mean arrival
+itself, and an output changes no earlier than that. A neighbour whose registers
+are clocked later than the mean must cover the difference in its own hold
+margin. The sign-off timed both modes at SS, TT and FF against these budgets
+and met them all.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It must be low for at least two
-cycles. The block needs no reset sequence beyond that, and a reset of one block
-alone is allowed at any time. What the neighbours must do around a reset
-(restart with a configuration packet, discard a result without its status) is
-in the interface document, section "Reset".
+``rst_n`` is synchronous and active low, and the block has no asynchronous
+reset. The chip must drive it from a register on ``clk``, within the load
+stream's 340 ps, and keep the clock running while it is low. It must be low
+for at least two cycles. The testbench holds it low for four cycles in the
+middle of a load, 2,000 cycles into a solve, and while a solution beat or the
+status beat waits. Each block has its own ``rst_n``, and one block may be
+reset at any time while the other works.
+
+The reset is two registers deep. The first stage sits beside the load pins and
+the second is a local register in each unit, so every unit leaves reset on the
+same edge. Counting from e0, the first rising edge that samples ``rst_n`` low,
+and from f0, the first that samples it high again:
+
+=====================  ======================================================
+Edge                   Block
+=====================  ======================================================
+e0 and e1              a beat can still transfer on either stream, and
+                       belongs to the window that the reset aborts
+from e1 on             ``ld_ready`` and ``res_valid`` are low, cleared from
+                       the first stage
+e2 and later           every other control register is cleared on each edge
+                       while the reset lasts
+f1                     ``ld_ready`` rises
+f2                     the first beat can transfer
+=====================  ======================================================
+
+No beat transfers while the logic behind a port is in reset, so the neighbours
+may leave their valid and ready signals as they are. A reset aborts both
+streams and forgets the window. The memories keep their contents, but the load
+port forgets which packets it has received. The neighbours must follow these
+rules:
+
+* The linearization engine treats every beat up to and including e1 as part of
+  the aborted window. Once ``ld_ready`` is high again it loads a new window in
+  full, starting with a configuration packet and sending all five data packets
+  before the start packet.
+* The state-update engine discards everything received since the last status
+  packet it accepted, a complete solution packet included, because a reset
+  between a solution and its status leaves that solution without one.
+
+The interface document, section "Reset", gives the same sequence from the
+ports' side.
 
 Scan
 ----
 
-The block has 16 mux-D scan chains between ``scan_in`` and ``scan_out``, shifted
-at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of every
-clock gate, so the gates pass the clock during shift. ``scan_en`` must be held
-low in functional operation.
+Full scan uses mux-D flops. ``scan_en`` high selects the scan input of every
+flop and holds every clock gate open, and the chains shift at 100 MHz.
+``scan_en`` must be held low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Value
+     - Run
+   * - chains
+     - 16, chain k from ``scan_in[k]`` to ``scan_out[k]``
+     - scan list
+   * - lengths
+     - 1,007 flops on chains 0 to 14, 1,006 on chain 15
+     - scan list
+   * - flops on the chains
+     - 16,111, every flop of the block
+     - scan list
+   * - shift cycles to fill every chain
+     - 1,007 (10.07 us at 100 MHz)
+     - scan list
+   * - setup slack in scan shift at SS
+     - +6.6 ns
+     - sign-off
+
+Each flop passes its inverted output to the next, so a bit is inverted at every
+flop it passes. Chains 0 to 14, of odd length, deliver their stream inverted at
+``scan_out``, and chain 15 delivers it as it went in. The flops are
+cut by position into 16 strips from west to east, chain 0 westmost, and each
+chain runs up and down its strip, so both of its ends lie at the south edge
+near the scan pins. The 18 memories are not on the chains. The scan shift
+bench of ``make signoff`` shifts a marker and a pattern through all 16 chains
+of the final netlist bit for bit.
+
+Power grid
+----------
+
+The block's grid ends in 16 VDD and 16 VSS straps on M9, which are its supply
+pins. They run north to south over the full core height in pairs, each VSS
+strap 1.0 um west of its VDD strap. Below them lie M8 straps of the same width
+and pitch running east to west, straps on M5 to M7, the cell rails on M1 and
+M2, and M5 straps over each memory that join its M4 supply stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 30 20 10
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - Centres, x
+     - Extent, y
+     - Run
+   * - VSS
+     - 16
+     - 1.6 um
+     - 21.6 um
+     - 6.16 to 330.16 um
+     - 2.151 to 231.939 um
+     - layout
+   * - VDD
+     - 16
+     - 1.6 um
+     - 21.6 um
+     - 8.76 to 332.76 um
+     - 2.151 to 231.939 um
+     - layout
+
+The chip's grid must land on all 32 straps from the layer above M9, at points
+along their length. The block's drop below was computed with every strap held
+at the supply over its whole length, so a strap fed at one end only, or not at
+all, makes the drop inside the block larger than the table gives.
+
+The specification allows a static drop of 3% of the supply on each rail, from
+the chip's supply to the cells. The block's share is what the sign-off measured
+from the M9 straps, at the workload's power at TT (0.7 V) with the memories
+counted at 3 mW for each of the nine 256x256 macros and 1.2 mW for each other.
+The rest is left to the chip's grid and bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 18 10 10
+
+   * - Rail
+     - Drop in the block
+     - Worst point (x, y)
+     - Left to the chip
+     - Limit
+     - Run
+   * - VDD
+     - 1.249% (8.74 mV)
+     - 209.3, 62.9 um, at a clock buffer of landmark-inverse memory 0
+     - 1.75% (12.3 mV)
+     - 3%
+     - sign-off
+   * - VSS
+     - 1.316% (9.21 mV)
+     - 300.8, 219.2 um, at a clock buffer of camera-block memory 0
+     - 1.68% (11.8 mV)
+     - 3%
+     - sign-off
 
 Power
 -----
 
-The block has one supply, VDD and VSS. Static IR drop inside the block stays
-within 3% of the supply per rail, counted with 3 mW for each of the nine
-256x256 macros and 1.2 mW for each other macro. Standard-cell power at idle
-(clock running, no window) is at most 15% of full load, and while a window
-loads at most 40%.
+Three standard-cell figures describe the block's load cases. They come from the
+workload case of the testbench, simulated on the final netlist without cell
+delays (so glitches are not counted), with its activity cut into three windows
+and analysed at TT with the extracted wires of the hand-off views. Every driven
+net is annotated. The memories are left out of these figures. The sign-off's
+total covers the whole block over the whole workload run.
 
-``make measure-power`` gives the power of the three load cases with their
-activity, in ``build/khojak_pcg/measure/power/`` (in
-``$TMPDIR/khojak_pcg-measure/power/`` when ``build/`` is a plain folder of the
-checkout rather than a link). The workload run of the
-testbench is simulated on the final netlist, and its full-load, loading and
-idle windows are cut from the recorded toggles (``saif/*.activity``). The power
-of each window at the typical corner, with the extracted wires of the slow
-view, is in ``power_full.json``, ``power_loading.json`` and ``power_idle.json``
-(watts, split into sequential, combinational, clock and macro power). The
-macro figures there come from the memories' typical views and are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 18 30 12
+
+   * - Case
+     - Power at TT
+     - Share of full load
+     - Window
+     - Run
+   * - full load
+     - 29.121 mW, standard cells
+     - 100%
+     - the solve of the workload window, from its start packet to its first
+       solution beat, 66,876 cycles
+     - power windows
+   * - loading
+     - 8.562 mW, standard cells
+     - 29.4% (limit 40%)
+     - the load of that window, 3,046 cycles
+     - power windows
+   * - idle
+     - 2.656 mW, standard cells
+     - 9.1% (limit 15%)
+     - 2,000 cycles after the status beat, clock running, no window
+     - power windows
+   * - whole block
+     - 124.3 mW, of which 26.9 mW standard cells and 97.5 mW memories
+     -
+     - the whole workload run of the testbench, 83.4 us
+     - sign-off
+
+The memories' part of the sign-off total is 59.7 mW from their typical views
+plus the stated 3 mW or 1.2 mW a macro (37.8 mW in all), which the sign-off
+adds. Over the full-load window their typical views give 59.3 mW.
+
+Estimates
+---------
+
+The memories have a single typical timing view and stated power, so every
+figure that includes them is an estimate:
+
+* the timing of paths to and from the memories at SS and FF, which carry twice
+  the OCV derate (10%) for that reason, and the memory arcs inside the block's
+  Liberty models;
+* the memory branches of the clock tree, whose last stage drives the pin
+  capacitance of the typical views;
+* the static IR drop, which counts the stated memory power;
+* the sign-off's total power and its 97.5 mW of memories, and the memory power
+  left out of the three window figures.
+
+The insertion delays to the flops, the port budgets, the pins, the grid and
+the three standard-cell power figures do not rest on the memory views.
+
+Views
+-----
+
+``make views`` builds the hand-off set in ``build/khojak_pcg/views/``, which
+the README lists under "Using the repository". The Liberty models are written
+one corner a session, from constraints without the outside drivers. The
+scan-shift constraints are in ``constraints/shift.sdc``. The Liberty models of
+this layout were written without the extracted wires, and their clock tree
+paths (228 ps at SS for a sharp rising edge at ``clk``) fall short of the
+insertion figures above. The chip's tree should be balanced to those figures.
