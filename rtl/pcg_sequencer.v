@@ -553,7 +553,10 @@ module pcg_sequencer #(
         issue = fire;
         gather_advance = wish_gather_advance & fire;
         scatter_advance = wish_scatter_advance & fire;
-        ready_clear = wish_ready_clear & {8{fire}};
+        // A clear is wished only with a first-beat issue, where fire equals issue_allowed.
+        // Gating it with issue_allowed alone keeps the camera counters' compares off the
+        // landmark buffer's ready bits.
+        ready_clear = wish_ready_clear & {8{issue_allowed}};
     end
 
     // Memory address registers
@@ -887,5 +890,8 @@ module pcg_sequencer #(
     // Landmark pipeline order
     assert property (@(posedge clk) rst || !inverse_issue || inverse_ready);
     assert property (@(posedge clk) rst || !scatter_issue || ready[scatter_entry]);
+
+    // A ready clear comes only with a first-beat issue
+    assert property (@(posedge clk) rst || (wish_ready_clear == 8'd0) || (wish & ~second_beat));
 
 endmodule
