@@ -119,12 +119,20 @@ named for it exists and passes. The last column says where that stands.
        with ``ZERO_CURVATURE`` after 43 iterations although it has converged
        as far as binary32 allows.
      - medium
-     - None yet. A zero p . q can't tell underflow from a singular system,
-       because a flushed product and an exact zero look alike.
-     - Case ``tol_zero_unit_scale`` in bench run ``stop_rules`` (ends with
-       ``ZERO_CURVATURE`` after 43 iterations, bit-exact with the model); case
-       ``tol_zero_cap50`` uses b scaled by 2^32 and reaches the cap.
-     - open: case ``tol_zero_unit_scale`` documents the outcome
+     - The outcome stands and is specified. A flushed p . q and the zero of a
+       singular system are the same +0, so the block can't tell them apart, and
+       a zero threshold asks for no stop before the cap. The solution is x of
+       the last completed update. The interface document tells the
+       state-update engine to treat such a result as converged after at least
+       one iteration when the last delta lies far below delta_0.
+     - Cases ``tol_zero_unit_scale`` (``ZERO_CURVATURE`` after 43 iterations,
+       x unchanged since iteration 23) and ``tol_flushed_small`` (tol = 2^-64,
+       whose square flushes, ``ZERO_CURVATURE`` after 35 iterations) in bench
+       run ``stop_rules``, bit-exact with the model. The case generator checks
+       that both return the x and delta of a solve capped at that iteration,
+       with delta below 2^-100 x delta_0.
+     - closed: both cases pass, and an expected ``CONVERGED`` fails in the
+       generator and in the bench
    * - R10
      - A reset in the middle of a packet leaves both neighbours mid-packet.
      - medium

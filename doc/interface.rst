@@ -199,12 +199,21 @@ Code  Name                Meaning
 1     ``ITERATION_CAP``   the iteration cap was reached
 2     ``CONFIG_ERROR``    the window failed a check at the start packet
 3     ``NOT_FINITE``      a delta, p . q, alpha or beta was a NaN or infinite
-4     ``ZERO_CURVATURE``  p . q was zero
+4     ``ZERO_CURVATURE``  p . q was zero (singular system or underflow)
 5     ``BREAKDOWN``       a delta or p . q was below zero
 ====  ==================  ====================================================
 
 The order of the tests and what the solution holds when each one ends the
 solve are given in the specification, section "Stop rule".
+
+``ZERO_CURVATURE`` also ends a solve that has converged as far as binary32
+allows. With tol = 0, or any tol below 2^-63, no threshold stops the solve, so
+a well-conditioned window iterates until p . q underflows to zero, which the
+block can't tell from a singular system. The solution then holds x of the last
+completed iteration. The state-update engine should therefore treat such a
+result as converged when at least one iteration completed and the last delta
+over delta_0 is at or below the ratio it would accept, and as failed after
+zero iterations, where x is zero.
 
 Reset
 -----

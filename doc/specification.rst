@@ -138,6 +138,18 @@ delta_0. An indefinite M_i^-1, which rounding can produce for a nearly singular
 camera block, shows as a negative delta and ends with ``BREAKDOWN`` rather than
 as convergence.
 
+The threshold is zero when tol = 0, when tol lies below 2^-63 (so that
+tol x tol flushes) and when (tol x tol) x delta_0 flushes. Such a solve runs
+to the cap unless a dot product underflows first. If delta' flushes to zero,
+the solve ends with ``CONVERGED``. If every product of p . q flushes, p . q is
+the same +0 that a singular system gives, and the datapath can't tell the two
+apart, so the solve ends with ``ZERO_CURVATURE``. x is then that of the last
+completed update, which is as far as binary32 takes the solve, and the status
+carries that update's delta'. For example, a well-conditioned window at unit
+scale with tol = 0 loses about a decade of delta an iteration, so after some
+40 iterations p . q underflows while delta' lies near 10^-38 of delta_0, and x
+has stopped changing long before.
+
 Memories
 --------
 

@@ -760,7 +760,7 @@ module khojak_pcg_tb;
     // The zero-iteration cases come first, so that they bound the cycle
     // fields of the longer solves of medium after them.
     task automatic test_stop_rules;
-        string names [0:12];
+        string names [0:13];
         integer index;
         begin
             names[0] = "rhs_zero";
@@ -776,7 +776,8 @@ module khojak_pcg_tb;
             names[10] = "not_finite_step";
             names[11] = "x_range";
             names[12] = "beta_underflow";
-            for (index = 0; index < 13; index = index + 1)
+            names[13] = "tol_flushed_small";
+            for (index = 0; index < 14; index = index + 1)
                 run_case(names[index]);
             if (shape_bounded == 0)
                 fail("no zero-iteration solve bounded the cycle fields of a later one");

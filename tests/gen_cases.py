@@ -272,6 +272,10 @@ def main():
     # iteration, p . q flushes to zero in iteration 44 and the solve ends with
     # ZERO_CURVATURE. Scaling b by 2^32 keeps all 50 iterations clear of underflow.
     medium_rhs_large = scaled_rhs(medium, 2.0 ** 32)
+    unit_scale = with_changes(medium, tol=0, cap=50)
+
+    # tol x tol = 2^-128 flushes, so the threshold is zero as with tol = 0
+    flushed_tol = with_changes(small, tol=single(2.0 ** -64), cap=50)
 
     negative = with_changes(tiny, rhs=[[model.ONE] + [0] * 5],
                             camera_inverses=[[single(-1.0)] + tiny.camera_inverses[0][1:]])
@@ -321,7 +325,9 @@ def main():
         ("negative_curvature", "three_landmarks with B = -I, M^-1 = I and no coupling, so p . q < 0 is BREAKDOWN",
          [good(concave)]),
         ("tol_zero_unit_scale", "medium with tol = 0 and cap 50 at unit scale, ended by an underflowed p . q",
-         [good(with_changes(medium, tol=0, cap=50))]),
+         [good(unit_scale)]),
+        ("tol_flushed_small", "three_landmarks with tol = 2^-64, whose square flushes, ended by an underflowed p . q",
+         [good(flushed_tol)]),
         ("not_finite_data", "tiny_1x1x1 with an infinity in b, M^-1, E (a NaN) or B, then an overflowing r . z",
          [good(window) for window in not_finite_windows(tiny)]),
         ("not_finite_step", "alpha overflows in the first iteration, then beta after the first iteration",
@@ -373,7 +379,8 @@ def main():
         "negative_delta": [("BREAKDOWN", [0])],
         "zero_curvature": [("ZERO_CURVATURE", [0])],
         "negative_curvature": [("BREAKDOWN", [0])],
-        "tol_zero_unit_scale": [("ZERO_CURVATURE", range(1, 50))],
+        "tol_zero_unit_scale": [("ZERO_CURVATURE", [43])],
+        "tol_flushed_small": [("ZERO_CURVATURE", [35])],
         "not_finite_data": [("NOT_FINITE", [0])] * 5,
         "not_finite_step": [("NOT_FINITE", [0]), ("NOT_FINITE", [1])],
         "x_range": [("CONVERGED", [1])] * 2,
@@ -411,6 +418,20 @@ def main():
     first = model.solve(with_changes(beta_underflow_window(tiny), cap=1))
     if model.is_zero(first.delta) or not model.is_zero(model.fdiv(first.delta, first.delta_0)):
         failures.append("beta_underflow does not flush beta")
+
+    # a p . q that underflows leaves x and delta as the last update made them
+    flushed = {}
+    for name, window, iterations in (("tol_zero_unit_scale", unit_scale, 43), ("tol_flushed_small", flushed_tol, 35)):
+        result = flushed[name] = model.solve(window)
+        capped = model.solve(with_changes(window, cap=iterations))
+        if (capped.status, capped.x, capped.delta) != (model.ITERATION_CAP, result.x, result.delta):
+            failures.append("%s does not return the x and delta of iteration %d" % (name, iterations))
+        if model.to_float(result.delta) > 2.0 ** -100 * model.to_float(result.delta_0):
+            failures.append("%s stops before delta falls below 2^-100 x delta_0" % name)
+    if model.solve(with_changes(unit_scale, cap=23)).x != flushed["tol_zero_unit_scale"].x:
+        failures.append("tol_zero_unit_scale changes x after iteration 23")
+    if not model.is_zero(model.fmul(flushed_tol.tol, flushed_tol.tol)):
+        failures.append("tol_flushed_small does not flush tol x tol")
 
     print("%.1f s" % (time.time() - started))
     for failure in failures:
