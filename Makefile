@@ -128,14 +128,27 @@ CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 check-floorplan: $(CHECK_DEF)
 	$(call check_floorplan,$(CHECK_DEF))
 
-# Layout pictures in runs/, written from the placed and final DEFs
+# Layout pictures in runs/, written from the placed and final DEFs. The clock tree is
+# coloured by the arrivals on the extracted wires of the hand-off views.
 PICTURE = QT_QPA_PLATFORM=offscreen RESOLUTION=0.46 openroad -exit scripts/layout_image.tcl
+PYTHON_EXE ?= python3
+LAYOUT_PICTURE = $(PYTHON_EXE) scripts/layout_picture.py
+PICTURE_DIR ?= $(FINAL_DIR)
+PICTURE_THREADS ?= 2
 
 .PHONY: pictures
-pictures: $(PLACE_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
-	DEF=$(PLACE_DIR)/$(DESIGN).def PNG=runs/placed.png $(PICTURE) > $(FINAL_DIR)/pictures.log 2>&1
-	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/final.png $(PICTURE) >> $(FINAL_DIR)/pictures.log 2>&1
-	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/routed.png SHOW_ROUTING=1 $(PICTURE) >> $(FINAL_DIR)/pictures.log 2>&1
+pictures: $(PLACE_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/done
+	@mkdir -p $(PICTURE_DIR)
+	DEF=$(PLACE_DIR)/$(DESIGN).def PNG=runs/placed.png $(PICTURE) > $(PICTURE_DIR)/pictures.log 2>&1
+	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/final.png $(PICTURE) >> $(PICTURE_DIR)/pictures.log 2>&1
+	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/routed.png SHOW_ROUTING=1 $(PICTURE) >> $(PICTURE_DIR)/pictures.log 2>&1
+	$(LAYOUT_PICTURE) units $(PLACE_DIR)/$(DESIGN).def runs/placed_units.png
+	$(LAYOUT_PICTURE) units $(FINAL_DIR)/$(DESIGN).def runs/final_units.png
+	$(LAYOUT_PICTURE) units $(FINAL_DIR)/$(DESIGN).def runs/layout_small.png --width 600 --compact
+	$(measure_env) MEASURE_DESIGN=$(FINAL_DIR)/$(DESIGN).def MEASURE_SDC=$(FINAL_DIR)/$(DESIGN).sdc \
+		MEASURE_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef ARRIVALS=$(PICTURE_DIR)/clock_arrivals.tsv \
+		openroad -exit -no_init -threads $(PICTURE_THREADS) scripts/clock_arrivals.tcl >> $(PICTURE_DIR)/pictures.log 2>&1
+	$(LAYOUT_PICTURE) clock $(FINAL_DIR)/$(DESIGN).def runs/clock_tree.png --arrivals $(PICTURE_DIR)/clock_arrivals.tsv
 
 clean:
 	rm -rf $(STAGE_DIR)
