@@ -437,4 +437,7 @@ module pcg_dot_divide (
     // A division only starts on an idle divider
     assert property (@(posedge clk) rst || !divide_start || divide_ready);
 
+    // A p . q or delta that failed its tests never reaches the divider
+    assert property (@(posedge clk) rst || !divide_start || (~divide_b[31] & (divide_b[30:0] != 31'd0) & (divide_b[30:23] != 8'hff)));
+
 endmodule

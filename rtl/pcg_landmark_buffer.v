@@ -220,4 +220,8 @@ module pcg_landmark_buffer (
     // A ready bit is never set and cleared in one cycle
     assert property (@(posedge clk) rst || ((ready_set & ready_clear) == 8'd0));
 
+    // An entry with its ready bit set is final for its readers, so nothing
+    // writes it until the sequencer clears the bit for a new owner.
+    assert property (@(posedge clk) rst || ((entry_load & ready) == 8'd0));
+
 endmodule
