@@ -41,6 +41,7 @@ outside=$(mktemp -d "${TMPDIR:-/tmp}/khojak-tests.XXXXXX")
 step bench-lanes2 bash tests/run_bench_lanes.sh 2 "$outside/lanes2"
 step four-state bash tools/four_state.sh "$outside/four_state"
 step pass-cycles bash tests/pass_cycles/run.sh "$outside/pass_cycles"
+step assertions bash tests/assertions/run.sh "$outside/assertions"
 
 # Sign-off on the RTL: lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"
