@@ -102,22 +102,61 @@ define run_gds
 	cp $(call orfs_results,$(@D))/6_final.gds $@
 endef
 
-# Hand-off views, one session a corner (flow/views.tcl)
+# Hand-off views, one session a corner (flow/views.tcl). Each corner's hand-off SDC is then
+# read alone into a fresh OpenSTA session on the final netlist, where any warning after
+# the libraries (a name that matches nothing, say) fails the views.
 define run_views
 	rm -rf $(@D)
-	mkdir -p $(@D)
+	mkdir -p $(@D)/logs
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds $(@D)/
 	for corner in slow fast; do \
 		libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
 		[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
 		VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_LIB_FILES="$$libraries" VIEW_ODB=$(FINAL_DIR)/$(DESIGN).odb \
 		VIEW_SDC=constraints/views.sdc SET_RC_TCL="$(call orfs_setting,SET_RC_TCL)" \
 		RCX_RULES="$(call orfs_setting,RCX_RULES)" \
-		$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
-		|| { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
+		$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/logs/views_$$corner.log 2>&1 \
+		|| { tail -n 20 $(@D)/logs/views_$$corner.log; exit 1; }; \
+		grep -E '^(worst slack|hand-off SDC)' $(@D)/logs/views_$$corner.log | sed "s/^/$$corner: /"; \
+		CHECK_STEP=sdc VIEWS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" \
+		sta -no_init -no_splash -exit scripts/check_views.tcl > $(@D)/logs/sdc_$$corner.log 2>&1 \
+		|| { tail -n 20 $(@D)/logs/sdc_$$corner.log; exit 1; }; \
+		grep -q '^hand-off SDC read' $(@D)/logs/sdc_$$corner.log \
+		|| { echo "$(DESIGN)_$$corner.sdc was not read"; exit 1; }; \
+		if sed -n '/^hand-off SDC follows/,$$p' $(@D)/logs/sdc_$$corner.log | grep -E '^(Warning|Error)'; then \
+			echo "$(DESIGN)_$$corner.sdc does not read cleanly on its own"; exit 1; \
+		fi; \
+		echo "$$corner: $(DESIGN)_$$corner.sdc reads alone on the netlist without a warning"; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds $(@D)/
-	cp constraints/func_clock.sdc constraints/func_ports.sdc constraints/views.sdc $(@D)/
 	touch $@
+endef
+
+# Read-back of the views in $(1), work files in $(2): the GDS against the netlist, then at
+# each corner the abstract and the Liberty model under a small top (openroad), and flat
+# timing of the netlist and SPEF by the router's timer and by OpenSTA, all under the
+# hand-off SDC
+define check_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	$${PYTHON_EXE:?names no Python with klayout} scripts/check_views_gds.py $(1)/$(DESIGN).gds $(1)/$(DESIGN).v
+	for corner in slow fast; do \
+		libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
+		[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
+		export VIEWS_DIR=$(1) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" \
+			TECH_LEF="$(call orfs_setting,TECH_LEF)" SC_LEF="$(call orfs_setting,SC_LEF)" \
+			ADDITIONAL_LEFS="$(call orfs_setting,ADDITIONAL_LEFS)"; \
+		CHECK_STEP=model CHECK_TABLE=$(2)/model_$$corner.tsv CHECK_TOP=$(2)/views_top.v \
+		openroad -no_init -no_splash -exit scripts/check_views.tcl > $(2)/model_$$corner.log 2>&1 \
+		|| { tail -n 20 $(2)/model_$$corner.log; exit 1; }; \
+		grep '^abstract' $(2)/model_$$corner.log | sed "s/^/$$corner: /"; \
+		CHECK_STEP=flat CHECK_TABLE=$(2)/flat_$$corner.tsv \
+		$(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/check_views.tcl > $(2)/flat_$$corner.log 2>&1 \
+		|| { tail -n 20 $(2)/flat_$$corner.log; exit 1; }; \
+		CHECK_STEP=flat CHECK_TABLE=$(2)/opensta_$$corner.tsv \
+		sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_views.tcl > $(2)/opensta_$$corner.log 2>&1 \
+		|| { tail -n 20 $(2)/opensta_$$corner.log; exit 1; }; \
+	done
+	CHECK_STEP=compare CHECK_DIR=$(2) CHECK_REPORT=$(2)/differences.txt VIEWS_DIR=$(1) tclsh scripts/check_views.tcl
 endef
 
 # The floorplan check reads the DEF in OpenROAD itself, with the flow's variables
