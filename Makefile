@@ -119,8 +119,17 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 	$(run_gds)
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
-$(VIEWS_DIR)/done: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl constraints/views.sdc
+$(VIEWS_DIR)/done: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
+		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc
 	$(run_views)
+
+# Read-back of the views against flat timing of the final layout (CHECK_VIEWS_DIR= for
+# another set)
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+
+.PHONY: check-views
+check-views: $(VIEWS_DIR)/done scripts/check_views_gds.py
+	$(call check_views,$(CHECK_VIEWS_DIR),$(STAGE_DIR)/check_views)
 
 # Floorplan and scan targets, on the placed design unless CHECK_DEF names another layout
 CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def
@@ -164,6 +173,26 @@ test:
 
 include scripts/measure.mk
 
+# Power of the three load cases with their activity, beside the views. The power run takes
+# about 25 minutes, so it stays out of make views and runs in make signoff.
+POWER_VIEWS_DIR = $(VIEWS_DIR)/power
+POWER_WINDOWS = full loading idle
+
+$(MEASURE_DIR)/power/power_full.json: $(FINAL_DIR)/$(DESIGN).def | $(VIEWS_DIR)/done
+	$(MAKE) --no-print-directory measure-power
+
+.PHONY: views-power
+views-power: $(MEASURE_DIR)/power/power_full.json
+	rm -rf $(POWER_VIEWS_DIR)
+	mkdir -p $(POWER_VIEWS_DIR)
+	for window in $(POWER_WINDOWS); do \
+		[ $(MEASURE_DIR)/power/power_$$window.json -nt $(FINAL_DIR)/$(DESIGN).def ] \
+			|| { echo "power_$$window.json is older than the final layout: run make measure-power"; exit 1; }; \
+		cp $(MEASURE_DIR)/power/power_$$window.json $(MEASURE_DIR)/power/saif/$$window.activity $(POWER_VIEWS_DIR)/; \
+	done
+	scripts/power_conditions.sh $(MEASURE_DIR)/power "$(call orfs_setting,TC_NLDM_LIB_FILES)" > $(POWER_VIEWS_DIR)/conditions.txt
+	cat $(POWER_VIEWS_DIR)/conditions.txt
+
 # The whole sign-off from the checkout: the flow to the GDS and the views, the sign-off
 # command, and the project's own checks of what it leaves out. Every step runs, and the
 # target fails if any of them failed.
@@ -175,6 +204,7 @@ signoff: views
 	bash tools/scan_shift.sh $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-scan-shift || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory -k measure || status=1; \
+	$(MAKE) --no-print-directory views-power || status=1; \
 	exit $$status
 
 
