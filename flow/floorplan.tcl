@@ -1,7 +1,8 @@
 # Floorplan of khojak_pcg
 #
 # The flow sources this file twice. Before the rows exist it only sizes the core. At macro
-# placement it places the macros, blocks the slivers beside them and places the pins.
+# placement it places the macros, blocks the slivers beside them and the channel mouths,
+# and places the pins.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +16,11 @@ set pin_gap 24.0
 set sliver 14.0
 set least_middle_band 40.0
 set track 0.048
+
+# The 64x256 macros bring as many pins as the coupling macros on 46.8 um of edge instead
+# of 84 um. Their pairs face a channel wider by that ratio, so that the pin escapes and
+# hold buffers have the same room per pin as in the coupling channels.
+set pair_channel 27.0
 
 # Macros that would abut stand this far apart instead. Abutting macros put their pins and
 # obstructions closer than the M1 to M4 spacing rules allow.
@@ -102,9 +108,9 @@ if {![llength [$block getRows]]} {
     # The north row (coupling, then the camera blocks across a channel) and the south row
     # (coupling, the pin gap, the landmark inverse stacks and the vectors) set floors on the
     # width. The clock pin at the middle of the south edge must also clear the coupling row.
-    set north_floor [expr {$north_span + 2 * $camera_width + $channel}]
+    set north_floor [expr {$north_span + 2 * $camera_width + $pair_channel}]
     set south_floor [expr {max(2 * ($south_span + 1), $south_span + $pin_gap + 2 * $inverse_width \
-        + $channel + $sliver + 2 * $vector_width + $channel)}]
+        + $channel + $sliver + 2 * $vector_width + $pair_channel)}]
     set width [expr {max($width, $north_floor, $south_floor)}]
     set height [expr {$core_area / $width}]
 
@@ -160,14 +166,25 @@ proc place_on_track {inst x y orient} {
     return [list $x $y]
 }
 
+# Coupling order by slot, north row first. Triad k (coupling 3k to 3k+2) shares one write
+# data register, whose nets reach the pin edges of all three macros. Triad 0 takes the
+# west channel of the north row and the macro below it, triad 1 the rest of the north row
+# and triad 2 the rest of the south row. In index order triad 1 ended in the south-west
+# corner, and the write buses of triads 0 and 1 crossed over the macros between channels.
+set order {0 1 3 4 5 2 6 7 8}
+if {[llength $order] != $coupling_count || $north_count != 5} {
+    error "floorplan: the coupling order is written for 9 macros, 5 of them in the north row"
+}
+
 # Coupling pairs from the west edge: the left macro of a pair is mirrored, so that both
 # pin edges face the channel between them.
-for {set index 0} {$index < $coupling_count} {incr index} {
-    if {$index < $north_count} {
-        set column $index
+set slot 0
+foreach index $order {
+    if {$slot < $north_count} {
+        set column $slot
         set y [expr {$y1 - $coupling_height}]
     } else {
-        set column [expr {$index - $north_count}]
+        set column [expr {$slot - $north_count}]
         set y $y0
     }
     set x [expr {$x0 + ($column / 2) * (2 * $coupling_width + $channel + $macro_gap)}]
@@ -178,17 +195,18 @@ for {set index 0} {$index < $coupling_count} {incr index} {
         set orient MY
     }
     place_on_track [dict get $macros coupling $index] $x $y $orient
+    incr slot
 }
 
 # Camera blocks in the north-east: block 0 over block 1 at the edge, block 2 across a channel
 set camera_x [expr {$x1 - $camera_width}]
 lassign [place_on_track [dict get $macros camera_block 0] $camera_x [expr {$y1 - $camera_height}] R0] x y
 place_on_track [dict get $macros camera_block 1] $x [expr {$y - $camera_height - $macro_gap}] R0
-place_on_track [dict get $macros camera_block 2] [expr {$x - $channel - $camera_width}] $y MY
+place_on_track [dict get $macros camera_block 2] [expr {$x - $pair_channel - $camera_width}] $y MY
 
 # Vectors in the south-east, facing a channel
 lassign [place_on_track [dict get $macros vector 1] [expr {$x1 - $vector_width}] $y0 R0] x y
-place_on_track [dict get $macros vector 0] [expr {$x - $channel - $vector_width}] $y MY
+place_on_track [dict get $macros vector 0] [expr {$x - $pair_channel - $vector_width}] $y MY
 
 # The pin gap lies at the middle of the south edge, or just east of the coupling row where
 # the core is narrow. The landmark inverse and observation list stacks follow it.
@@ -222,6 +240,38 @@ foreach a $boxes {
         if {$inst ne $other && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
             error "floorplan: [$inst getName] overlaps [$other getName]"
         }
+    }
+}
+
+# Channel mouths. A coupling channel carries the read and write buses of its two macros,
+# and they all turn into the band where the channel opens. The global placer kept that
+# corner full of logic and global routing overflowed there, so a soft blockage keeps it
+# free of cells from this far inside the channel to as far into the band.
+set mouth_depth 10.0
+dict for {index inst} [dict get $macros coupling] {
+    if {[$inst getOrient] ne "MY"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict for {other partner} [dict get $macros coupling] {
+        set facing [$partner getBBox]
+        set gap [expr {([$facing xMin] - [$box xMax]) / double($dbu)}]
+        if {[$partner getOrient] ne "R0" || [$facing yMin] != [$box yMin] || $gap <= 0 || $gap > $channel + 1} {
+            continue
+        }
+        set xa [expr {[$box xMax] / double($dbu)}]
+        set xb [expr {[$facing xMin] / double($dbu)}]
+        if {[$box yMin] / double($dbu) > ($y0 + $y1) / 2} {
+            set edge [expr {[$box yMin] / double($dbu)}]
+        } else {
+            set edge [expr {[$box yMax] / double($dbu)}]
+        }
+        set blockage [odb::dbBlockage_create $block [expr {round($xa * $dbu)}] \
+            [expr {round(($edge - $mouth_depth) * $dbu)}] [expr {round($xb * $dbu)}] \
+            [expr {round(($edge + $mouth_depth) * $dbu)}]]
+        $blockage setSoft
+        puts [format "Floorplan: soft blockage at the channel mouth %.2f %.2f %.2f %.2f" \
+            $xa [expr {$edge - $mouth_depth}] $xb [expr {$edge + $mouth_depth}]]
     }
 }
 
