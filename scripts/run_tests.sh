@@ -68,6 +68,7 @@ step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/f
 step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
 step views make views
+step check-views make check-views
 
 # Own measurements on the delivered layout (power runs in make signoff)
 step clock-gating make measure-gating MEASURE_DIR="$outside/measure"
