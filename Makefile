@@ -137,8 +137,9 @@ CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 check-floorplan: $(CHECK_DEF)
 	$(call check_floorplan,$(CHECK_DEF))
 
-# Layout pictures in runs/, written from the placed and final DEFs. The clock tree is
-# coloured by the arrivals on the extracted wires of the hand-off views.
+# Layout pictures in runs/, written from the placed and final DEFs, and the congestion map
+# from the global route. The clock tree is coloured by the arrivals on the extracted wires
+# of the hand-off views.
 PICTURE = QT_QPA_PLATFORM=offscreen RESOLUTION=0.46 openroad -exit scripts/layout_image.tcl
 PYTHON_EXE ?= python3
 LAYOUT_PICTURE = $(PYTHON_EXE) scripts/layout_picture.py
@@ -146,11 +147,13 @@ PICTURE_DIR ?= $(FINAL_DIR)
 PICTURE_THREADS ?= 2
 
 .PHONY: pictures
-pictures: $(PLACE_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/done
+pictures: $(PLACE_DIR)/$(DESIGN).def $(GLOBAL_ROUTE_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/done
 	@mkdir -p $(PICTURE_DIR)
 	DEF=$(PLACE_DIR)/$(DESIGN).def PNG=runs/placed.png $(PICTURE) > $(PICTURE_DIR)/pictures.log 2>&1
 	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/final.png $(PICTURE) >> $(PICTURE_DIR)/pictures.log 2>&1
 	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=runs/routed.png SHOW_ROUTING=1 $(PICTURE) >> $(PICTURE_DIR)/pictures.log 2>&1
+	DEF=$(GLOBAL_ROUTE_DIR)/$(DESIGN).def REPORT=$(GLOBAL_ROUTE_DIR)/reports/asap7/$(DESIGN)/base/congestion.rpt \
+		PNG=runs/congestion.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/congestion_image.tcl >> $(PICTURE_DIR)/pictures.log 2>&1
 	$(LAYOUT_PICTURE) units $(PLACE_DIR)/$(DESIGN).def runs/placed_units.png
 	$(LAYOUT_PICTURE) units $(FINAL_DIR)/$(DESIGN).def runs/final_units.png
 	$(LAYOUT_PICTURE) units $(FINAL_DIR)/$(DESIGN).def runs/layout_small.png --width 600 --compact
