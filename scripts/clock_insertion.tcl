@@ -1,4 +1,4 @@
-# Clock insertion delay from the clk port to every flop and SRAM clock pin, slow corner
+# Clock insertion delay from the clk port to every flop and SRAM clock pin, slow and fast corners
 
 source [file join [file dirname [info script]] measure_common.tcl]
 
@@ -9,13 +9,14 @@ proc describe {name values} {
     format "%s %d sinks, %.1f to %.1f ps, mean %.1f ps" $name [llength $values] $low $high $mean
 }
 
-# Rising arrival at every register clock pin, in ps, as a dict of pin and delay
-proc clock_arrivals {} {
+# Rising arrival at every register clock pin, in ps, as a dict of pin and delay. With both
+# corners read, the late arrival is the slow corner's and the early one the fast corner's.
+proc clock_arrivals {{property arrival_max_rise}} {
     set scale [picoseconds]
     set arrivals {}
     set unclocked {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin $property]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             lappend unclocked [get_full_name $pin]
             continue
@@ -28,12 +29,112 @@ proc clock_arrivals {} {
     return $arrivals
 }
 
+proc is_clock_gate {inst} {
+    regexp {^ICGx} [get_property $inst ref_name]
+}
+
+# Clock input of a buffer, inverter or clock gate
+proc clock_input {inst} {
+    if {[is_clock_gate $inst]} {
+        return [get_pins [get_full_name $inst]/CLK]
+    }
+    if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+        return [get_pins -of_objects $inst -filter "direction==input"]
+    }
+    error "[get_full_name $inst] ([get_property $inst ref_name]) drives a clock path"
+}
+
+# Driver output pins on the clock path to a pin, from the clk port down
+proc clock_path {sink} {
+    set drivers {}
+    set pin $sink
+    while {[llength $drivers] <= 64} {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {![llength $driver]} {
+            if {![llength [get_ports -quiet -of_objects $net]]} {
+                error "the clock path to [get_full_name $sink] starts at [get_full_name $net], not at a port"
+            }
+            return [lreverse $drivers]
+        }
+        lappend drivers $driver
+        set pin [clock_input [get_cells -of_objects $driver]]
+    }
+    error "the clock path to [get_full_name $sink] has more than 64 stages"
+}
+
+proc arrival {pin property} {
+    expr {[get_property $pin $property] * [picoseconds]}
+}
+
+# Delay to a register clock pin in parts: clk to the root buffer's output, trunk, clock
+# gate and leaves. Without a gate (ungated flops, SRAM branches) the leaves are the run of
+# single-load buffers in front of the sink, and at least the last buffer.
+proc breakdown {sink property} {
+    set path [clock_path $sink]
+    set stages [llength $path]
+    if {$stages < 2} {
+        error "fewer than two buffers between the clk port and [get_full_name $sink]"
+    }
+    set total [arrival $sink $property]
+    set root [arrival [lindex $path 0] $property]
+    set gate 0.0
+    set gated 0
+    set first_leaf [expr {$stages - 1}]
+    for {set index 1} {$index < $stages} {incr index} {
+        set inst [get_cells -of_objects [lindex $path $index]]
+        if {[is_clock_gate $inst]} {
+            set gate [expr {[arrival [lindex $path $index] $property] - [arrival [clock_input $inst] $property]}]
+            set first_leaf $index
+            set gated 1
+        }
+    }
+    if {!$gated} {
+        while {$first_leaf > 1} {
+            set net [get_nets -of_objects [lindex $path [expr {$first_leaf - 1}]]]
+            if {[llength [get_pins -of_objects $net -filter "direction==input"]] != 1} {
+                break
+            }
+            incr first_leaf -1
+        }
+    }
+    set trunk_end [arrival [clock_input [get_cells -of_objects [lindex $path $first_leaf]]] $property]
+    set leaf_count [expr {$stages - $first_leaf - $gated}]
+    list $root [expr {$trunk_end - $root}] [expr {$first_leaf - 1}] $gate \
+        [expr {$total - $trunk_end - $gate}] $leaf_count $total
+}
+
+# Distance from the clk pin to a cell's centre, in um
+proc pin_distance {pin} {
+    set block [ord::get_db_block]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 - ([$port_box xMin] + [$port_box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 - ([$port_box yMin] + [$port_box yMax]) / 2.0}]
+    expr {(abs($x) + abs($y)) / [$block getDbUnitsPerMicron]}
+}
+
+proc breakdown_line {corner pin} {
+    set property [dict get {SS arrival_max_rise FF arrival_min_rise} $corner]
+    lassign [breakdown [get_pins $pin] $property] root trunk trunk_count gate leaves leaf_count total
+    format "  %s %6.1f %6.1f %6.1f (%2d) %5.1f %6.1f (%d) %4.0f um  %s" $corner $total $root $trunk $trunk_count \
+        $gate $leaves $leaf_count [pin_distance [get_pins $pin]] $pin
+}
+
 measure insertion-delay {
     set def [setting MEASURE_DESIGN]
     if {![string match *.def* $def]} {
         error "$def is not a DEF, and the clock tree needs placement"
     }
-    read_libraries SLOW_LIB_FILES
+    define_corners slow fast
+    foreach {corner name} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
+        foreach lib [setting $name] {
+            if {![file readable $lib]} {
+                error "no library at $lib"
+            }
+            read_liberty -corner $corner $lib
+        }
+    }
     read_design $def
     set sdc [setting MEASURE_SDC]
     if {![file readable $sdc]} {
@@ -42,11 +143,15 @@ measure insertion-delay {
     read_sdc $sdc
     set spef [optional_setting MEASURE_SPEF]
     if {$spef ne ""} {
-        if {![file readable $spef]} {
-            error "no parasitics at $spef"
+        set fast_spef [setting MEASURE_FAST_SPEF]
+        foreach file [list $spef $fast_spef] {
+            if {![file readable $file]} {
+                error "no parasitics at $file"
+            }
         }
-        read_spef $spef
-        set parasitics "extracted ([file tail $spef])"
+        read_spef -corner slow $spef
+        read_spef -corner fast $fast_spef
+        set parasitics "extracted ([file tail $spef], [file tail $fast_spef])"
     } else {
         # The clock tree stage prices clock wires on CLOCK_WIRE_LAYER, because the
         # platform's clock resistance is about twice that of M5. We do the same.
@@ -107,15 +212,31 @@ measure insertion-delay {
         set_timing_derate -$type -cell_delay 1.0 [get_lib_cells */*]
     }
     set arrivals [clock_arrivals]
+    set fast [clock_arrivals arrival_min_rise]
+    if {$buffers} {
+        set slower 0
+        dict for {pin delay} $fast {
+            if {$delay >= [dict get $arrivals $pin]} {
+                incr slower
+            }
+        }
+        if {$slower} {
+            error "$slower register clock pins are no earlier at the fast corner than at the slow one"
+        }
+    }
 
     # Flops and SRAMs apart
     set delays {flop {} macro {}}
+    set fast_delays {flop {} macro {}}
     set worst {flop {"" -1} macro {"" -1}}
     set register_delay {}
+    set kinds {}
     dict for {pin delay} $arrivals {
         set inst [get_cells -of_objects [get_pins $pin]]
         set kind [expr {[get_property $inst is_memory] || [get_property $inst is_macro] ? "macro" : "flop"}]
+        dict set kinds $pin $kind
         dict lappend delays $kind $delay
+        dict lappend fast_delays $kind [dict get $fast $pin]
         dict set register_delay [get_full_name $inst] $delay
         if {$delay > [lindex [dict get $worst $kind] 1]} {
             dict set worst $kind [list $pin $delay]
@@ -139,6 +260,51 @@ measure insertion-delay {
         puts [format "  %s; worst %s at %.1f ps" [describe "${kind}s:" [dict get $delays $kind]] $pin $delay]
     }
     puts [format "  with the constraints' late derates: maximum %.1f ps" $derated_high]
+    puts "  fast corner, rising edge, same parasitics"
+    puts "  [describe all: [dict values $fast]]"
+    foreach kind {flop macro} {
+        puts "  [describe "${kind}s:" [dict get $fast_delays $kind]]"
+    }
+
+    # Parts of the delay to the latest flop, and in the breakdown mode to the latest flops
+    # behind different drivers, the farthest flops and every SRAM
+    set latest_flop [lindex [dict get $worst flop] 0]
+    if {$buffers} {
+        puts "  parts in ps: total, clk to root buffer output, trunk (buffers), clock gate, leaves (buffers), distance"
+        puts [breakdown_line SS $latest_flop]
+        puts [breakdown_line FF $latest_flop]
+    }
+    if {$buffers && [optional_setting MEASURE_BREAKDOWN] ne ""} {
+        set flops [dict filter $arrivals script {pin delay} {expr {[dict get $kinds $pin] eq "flop"}}]
+        set drivers {}
+        set latest {}
+        foreach {pin delay} [lsort -stride 2 -index 1 -real -decreasing $flops] {
+            set driver [get_full_name [lindex [clock_path [get_pins $pin]] end]]
+            if {![dict exists $drivers $driver]} {
+                dict set drivers $driver 1
+                lappend latest $pin
+            }
+            if {[llength $latest] == 5} {
+                break
+            }
+        }
+        set distances {}
+        foreach pin [dict keys $flops] {
+            lappend distances [list $pin [pin_distance [get_pins $pin]]]
+        }
+        set farthest {}
+        foreach entry [lrange [lsort -index 1 -real -decreasing $distances] 0 4] {
+            lappend farthest [lindex $entry 0]
+        }
+        set sram_pins [dict keys [dict filter $kinds value macro]]
+        foreach {title pins} [list "latest flops" $latest "farthest flops" $farthest "SRAMs" [lsort $sram_pins]] {
+            puts "  $title"
+            foreach pin $pins {
+                puts [breakdown_line SS $pin]
+                puts [breakdown_line FF $pin]
+            }
+        }
+    }
 
     # Skew among the registers next to the load and result ports
     set inputs [get_ports -quiet {ld_* res_*} -filter "direction==input"]
@@ -167,8 +333,9 @@ measure insertion-delay {
 
     set low [tcl::mathfunc::min {*}$all]
     set high [tcl::mathfunc::max {*}$all]
-    set text [format "insertion delay %.1f to %.1f ps over %d sinks (%d SRAMs), port register skew %.1f ps" \
-        $low $high [llength $all] $macros $skew]
+    set text [format "insertion delay %.1f to %.1f ps at SS (%.1f ps derated), %.1f to %.1f ps at FF, over %d sinks (%d SRAMs), port register skew %.1f ps" \
+        $low $high $derated_high [tcl::mathfunc::min {*}[dict values $fast]] [tcl::mathfunc::max {*}[dict values $fast]] \
+        [llength $all] $macros $skew]
     if {!$buffers} {
         list FAIL "no clock tree (no buffer or inverter on the clock network); $text"
     } elseif {$high > 380.0} {

@@ -10,12 +10,13 @@ MEASURE_THREADS ?= 3
 MEASURE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 MEASURE_SDC ?= $(basename $(MEASURE_DEF)).sdc
 MEASURE_SPEF ?= $(VIEWS_DIR)/$(DESIGN)_slow.spef
+MEASURE_FAST_SPEF ?= $(VIEWS_DIR)/$(DESIGN)_fast.spef
 
 .PHONY: measure measure-gating measure-vt measure-insertion measure-power measure-test
 
 # The layout flow's libraries and RC settings, as the scripts read them
-MEASURE_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS \
-	SET_RC_TCL CLOCK_WIRE_LAYER
+MEASURE_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES \
+	ADDITIONAL_LIBS SET_RC_TCL CLOCK_WIRE_LAYER
 measure_env = $(foreach name,$(MEASURE_SETTINGS),$(name)="$(call orfs_setting,$(name))") \
 	MEASURE_THREADS=$(MEASURE_THREADS)
 
@@ -25,6 +26,7 @@ define measure_openroad
 	@echo "scripts/$(1).tcl on $(MEASURE_DEF), log $(MEASURE_DIR)/$(1).log"
 	@status=0; \
 	$(measure_env) MEASURE_DESIGN=$(MEASURE_DEF) MEASURE_SDC=$(MEASURE_SDC) MEASURE_SPEF=$(MEASURE_SPEF) \
+		MEASURE_FAST_SPEF=$(MEASURE_FAST_SPEF) MEASURE_BREAKDOWN=$(MEASURE_BREAKDOWN) \
 		openroad -exit -no_init -threads $(MEASURE_THREADS) scripts/$(1).tcl \
 		> $(MEASURE_DIR)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL) |^  ' $(MEASURE_DIR)/$(1).log || tail -n 5 $(MEASURE_DIR)/$(1).log; \

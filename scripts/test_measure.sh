@@ -121,6 +121,8 @@ expect FAIL gating-no-gates "under the target" measure gating_share MEASURE_DESI
 # Insertion delay: before the clock tree there is none to measure
 expect FAIL insertion-no-tree "no clock tree" measure clock_insertion MEASURE_DESIGN="$def" MEASURE_SDC="$sdc"
 expect FAIL insertion-missing-sdc "no constraints at" measure clock_insertion MEASURE_DESIGN="$def" MEASURE_SDC="$work/missing.sdc"
+expect FAIL insertion-missing-fast-spef "no parasitics at $work/missing_fast.spef" measure clock_insertion \
+    MEASURE_DESIGN="$def" MEASURE_SDC="$sdc" MEASURE_SPEF="$sdc" MEASURE_FAST_SPEF="$work/missing_fast.spef"
 
 # Activity tables from small SAIF files of the harness's form
 saif() {
