@@ -7,9 +7,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER = M5
-export CTS_MAX_SKEW = 30
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-	-max_skew $(CTS_MAX_SKEW)
+
+# The tree runs eight to ten stages from the clk pin to the farthest flops. With LVT
+# buffers each stage took 35 to 45 ps at SS, which left 4 ps under the 380 ps limit with
+# derates, so the tree is built of SLVT buffers. A skew bound of 20 ps keeps the registers
+# at the load and result ports as close as before (at 30 ps their spread doubled).
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_MAX_SKEW = 20
+export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -max_skew $(CTS_MAX_SKEW)
 
 # SRAM clocks lead the mean register clock by this much at the slow corner, within the
 # tolerance (ps). Their buffer chains get one buffer every repeater spacing (um), and a
@@ -21,8 +26,10 @@ export MACRO_CLOCK_REPEATER_SPACING = 60
 export MACRO_CLOCK_BUFFER_DELAY = 30
 
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 4
-export SETUP_SLACK_MARGIN = 0
+# Repair margins (ps). The faster tree changes which paths the repair meets narrowly, and
+# at zero and 4 ps setup and hold came out 8 and 2 ps below the LVT tree's.
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 5
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
