@@ -9,11 +9,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER = M5
 
 # The tree runs eight to ten stages from the clk pin to the farthest flops. With LVT
-# buffers each stage took 35 to 45 ps at SS, which left 4 ps under the 380 ps limit with
-# derates, so the tree is built of SLVT buffers. A skew bound of 20 ps keeps the registers
-# at the load and result ports as close as before (at 30 ps their spread doubled).
+# buffers each stage took 35 to 45 ps at SS, which left 4 ps or less under the 380 ps
+# limit with derates, so the tree is built of SLVT buffers. The skew bound keeps the
+# registers at the load and result ports together: at 30 ps their spread doubled.
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export CTS_MAX_SKEW = 20
+export CTS_MAX_SKEW = 15
 export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -max_skew $(CTS_MAX_SKEW)
 
 # SRAM clocks lead the mean register clock by this much at the slow corner, within the
@@ -27,9 +27,9 @@ export MACRO_CLOCK_BUFFER_DELAY = 30
 
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Repair margins (ps). The faster tree changes which paths the repair meets narrowly, and
-# at zero and 4 ps setup and hold came out 8 and 2 ps below the LVT tree's.
+# at 0 and 4 ps setup and hold came out up to 10 and 2 ps below the LVT tree's.
 export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
