@@ -218,10 +218,30 @@ module pcg_dot_divide (
     wire [31:0] product;
     wire        product_threshold;
 
+    // The configuration register sits by the load port, across the die from the multiplier,
+    // so the multiplier reads a copy taken here. A configuration packet is written at least
+    // two cycles before solve_start, which the assertion below checks.
+    reg  [31:0] tolerance;
+    wire        clk_tolerance;
+
+    pcg_clock_gate u_gate_tolerance (
+        .clk         (clk),
+        .enable      ((tolerance != cfg_tol) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_tolerance)
+    );
+
+    always @(posedge clk_tolerance) begin
+        if (rst)
+            tolerance <= 32'd0;
+        else
+            tolerance <= cfg_tol;
+    end
+
     always @(*) begin
         product_valid_in = solve_start | threshold_start;
-        product_a = solve_start ? cfg_tol : tolerance_square;
-        product_b = solve_start ? cfg_tol : sum;
+        product_a = solve_start ? tolerance : tolerance_square;
+        product_b = solve_start ? tolerance : sum;
     end
 
     fp32_mul #(
@@ -436,6 +456,9 @@ module pcg_dot_divide (
 
     // A division only starts on an idle divider
     assert property (@(posedge clk) rst || !divide_start || divide_ready);
+
+    // The tolerance copy is current when a solve starts
+    assert property (@(posedge clk) rst || !solve_start || (tolerance == cfg_tol));
 
     // A p . q or delta that failed its tests never reaches the divider
     assert property (@(posedge clk) rst || !divide_start || (~divide_b[31] & (divide_b[30:0] != 31'd0) & (divide_b[30:23] != 8'hff)));
