@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Two design assertions seen to fire on faults written into a copy of the RTL
+# Design assertions seen to fire on faults written into a copy of the RTL
 # usage: tests/assertions/run.sh BUILD_DIR
 set -euo pipefail
 
@@ -28,9 +28,11 @@ verdict_fail() {
 # Each fault is one line of the RTL, changed in a copy. The run must stop on
 # the named assertion, found by its text, and on no other.
 caught=0
+faults=0
 expect_assertion() {
     local name=$1 file=$2 original=$3 faulty=$4 assertion=$5 run=$6
     local copy=$build/$name
+    faults=$((faults + 1))
     rm -rf "$copy"
     mkdir -p "$copy"
     cp rtl/*.v "$copy/"
@@ -48,7 +50,9 @@ expect_assertion() {
         verdict_fail "$name: the copy of rtl/$file is unchanged"
     fi
 
+    # Unoptimized C++ halves the build, and each run stops early at its assertion.
     if ! verilator --binary --timing -j 4 -Wno-fatal \
+            -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
             --top-module khojak_pcg_tb -Mdir "$copy/obj" -o khojak_pcg_tb \
             -y "$copy" -y tb/models +libext+.v+.sv \
             tb/khojak_pcg_tb.sv > "$copy/build.log" 2>&1; then
@@ -80,7 +84,19 @@ expect_assertion single_writes_next pcg_landmark_buffer.v \
     'assert property (@(posedge clk) rst || ((entry_load & ready) == 8'"'"'d0));' \
     pipeline_edges
 
-if [ "$caught" -ne 2 ]; then
-    verdict_fail "only $caught of 2 faults stopped the bench at their assertion"
+expect_assertion stale_tolerance pcg_dot_divide.v \
+    '.enable      ((tolerance != cfg_tol) | rst),' \
+    '.enable      (rst),' \
+    'assert property (@(posedge clk) rst || !solve_start || (tolerance' \
+    pipeline_edges
+
+expect_assertion clear_on_second_beat pcg_sequencer.v \
+    'issue_entry = second_entry;' \
+    "issue_entry = second_entry; wish_ready_clear[second_entry] = 1'b1;" \
+    'assert property (@(posedge clk) rst || (wish_ready_clear == 8'"'"'d0)' \
+    pipeline_edges
+
+if [ "$caught" -ne "$faults" ]; then
+    verdict_fail "only $caught of $faults faults stopped the bench at their assertion"
 fi
-echo "assertions: PASS both faults stop the bench at their assertion"
+echo "assertions: PASS all $faults faults stop the bench at their assertion"
