@@ -275,6 +275,27 @@ dict for {index inst} [dict get $macros coupling] {
     }
 }
 
+# The landmark stacks open into the band in the same way: the channel between the inverse
+# and observation-list stacks (with the narrow top of the observation list, where its
+# cells had crowded next to the channel's blockage), and the column above the pin gap,
+# where the scan and clock nets climb from the south edge past the inverse stack.
+set inverse_top [dict get $macros landmark_inverse 1]
+set list_top [dict get $macros observation_list 0]
+set edge [expr {[[$inverse_top getBBox] yMax] / double($dbu)}]
+set inverse_west [expr {[[$inverse_top getBBox] xMin] / double($dbu)}]
+set mouths [list \
+    [list [expr {[[$inverse_top getBBox] xMax] / double($dbu)}] [expr {[[$list_top getBBox] xMax] / double($dbu) + $mouth_depth}]] \
+    [list $gap_west [expr {$inverse_west + $mouth_depth}]]]
+foreach mouth $mouths {
+    lassign $mouth xa xb
+    set blockage [odb::dbBlockage_create $block [expr {round($xa * $dbu)}] \
+        [expr {round(($edge - $mouth_depth) * $dbu)}] [expr {round($xb * $dbu)}] \
+        [expr {round(($edge + $mouth_depth) * $dbu)}]]
+    $blockage setSoft
+    puts [format "Floorplan: soft blockage at the landmark stack mouth %.2f %.2f %.2f %.2f" \
+        $xa [expr {$edge - $mouth_depth}] $xb [expr {$edge + $mouth_depth}]]
+}
+
 # Rows narrower than the sliver width beside a macro get no taps, so such gaps are blocked.
 # Gaps within the halos get no rows at all.
 set halo_x $::env(MACRO_ROWS_HALO_X)
