@@ -339,11 +339,15 @@ then toggles only the wires towards the memories it fills. The vector memories'
 top 64 bits are written as zero during the load.
 
 The SRAM clock pins hang on the register tree, ungated, so one tree with one
-gate level reaches every sink within 380 ps. The trunk runs on the upper signal
-layers with low-threshold buffers, because the farthest sinks lie about 360 um
-from the clock pin. The macros need 50 ps of hold on every input, so their
-clock pins are tapped ahead of the register leaves (useful skew, checked at both
-corners) and the kit's delay cells are allowed for hold repair.
+gate level reaches every sink within 380 ps. The farthest sinks lie about
+360 um from the clock pin, eight to ten buffer stages away, so the tree is
+built of SLVT buffers. With LVT buffers each stage took 35 to 45 ps at SS, and
+the latest flop came within 4 ps of the limit with the derates. The tree is
+balanced to a skew bound of 15 ps, which keeps the load and result port
+registers close to their mean arrival, from which the port budgets count. At
+30 ps their spread doubled. The macros need 50 ps of hold on every input, so
+their clock pins are tapped ahead of the register leaves (useful skew, checked
+at both corners) and the kit's delay cells are allowed for hold repair.
 
 Full scan uses 16 mux-D chains of SDFH flops, swapped in after the floorplan
 and stitched by placement. The clock gates take ``scan_en`` as their test
@@ -361,27 +365,56 @@ synthesized cell area times 1.30 plus 35,375 um2 of macros, divided by 0.62,
 on a core of 3:2. At ``LANES`` 6 the frozen RTL synthesizes to 10,511 um2 of
 cells, which gives a core of 344.5 by 229.8 um. The routed design holds
 13,374 um2 of cells with taps (again a growth of 1.27) and fills the core to
-61.6%. The data flows from west to east::
+61.6%. The data flows from west to east. In the sketch below a colon marks
+a channel that two pin edges face::
 
  +------------------------------------------------------------------------+
- | E0  E1  E2  E3  E4       (coupling, pins into channels)   CB2  CB0/CB1 |
- | load   lane array and reduction    sequencer    dot/div  vector   res  |
- | port   (between the coupling rows)                        unit    port |
- | E5  E6  E7  E8      LI0/LI1  LI2/OBS      V0  V1                       |
+ | E0 : E1  E3 : E4  E5                                      CB2  :  CB0  |
+ |                                                                   CB1  |
+ | load   lane array and reduction    sequencer     dot/div   vector  res |
+ | port   (between the coupling rows)                          unit  port |
+ |                          LI1 : OBS                                     |
+ | E2 : E6  E7 : E8   pins  LI0 : LI2                        V0   :   V1  |
  +------------------------------------------------------------------------+
 
-The coupling macros stand in a north row and a south row over the western two
-thirds, mirrored in pairs so that the pin edges of each pair face one channel
-of about 15 um. The channel holds the read selects, the field registers and
-room for hold buffers. The lane array sits in the band between the two rows,
-under its operands. The camera-block macros stand in the north-east (CB0 over
-CB1, CB2 beside them across a channel) and the vector macros in the south-east,
-beside the vector unit and the dot and divide unit. The landmark-inverse and
-observation-list macros stack two high in the south row next to the sequencer.
-The north row then needs about 293 um, which sets a floor on the core width.
-Macros are mirrored but never rotated. The clock pin sits in a gap at the
-middle of the south edge with the scan pins beside it, and the reset pin sits
-with the load pins.
+The coupling macros stand in a north row of five and a south row of four over
+the western two thirds, mirrored in pairs so that the pin edges of each pair
+face one channel of 15 um. The channel holds the read selects, the field
+registers and room for hold buffers. The macros are ordered by triad, because
+the three macros of a triad share one write data register whose nets reach all
+three pin edges. Triad 0 (E0 to E2) takes the west channel of the north row
+and the macro below it, triad 1 (E3 to E5) the rest of the north row and
+triad 2 (E6 to E8) the rest of the south row. In index order two triads' write
+buses crossed over the macros from one channel to another, on M6, where the
+power straps leave one or two tracks. The lone pin edge of E5 faces open
+ground. The lane array sits in the band between the two rows, under its
+operands.
+
+The camera-block macros stand in the north-east (CB0 over CB1 at the edge, CB2
+across a channel) and the vector macros in the south-east, beside the vector
+unit and the dot and divide unit. These 64x256 macros bring as many pins as a
+coupling macro on 46.8 um of edge instead of 84 um, so their pairs face
+channels of 27 um (15 um x 84 / 46.8), which gives every pin as much room as
+in a coupling channel. With 15 um the global route overflowed at their pin
+edges. The landmark-inverse and observation-list macros stack two high in the
+south row next to the sequencer, across a channel from each other. The south
+row (coupling, pin gap, landmark stacks and vectors) then needs 343.9 um,
+just within the core width, and the north row 306.8 um. Macros are
+mirrored but never rotated. The clock pin sits in a gap at the middle of the
+south edge with the scan pins beside it, and the reset pin sits with the load
+pins.
+
+The buses of the macros turn into the band where a channel opens, and the
+placer filled those corners with logic at full density, so the global route
+overflowed there. Soft placement blockages therefore keep six mouths free of
+cells, each reaching 10 um on either side of the macro edge: the four
+coupling channels, the channel between the landmark stacks together with the
+top of the observation list, and the column above the pin gap, where the
+clock and scan nets climb past the inverse stack. Placement is
+routability-driven and aims at a ratio of routing demand to capacity of 0.8.
+At the default of 1.0 the top 1% of gcells in the band stayed at 1.07 of
+capacity, and the global route overflowed there. The run record Global-route
+congestion gives the hot spots and the trials.
 
 Signals route on M1 to M7. The standard-cell rails are tied to a grid whose
 main straps run on M8 and M9, where the power pins are, and the macros' M4
