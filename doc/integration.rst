@@ -12,7 +12,10 @@ main supply straps run on M8 and M9. The ports and packets are defined in the
 interface document.
 
 The figures below belong to the layout of commit 6e78f2a, which was signed off.
-The last column of each table names the run that gave the figure:
+The repository now builds a layout with another macro order and clock tree
+(the specification, sections "Clocking, reset, gating and scan" and "Floorplan
+and power grid"), whose figures are not in these tables yet. The last column
+of each table names the run that gave the figure:
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +24,11 @@ The last column of each table names the run that gave the figure:
    * - Run
      - What was run
    * - layout
-     - the final DEF and the hand-off views of commit 6e78f2a, built from an
-       empty build folder with ``make views`` at 8 threads
+     - the final DEF of commit 6e78f2a, built from an empty build folder with
+       ``make views`` at 8 threads
+   * - views
+     - ``make views`` and ``make check-views`` with the views recipe of commit
+       d8d6876, on that final DEF at 2 threads
    * - sign-off
      - ``make signoff`` on that layout, the sign-off command's full run with
        SIGNOFF PASS (figures in ``runs/signoff.csv``, key lines in the run
@@ -32,8 +38,8 @@ The last column of each table names the run that gave the figure:
        the slow view
    * - insertion FF
      - the same measurement at the fast corner, with the fast libraries and the
-       fast extracted wires of the hand-off views (the project's script reports
-       the slow corner only)
+       fast extracted wires of the hand-off views, made before the project's
+       script covered that corner (commit 93a49a4)
    * - power windows
      - ``make measure-power`` on that layout
    * - scan list
@@ -96,8 +102,10 @@ orientation of the views. The abstract LEF carries the same shapes as the DEF.
 Each stream keeps its control pins between bits 127 and 128 of its data, with
 bit 0 southmost, so the neighbours' buses can reach the edges in the same order
 without crossing. The port registers sit beside their pins, and ``ld_ready`` and
-``res_valid`` come straight from registers. The abstract obstructs M1 to M9
-over the whole block, so no route of the chip crosses it.
+``res_valid`` come straight from registers. The abstract closes M1 to M7
+over the whole block, so no route of the chip crosses it there, and carries
+the M8 straps as obstructions. M9 holds only the ``VDD`` and ``VSS`` pins,
+open to the chip's grid above.
 
 Clock
 -----
@@ -143,9 +151,25 @@ those of both neighbours.
      - 15.2 ps
      - 9.9 ps
      - sign-off
+   * - ``clk`` in the Liberty models, earliest and latest clock tree path at
+       the least input slew
+     - 257.0 to 350.9 ps
+     - 153.8 to 209.2 ps
+     - views
 
 The chip's tree should reach the neighbours' port registers at the block's
 mean arrival, because the port budgets below count from it.
+
+The Liberty models give the insertion delay as tables over the slew at the
+``clk`` pin, without an outside driver and without the OCV derates, so their
+first entry, at a slew of zero, lies below the measured figures. Those drive
+the pin with the constraints' BUFx4 cell, which gives it a slew of about 15 ps
+and adds its own delay, so the latest flop at SS measures 358.1 ps against the
+model's 350.9 ps. When the chip is timed with the model, its timer reads the
+tables at the slew of the chip's own clock net, and nothing needs correcting.
+When the chip's tree is balanced to a fixed latency, use the measured figures,
+because the specification's 380 ps limit is counted the same way, and the mean
+arrival for the port registers.
 
 Port budgets
 ------------
@@ -251,7 +275,16 @@ Scan
 
 Full scan uses mux-D flops. ``scan_en`` high selects the scan input of every
 flop and holds every clock gate open, and the chains shift at 100 MHz.
-``scan_en`` must be held low in functional operation.
+``scan_en`` must be held low in functional operation. The Liberty models
+leave it free, as the flow does, so they carry its setup and hold arcs against
+the functional budget of 340 ps. The sign-off holds it low in function, which
+only takes those arcs away.
+
+The chip team gets the functional hand-off SDC only, and a stand-alone shift
+SDC is not delivered. The block's shift constraints (``constraints/shift.sdc``)
+count the 3 ns budgets from the mean clock arrival through a helper of the
+sign-off installation, so the chip applies the shift budgets of the table under
+Port budgets in its own constraints.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +432,15 @@ The memories' part of the sign-off total is 59.7 mW from their typical views
 plus the stated 3 mW or 1.2 mW a macro (37.8 mW in all), which the sign-off
 adds. Over the full-load window their typical views give 59.3 mW.
 
+``make views-power`` puts the three load cases beside the views, in
+``views/power/``: the power report of each window in watts by group
+(``power_full.json``, ``power_loading.json`` and ``power_idle.json``), the
+activity it was computed from (``full.activity``, ``loading.activity`` and
+``idle.activity``, toggle counts and time high of every net), and
+``conditions.txt`` with the corner, the clock, the wires and the three figures.
+It needs the power run of ``make measure-power``, about 25 minutes, so it runs
+at the end of ``make signoff`` and not in ``make views``.
+
 Estimates
 ---------
 
@@ -420,10 +462,117 @@ the three standard-cell power figures do not rest on the memory views.
 Views
 -----
 
-``make views`` builds the hand-off set in ``build/khojak_pcg/views/``, which
-the README lists under "Using the repository". The Liberty models are written
-one corner a session, from constraints without the outside drivers. The
-scan-shift constraints are in ``constraints/shift.sdc``. The Liberty models of
-this layout were written without the extracted wires, and their clock tree
-paths (228 ps at SS for a sharp rising edge at ``clk``) fall short of the
-insertion figures above. The chip's tree should be balanced to those figures.
+``make views`` writes the hand-off set of the final layout into
+``build/khojak_pcg/views/``, which the README lists under "Using the
+repository". Each corner is written in a session of its own from
+``constraints/views.sdc``, which leaves the outside drivers out (a Liberty
+model would count the clock port's driver into every arc) and ``scan_en``
+free. The session reads back the SPEF it has just written before it times the
+block, so the Liberty models are timed on the extracted wires that are
+delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``khojak_pcg.gds``
+     - layout, the file that the sign-off reads. The 18 memories are empty
+       cells, because the kit has no layout for them.
+   * - ``khojak_pcg.lef``
+     - abstract, as described under Pins
+   * - ``khojak_pcg_slow.lib``, ``khojak_pcg_fast.lib``
+     - timing models at SS and FF: setup and hold of every input, early and
+       late clock-to-output of every output, and the ``clk`` insertion delay
+   * - ``khojak_pcg.v``
+     - final netlist, with the scan chains
+   * - ``khojak_pcg_slow.spef``, ``khojak_pcg_fast.spef``
+     - extracted wires, one file a session. The kit has a single set of
+       extraction rules, so both files hold the same wires.
+   * - ``khojak_pcg_slow.sdc``, ``khojak_pcg_fast.sdc``
+     - hand-off constraints of each corner
+   * - ``power/``
+     - the three load cases, after ``make views-power`` (see Power)
+   * - ``logs/``
+     - the sessions that wrote the views and read the SDC back
+
+The hand-off SDC holds the clock, its uncertainties, the OCV derates and the
+port budgets, without drivers or loads. The project's constraints count the
+budgets from the mean clock arrival at the registers through a helper of the
+sign-off installation, so the hand-off SDC gives them as plain port delays
+relative to the ``clk`` port instead. An input delay adds the reference
+register's late clock arrival for ``-max`` and its early one for ``-min``, and
+an output delay takes off the early arrival for ``-max`` and the late one for
+``-min``. Timed flat, the file gives the sign-off's port slacks, except that an
+output path loses the credit for the clock path it shares with the reference
+register. The views recipe reads each file alone into a fresh session on the
+final netlist and fails on any warning. Earlier sets held copies of the
+functional constraint files, which need the sign-off installation, and these
+are no longer delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 15 15 10
+
+   * - Port delay in the hand-off SDC
+     - SS, -max
+     - SS, -min
+     - FF, -max
+     - FF, -min
+     - Run
+   * - input, 340 ps budget (``ld_valid``, ``ld_data``, ``ld_last``,
+       ``rst_n``, ``scan_en``, ``scan_in``)
+     - 679.386 ps
+     - 295.920 ps
+     - 538.866 ps
+     - 174.082 ps
+     - views
+   * - input, 425 ps budget (``res_ready``)
+     - 764.386 ps
+     - 295.920 ps
+     - 623.866 ps
+     - 174.082 ps
+     - views
+   * - output, 340 ps budget (``ld_ready``)
+     - 44.080 ps
+     - -339.386 ps
+     - 165.918 ps
+     - -198.866 ps
+     - views
+   * - output, 425 ps budget (``res_*``, ``scan_out``)
+     - 129.080 ps
+     - -339.386 ps
+     - 250.918 ps
+     - -198.866 ps
+     - views
+
+``make check-views`` reads the views back as the chip level will. It checks
+that the GDS holds every cell and memory of the netlist, checks the abstract's
+pins and obstructions, times each Liberty model under a small top with the
+hand-off SDC, and compares every port's setup, hold and clock-to-output arcs
+with flat timing of the netlist and SPEF at SS and FF. An arc may differ by
+5 ps, which is below the smallest hold margin at sign-off (+6.5 ps). The
+differences are written to ``build/khojak_pcg/check_views/differences.txt``.
+The comparison is made against the flat timing of the router's timer, which
+wrote the models, and repeated against OpenSTA for information only, because
+the two timers' cell delays differ a little. One OpenSTA difference lies
+beyond 5 ps and is a listed miss: the setup of ``res_ready`` at FF, where the
+two timers give one AO32x1 cell different delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Largest arc difference, model less flat
+     - SS
+     - FF
+     - Run
+   * - against the router's timer (limit 5 ps)
+     - 0.58 ps
+     - 0.32 ps
+     - views
+   * - against OpenSTA, for information
+     - 0.53 ps
+     - 0.37 ps, and 5.56 ps on the setup of ``res_ready`` (listed miss)
+     - views
