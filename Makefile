@@ -206,6 +206,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def || status=1; \
 	bash tools/scan_shift.sh $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-scan-shift || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory -k measure || status=1; \
 	$(MAKE) --no-print-directory views-power || status=1; \
 	exit $$status
