@@ -12,19 +12,57 @@ passed=0
 failed=0
 failures=()
 
+report() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        printf 'PASS  %-18s %4d s\n' "$name" "$seconds"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-18s %4d s  (log %s)\n' "$name" "$seconds" "$logs/$name.log"
+        tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
 step() {
     local name=$1
     shift
     local started=$SECONDS
-    if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        printf 'PASS  %-18s %4d s\n' "$name" $((SECONDS - started))
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        printf 'FAIL  %-18s %4d s  (log %s)\n' "$name" $((SECONDS - started)) "$logs/$name.log"
-        tail -n 15 "$logs/$name.log" | sed 's/^/      /'
-    fi
+    local status=0
+    "$@" > "$logs/$name.log" 2>&1 || status=$?
+    report "$name" "$status" $((SECONDS - started))
+}
+
+# Steps that share no files run side by side, and each reports once all of them have
+# ended. A step that leaves no status line failed.
+side_by_side=()
+
+background() {
+    local name=$1
+    shift
+    rm -f "$logs/$name.status"
+    (
+        started=$SECONDS
+        status=0
+        "$@" > "$logs/$name.log" 2>&1 || status=$?
+        echo "$status $((SECONDS - started))" > "$logs/$name.status"
+    ) &
+    side_by_side+=("$name")
+}
+
+collect() {
+    wait
+    local name status seconds
+    for name in "${side_by_side[@]}"; do
+        if read -r status seconds < "$logs/$name.status" 2> /dev/null; then
+            report "$name" "$status" "$seconds"
+        else
+            echo "no status line" >> "$logs/$name.log"
+            report "$name" 1 0
+        fi
+    done
+    side_by_side=()
 }
 
 # Sources and documents
@@ -32,16 +70,18 @@ step design-json python3 scripts/make_design_json.py --check
 step model python3 -m pytest -q model
 
 # Unit benches
-step unit-fp32 make -C tests/unit/fp32 BUILD_DIR="$root/$build/unit/fp32" MUL_COUNT=2000000 ADD_COUNT=2000000 DIV_COUNT=1000000
-step unit-lanes env LANES_BUILD_DIR="$root/$build/unit/lanes" bash tests/unit/lanes/run.sh
-step unit-ports make -C tests/unit/ports BUILD_DIR="$root/$build/unit/ports"
+background unit-fp32 make -C tests/unit/fp32 BUILD_DIR="$root/$build/unit/fp32" MUL_COUNT=2000000 ADD_COUNT=2000000 DIV_COUNT=1000000
+background unit-lanes env LANES_BUILD_DIR="$root/$build/unit/lanes" bash tests/unit/lanes/run.sh
+background unit-ports make -C tests/unit/ports BUILD_DIR="$root/$build/unit/ports"
+collect
 
 # Own checks on the RTL: a run at two lanes, the four-state reset check and the landmark pass
 outside=$(mktemp -d "${TMPDIR:-/tmp}/khojak-tests.XXXXXX")
-step bench-lanes2 bash tests/run_bench_lanes.sh 2 "$outside/lanes2"
-step four-state bash tools/four_state.sh "$outside/four_state"
-step pass-cycles bash tests/pass_cycles/run.sh "$outside/pass_cycles"
-step assertions bash tests/assertions/run.sh "$outside/assertions"
+background bench-lanes2 bash tests/run_bench_lanes.sh 2 "$outside/lanes2"
+background four-state bash tools/four_state.sh "$outside/four_state"
+background pass-cycles bash tests/pass_cycles/run.sh "$outside/pass_cycles"
+background assertions bash tests/assertions/run.sh "$outside/assertions"
+collect
 
 # Sign-off on the RTL: lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"
@@ -54,8 +94,9 @@ step tools make tool-check
 step place make place
 step place-slack python3 scripts/check_stage_slack.py place "$build/khojak_pcg/place/reports/asap7/khojak_pcg/base/3_detailed_place.rpt" signoff/pending
 step floorplan-check make check-floorplan
-step measure-checks make measure-test MEASURE_DIR="$outside/measure"
-step signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
+background measure-checks make measure-test MEASURE_DIR="$outside/measure"
+background signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
+collect
 
 # Clock tree, routing, the timing ECO, the final report and the GDS
 step route make gds
@@ -68,12 +109,13 @@ step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/f
 step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
 step views make views
-step check-views make check-views
+background check-views make check-views
 
 # Own measurements on the delivered layout (power runs in make signoff)
-step clock-gating make measure-gating MEASURE_DIR="$outside/measure"
-step slvt-share make measure-vt MEASURE_DIR="$outside/measure"
-step insertion make measure-insertion MEASURE_DIR="$outside/measure"
+background clock-gating make measure-gating MEASURE_DIR="$outside/measure"
+background slvt-share make measure-vt MEASURE_DIR="$outside/measure"
+background insertion make measure-insertion MEASURE_DIR="$outside/measure"
+collect
 
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
