@@ -55,7 +55,7 @@ collect() {
     wait
     local name status seconds
     for name in "${side_by_side[@]}"; do
-        if read -r status seconds < "$logs/$name.status" 2> /dev/null; then
+        if [ -f "$logs/$name.status" ] && read -r status seconds < "$logs/$name.status"; then
             report "$name" "$status" "$seconds"
         else
             echo "no status line" >> "$logs/$name.log"
