@@ -71,6 +71,46 @@ signoff/khojak_pcg.toml --record``.
      - 0
      - 13,374 with taps (13,129 at sign-off), 61.6% utilization
      - Write bus isolation
+   * - placement timing: ready clears gated by issue_allowed
+     - 33a7ca6
+     - detailed placement (4 threads)
+     - -12.5 (placed, before repair; -74.0 at 6e78f2a)
+     - -0.16
+     -
+     - not routed
+     -
+     - 72,252 synthesized cells
+     - Placement timing
+   * - congestion: coupling macros by triad, channel mouths, routability-driven placement
+     - c68b8c3
+     - global route (4 threads, RTL of 6e78f2a)
+     - +16.3 (flow, after the post-CTS repair)
+     -
+     -
+     - 23 tracks over the adjusted capacity (391 before), none short
+     - not routed
+     - 61.8% utilization at global route
+     - Global-route congestion
+   * - clock margin: SLVT tree, 15 ps skew bound
+     - 10ac474
+     - GDS and sign-off slack and clocks (4 threads, placement of c68b8c3)
+     - +27.8 (sign-off)
+     - 0
+     - +7.4 (sign-off, FF)
+     - as above
+     - 0
+     - insertion 321.9 ps at SS with derates (376.0 before)
+     - Clock margin
+   * - tolerance copy in the dot-divide unit and landmark stack mouths
+     - 287eb97
+     - GDS (CI, 8 threads)
+     - +23.7 (flow, after the ECO); placed -26.6
+     - 0
+     - +7.9 (flow)
+     - 14 tracks over the adjusted capacity, none short
+     - 0
+     - 60.7% placed utilization
+     - Placement timing, Global-route congestion
 
 Records
 -------
@@ -83,3 +123,9 @@ Records
   fix in the RTL, and the layout that was signed off.
 * Mutant survivors: the four mutants that no bench
   run can catch, and why.
+* Placement timing: the 20 worst placed endpoints by unit
+  before and after the ready-clear change.
+* Global-route congestion: the hot spots of the global route,
+  their causes and the floorplan fixes.
+* Clock margin: the insertion delay broken down, and the
+  SLVT tree that recovered the room.

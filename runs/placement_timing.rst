@@ -79,3 +79,46 @@ a long wire, and the scan enable paths follow. Both are repaired after the
 clock tree. Because the flow's slack check fails on any negative stage slack
 that is not listed, the row ``flow_setup_place`` stays in the open items with
 the new figure.
+
+The triad floorplan
+-------------------
+
+The floorplan that cleared most of the global-route overflow (run record
+Global-route congestion) moved the units, and the placed slack of the same RTL
+fell to -82.6 ps (TNS -3.08 ns, commit 76564cd at 4 and 8 threads alike). The
+20 worst endpoints were now the dot-divide unit's multiplier partial products,
+from ``u_load_port.cfg_tol``::
+
+    u_load_port.cfg_tol[19]$_SDFF_PP0_/QN   9.12 fF   137.79  137.79 ^
+    _109538_/Y (OA21x2)                     15.74 fF   71.87  275.30 ^
+    _109539_/Y (INVx3)                      21.23 fF   60.63  335.93 v
+    ... operand select and partial products ...
+    u_dot_divide.u_mul.partial_0[29]$_SDFF_PP0_/D                  878.53
+    slack (VIOLATED)                                               -82.64
+
+The tolerance register is loaded from the load port's header beat on the west
+edge and read only by the multiplier in the east, which squares it when a
+solve starts. The unit now multiplies a local copy, taken while it differs from
+the register (commit 0cbbf1a). A configuration packet is written at least two
+cycles before ``solve_start``, and an RTL assertion checks that the copy is
+current then. The bench passed all 14 items, and ``tests/assertions/run.sh``
+sees the assertion stop the bench when the copy never loads. Placed slack came
+to -38.4 ps, and to -26.6 ps with the landmark stack mouths of commit 287eb97,
+within the aim.
+
+=====================  ==================  ==================  ==================
+Figure                 76564cd             0cbbf1a             287eb97
+=====================  ==================  ==================  ==================
+placed WNS             -82.6 ps            -38.4 ps            -26.6 ps
+worst path             cfg_tol to the      not read            operand stage
+                       dot multiplier                          ``data_a[410]``,
+                                                               then scan enables
+                                                               of the load port
+=====================  ==================  ==================  ==================
+
+At 287eb97 (CI, 8 threads) the worst endpoint is one operand register,
+``u_sequencer.u_operand_stage.data_a[410]`` at -26.6 ps, and the next 19 are
+scan enable pins of the load port's write-data registers (-22.4 to -15.5 ps),
+which the flow constraints time at the core clock with ``scan_en`` free. The
+row ``flow_setup_place`` stays open with -26.6 ps, within the aim, because the
+flow's slack check fails on any negative stage slack that is not listed.
