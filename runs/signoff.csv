@@ -11,16 +11,16 @@ khojak_pcg,bench_solve_end_ns,59512.6
 khojak_pcg,bench_solve_start_ns,2601.08
 khojak_pcg,bench_uneven_iteration_cycles,7470
 khojak_pcg,bench_workload_iteration_cycles,7396
-khojak_pcg,cell_area_um2,13128.9
-khojak_pcg,core_area_um2,79148
-khojak_pcg,die_area_um2,81647.3
+khojak_pcg,cell_area_um2,13346.4
+khojak_pcg,core_area_um2,79160.4
+khojak_pcg,die_area_um2,81660
 khojak_pcg,excepted_endpoints,0
 khojak_pcg,exceptions,2
-khojak_pcg,hold_slack_ns,0.006531
+khojak_pcg,hold_slack_ns,0.007957
 khojak_pcg,iteration_cycle_margin,530
 khojak_pcg,period_ns,0.851
-khojak_pcg,power_mw,124.337
-khojak_pcg,setup_slack_ns,0.018672
-khojak_pcg,synth_cells,72031
-khojak_pcg,timed_endpoints,72904
-khojak_pcg,wire_length_um,1.25412e+06
+khojak_pcg,power_mw,124.976
+khojak_pcg,setup_slack_ns,0.031741
+khojak_pcg,synth_cells,71977
+khojak_pcg,timed_endpoints,73038
+khojak_pcg,wire_length_um,1.24684e+06
