@@ -362,10 +362,12 @@ must come to 62% at most. Scan, hold buffers, the clock tree and repair add
 about a quarter to the synthesized cell area. The first routed design grew
 from 10,042 um2 synthesized to 12,792 um2 routed (1.27), so the outline is the
 synthesized cell area times 1.30 plus 35,375 um2 of macros, divided by 0.62,
-on a core of 3:2. At ``LANES`` 6 the frozen RTL synthesizes to 10,511 um2 of
-cells, which gives a core of 344.5 by 229.8 um. The routed design holds
-13,374 um2 of cells with taps (again a growth of 1.27) and fills the core to
-61.6%. The data flows from west to east. In the sketch below a colon marks
+on a core of 3:2. At ``LANES`` 6 the RTL of release 1.0 synthesizes to
+10,518 um2 of cells, which gives a core of 344.5 by 229.8 um (the outline
+fixed at RTL freeze, from 10,511 um2). The routed design holds 13,589 um2 of
+cells with taps (a growth of 1.29, with the larger clock tree and hold repair
+of the triad floorplan) and fills the core to 61.9%. The data flows from west
+to east. In the sketch below a colon marks
 a channel that two pin edges face::
 
  +------------------------------------------------------------------------+
