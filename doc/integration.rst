@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The mapping accelerator carries two ``khojak_pcg`` blocks, which take
-bundle-adjustment windows in turn. Each block is a hard macro of 348.786 by
+bundle-adjustment windows in turn. Each block is a hard macro of 348.840 by
 234.090 um (a core of 344.5 by 229.8 um) with its 18 SRAM macros inside, one
 clock, one synchronous reset and one supply. The load stream comes in on the
 west edge from the linearization engine, the result stream leaves on the east
@@ -11,11 +11,9 @@ in the middle of the south edge. Signals inside the block use M1 to M7, and the
 main supply straps run on M8 and M9. The ports and packets are defined in the
 interface document.
 
-The figures below belong to the layout of commit 6e78f2a, which was signed off.
-The repository now builds a layout with another macro order and clock tree
-(the specification, sections "Clocking, reset, gating and scan" and "Floorplan
-and power grid"), whose figures are not in these tables yet. The last column
-of each table names the run that gave the figure:
+The figures below belong to the release layout, which the flow builds from
+commit cf3ed90 and which was signed off. The last column of each table names
+the run that gave the figure:
 
 .. list-table::
    :header-rows: 1
@@ -24,26 +22,25 @@ of each table names the run that gave the figure:
    * - Run
      - What was run
    * - layout
-     - the final DEF of commit 6e78f2a, built from an empty build folder with
-       ``make views`` at 8 threads
+     - the final DEF of the release layout (cf3ed90), built with ``make views``
+       at 8 threads in an empty build folder of a clean checkout of 038f45d,
+       whose flow inputs are those of cf3ed90
    * - views
-     - ``make views`` and ``make check-views`` with the views recipe of commit
-       d8d6876, on that final DEF at 2 threads
+     - the hand-off views of that ``make views``, and ``make check-views`` on
+       the same files in the CI run of 038f45d
    * - sign-off
-     - ``make signoff`` on that layout, the sign-off command's full run with
-       SIGNOFF PASS (figures in ``runs/signoff.csv``, key lines in the run
-       record Write bus isolation)
+     - the sign-off command's full run on the release layout, as
+       ``make signoff`` runs it, with SIGNOFF PASS (figures in
+       ``runs/signoff.csv``)
    * - insertion
-     - ``make measure-insertion`` on that layout, with the extracted wires of
-       the slow view
-   * - insertion FF
-     - the same measurement at the fast corner, with the fast libraries and the
-       fast extracted wires of the hand-off views, made before the project's
-       script covered that corner (commit 93a49a4)
+     - ``make measure-insertion MEASURE_BREAKDOWN=1 MEASURE_THREADS=2`` on the
+       release layout (cf3ed90), with the slow and fast extracted wires of the
+       hand-off views
    * - power windows
-     - ``make measure-power`` on that layout
+     - ``make measure-power MEASURE_THREADS=3`` on the release layout (cf3ed90)
    * - scan list
-     - ``scripts/scan_chains.py check`` on the final netlist and its chain list
+     - ``scripts/scan_chains.py check`` on the final netlist and chain list of
+       the release layout (cf3ed90)
 
 A rebuilt layout changes the tables and the worked example under Port budgets.
 The budgets and rules in the text are the specification's.
@@ -83,7 +80,7 @@ orientation of the views. The abstract LEF carries the same shapes as the DEF.
      - ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` (34)
      - M5
      - x = 167.196 to 189.180, mostly at 0.672 um
-     - ``scan_en``, ``scan_in[0]`` to ``scan_in[9]``, ``clk`` (x = 174.396),
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[9]``, ``clk`` (x = 174.444),
        ``scan_in[10]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
      - layout
    * - north
@@ -128,33 +125,33 @@ those of both neighbours.
      - FF
      - Run
    * - flops, minimum to maximum
-     - 314.9 to 358.1 ps
-     - 182.3 to 212.4 ps
-     - insertion, insertion FF
+     - 287.1 to 311.2 ps
+     - 168.6 to 187.4 ps
+     - insertion
    * - flops, mean
-     - 331.9 ps
-     - 193.0 ps
-     - insertion, insertion FF
+     - 297.1 ps
+     - 177.7 ps
+     - insertion
    * - memory branches, minimum to maximum
-     - 271.4 to 322.4 ps
-     - 160.7 to 193.9 ps
-     - insertion, insertion FF
-   * - all sinks with the 5% OCV derates (early minimum, late maximum)
-     - 250.3 to 376.0 ps
-     - 148.8 to 223.0 ps
-     - insertion, insertion FF
+     - 238.8 to 270.1 ps
+     - 143.8 to 163.3 ps
+     - insertion
+   * - latest sink with the constraints' 5% late OCV derate
+     - 326.7 ps
+     - not measured
+     - insertion
    * - mean arrival at the registers, the reference of the port budgets
-     - 327.0 ps
-     - 192.1 ps
+     - 294.8 ps
+     - 183.7 ps
      - sign-off
-   * - skew of the 558 port registers (limit 42.6 ps)
-     - 15.2 ps
-     - 9.9 ps
+   * - skew of the 559 port registers (limit 42.6 ps)
+     - 6.4 ps
+     - 5.4 ps
      - sign-off
    * - ``clk`` in the Liberty models, earliest and latest clock tree path at
        the least input slew
-     - 257.0 to 350.9 ps
-     - 153.8 to 209.2 ps
+     - 227.4 to 304.7 ps
+     - 141.0 to 189.9 ps
      - views
 
 The chip's tree should reach the neighbours' port registers at the block's
@@ -163,9 +160,9 @@ mean arrival, because the port budgets below count from it.
 The Liberty models give the insertion delay as tables over the slew at the
 ``clk`` pin, without an outside driver and without the OCV derates, so their
 first entry, at a slew of zero, lies below the measured figures. Those drive
-the pin with the constraints' BUFx4 cell, which gives it a slew of about 15 ps
-and adds its own delay, so the latest flop at SS measures 358.1 ps against the
-model's 350.9 ps. When the chip is timed with the model, its timer reads the
+the pin with the constraints' BUFx4 cell, which gives it a slew and adds its
+own delay, so the latest flop at SS measures 311.2 ps against the model's
+304.7 ps. When the chip is timed with the model, its timer reads the
 tables at the slew of the chip's own clock net, and nothing needs correcting.
 When the chip's tree is balanced to a fixed latency, use the measured figures,
 because the specification's 380 ps limit is counted the same way, and the mean
@@ -205,9 +202,9 @@ A budget is the neighbour's share of the cycle. The block takes the rest.
 The budgets count from the mean clock arrival at the block's registers, not
 from the ``clk`` pin. The constraints take as their reference the register
 whose arrival lies nearest that mean at every corner, so the budgets follow the
-built tree. Take the load stream at SS, where the mean arrival is 327.0 ps.
+built tree. Take the load stream at SS, where the mean arrival is 294.8 ps.
 Data launched by an edge at the ``clk`` pin must reach the ``ld`` pins within
-327.0 + 340 = 667.0 ps of that edge, and the block has the remaining 511 ps of
+294.8 + 340 = 634.8 ps of that edge, and the block has the remaining 511 ps of
 the 851 ps cycle, less the 25 ps uncertainty and its own skew, from the pin to
 its register. In the other direction ``ld_ready`` must be at its pin within
 511 ps of the mean arrival, again less the uncertainty, which leaves the
@@ -297,26 +294,24 @@ Port budgets in its own constraints.
      - 16, chain k from ``scan_in[k]`` to ``scan_out[k]``
      - scan list
    * - lengths
-     - 1,007 flops on chains 0 to 14, 1,006 on chain 15
+     - 1,009 flops on every chain
      - scan list
    * - flops on the chains
-     - 16,111, every flop of the block
+     - 16,144, every flop of the block
      - scan list
    * - shift cycles to fill every chain
-     - 1,007 (10.07 us at 100 MHz)
+     - 1,009 (10.09 us at 100 MHz)
      - scan list
    * - setup slack in scan shift at SS
      - +6.6 ns
      - sign-off
 
 Each flop passes its inverted output to the next, so a bit is inverted at every
-flop it passes. Chains 0 to 14, of odd length, deliver their stream inverted at
-``scan_out``, and chain 15 delivers it as it went in. The flops are
-cut by position into 16 strips from west to east, chain 0 westmost, and each
-chain runs up and down its strip, so both of its ends lie at the south edge
-near the scan pins. The 18 memories are not on the chains. The scan shift
-bench of ``make signoff`` shifts a marker and a pattern through all 16 chains
-of the final netlist bit for bit.
+flop it passes. Every chain has an odd length, so each delivers its stream
+inverted at ``scan_out``. The flops are cut by position into 16 strips from
+west to east, chain 0 westmost. The 18 memories are not on the chains. The
+scan shift bench of ``make signoff`` shifts a marker and a pattern through all
+16 chains of the final netlist bit for bit.
 
 Power grid
 ----------
@@ -375,15 +370,15 @@ The rest is left to the chip's grid and bumps.
      - Limit
      - Run
    * - VDD
-     - 1.249% (8.74 mV)
-     - 209.3, 62.9 um, at a clock buffer of landmark-inverse memory 0
-     - 1.75% (12.3 mV)
+     - 1.096% (7.67 mV)
+     - 226.1, 66.3 um, at the observation-list memory
+     - 1.90% (13.3 mV)
      - 3%
      - sign-off
    * - VSS
-     - 1.316% (9.21 mV)
-     - 300.8, 219.2 um, at a clock buffer of camera-block memory 0
-     - 1.68% (11.8 mV)
+     - 1.124% (7.87 mV)
+     - 226.1, 66.0 um, at the observation-list memory
+     - 1.88% (13.1 mV)
      - 3%
      - sign-off
 
@@ -407,30 +402,62 @@ total covers the whole block over the whole workload run.
      - Window
      - Run
    * - full load
-     - 29.121 mW, standard cells
+     - 29.775 mW, standard cells
      - 100%
      - the solve of the workload window, from its start packet to its first
        solution beat, 66,876 cycles
      - power windows
    * - loading
-     - 8.562 mW, standard cells
-     - 29.4% (limit 40%)
+     - 9.237 mW, standard cells
+     - 31.0% (limit 40%)
      - the load of that window, 3,046 cycles
      - power windows
    * - idle
-     - 2.656 mW, standard cells
-     - 9.1% (limit 15%)
+     - 3.127 mW, standard cells
+     - 10.5% (limit 15%)
      - 2,000 cycles after the status beat, clock running, no window
      - power windows
    * - whole block
-     - 124.3 mW, of which 26.9 mW standard cells and 97.5 mW memories
+     - 125.0 mW, of which 27.5 mW standard cells and 97.5 mW memories
      -
      - the whole workload run of the testbench, 83.4 us
      - sign-off
 
-The memories' part of the sign-off total is 59.7 mW from their typical views
-plus the stated 3 mW or 1.2 mW a macro (37.8 mW in all), which the sign-off
-adds. Over the full-load window their typical views give 59.3 mW.
+Most of the idle figure is the clock tree, which keeps running. In the same
+power windows it draws 6.290 mW at full load, 3.242 mW while loading and
+2.346 mW when idle, where the other standard cells draw 0.782 mW.
+
+The sign-off's total splits as follows, at TT over the whole workload run
+(10.42 uJ in 83.4 us):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Power at TT
+     - Run
+   * - clock tree
+     - 5.91 mW
+     - sign-off
+   * - registers
+     - 10.45 mW
+     - sign-off
+   * - combinational logic
+     - 11.15 mW
+     - sign-off
+   * - memories
+     - 97.47 mW
+     - sign-off
+   * - whole block
+     - 124.98 mW
+     - sign-off
+
+By kind, the standard cells and the memories' typical views give 72.74 mW of
+internal power, 11.92 mW of switching power and 2.51 mW of leakage, and the
+sign-off adds the stated 3 mW or 1.2 mW a memory (37.8 mW in all). The
+memories' 97.47 mW are therefore 59.7 mW from their typical views and 37.8 mW
+stated. Over the full-load window their typical views give 59.3 mW.
 
 ``make views-power`` puts the three load cases beside the views, in
 ``views/power/``: the power report of each window in watts by group
@@ -523,28 +550,28 @@ are no longer delivered.
      - Run
    * - input, 340 ps budget (``ld_valid``, ``ld_data``, ``ld_last``,
        ``rst_n``, ``scan_en``, ``scan_in``)
-     - 679.386 ps
-     - 295.920 ps
-     - 538.866 ps
-     - 174.082 ps
+     - 643.946 ps
+     - 266.702 ps
+     - 529.782 ps
+     - 166.018 ps
      - views
    * - input, 425 ps budget (``res_ready``)
-     - 764.386 ps
-     - 295.920 ps
-     - 623.866 ps
-     - 174.082 ps
+     - 728.946 ps
+     - 266.702 ps
+     - 614.782 ps
+     - 166.018 ps
      - views
    * - output, 340 ps budget (``ld_ready``)
-     - 44.080 ps
-     - -339.386 ps
-     - 165.918 ps
-     - -198.866 ps
+     - 73.298 ps
+     - -303.946 ps
+     - 173.982 ps
+     - -189.782 ps
      - views
    * - output, 425 ps budget (``res_*``, ``scan_out``)
-     - 129.080 ps
-     - -339.386 ps
-     - 250.918 ps
-     - -198.866 ps
+     - 158.298 ps
+     - -303.946 ps
+     - 258.982 ps
+     - -189.782 ps
      - views
 
 ``make check-views`` reads the views back as the chip level will. It checks
@@ -552,13 +579,14 @@ that the GDS holds every cell and memory of the netlist, checks the abstract's
 pins and obstructions, times each Liberty model under a small top with the
 hand-off SDC, and compares every port's setup, hold and clock-to-output arcs
 with flat timing of the netlist and SPEF at SS and FF. An arc may differ by
-5 ps, which is below the smallest hold margin at sign-off (+6.5 ps). The
+5 ps, which is below the smallest hold margin at sign-off (+8.0 ps). The
 differences are written to ``build/khojak_pcg/check_views/differences.txt``.
 The comparison is made against the flat timing of the router's timer, which
 wrote the models, and repeated against OpenSTA for information only, because
-the two timers' cell delays differ a little. One OpenSTA difference lies
-beyond 5 ps and is a listed miss: the setup of ``res_ready`` at FF, where the
-two timers give one AO32x1 cell different delays.
+the two timers' cell delays differ a little. In the release layout every arc
+class lies within 5 ps against OpenSTA as well. The setup of ``res_ready`` at
+FF, which was a listed miss in an earlier layout (5.56 ps, where the two
+timers gave one AO32x1 cell different delays), is now within 0.33 ps.
 
 .. list-table::
    :header-rows: 1
@@ -569,10 +597,10 @@ two timers give one AO32x1 cell different delays.
      - FF
      - Run
    * - against the router's timer (limit 5 ps)
-     - 0.58 ps
-     - 0.32 ps
+     - 0.64 ps
+     - 0.60 ps
      - views
    * - against OpenSTA, for information
-     - 0.53 ps
-     - 0.37 ps, and 5.56 ps on the setup of ``res_ready`` (listed miss)
+     - 0.66 ps
+     - 0.68 ps
      - views
