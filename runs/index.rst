@@ -111,6 +111,16 @@ signoff/khojak_pcg.toml --record``.
      - 0
      - 60.7% placed utilization
      - Placement timing, Global-route congestion
+   * - release 1.0, make signoff from a clean clone, signed off
+     - 701d8cd
+     - GDS, views and full sign-off (SIGNOFF PASS)
+     - +31.7 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 14 tracks over the adjusted capacity, none short
+     - 0
+     - 13,589 with taps (13,346 at sign-off), 61.9% utilization
+     - Release 1.0
 
 Records
 -------
@@ -129,3 +139,5 @@ Records
   their causes and the floorplan fixes.
 * Clock margin: the insertion delay broken down, and the
   SLVT tree that recovered the room.
+* Release 1.0: the release run from a clean clone, and how its
+  figures compare with the layout signed off at RTL freeze.

@@ -1,0 +1,74 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 701d8cd. We cloned it into an empty folder and ran
+``make signoff`` there at 8 threads (``TMPDIR=/tmp``, ``build/`` a plain folder
+of the clone). The run rebuilt every stage from the RTL, wrote the hand-off
+views, ran the ``signoff`` command on every group and then each project
+script. It took 54 minutes and ended::
+
+    PASS  bench        14 of 14 items passed, 109 s
+    PASS  slack        36 of 36 items passed, 295 s
+    PASS  clocks       10 of 10 items passed, 722 s
+    PASS  ir           2 of 2 items passed, 1243 s
+    PASS  drc          3 of 3 items passed, 1730 s
+    PASS  mutants      2 of 2 items passed, 1792 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS khojak_pcg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS utilization: 61.9% (101672 cells, 18 macros; 48964 of 79160 um2), within 52% to 62%
+    SCAN SHIFT PASS: 16 chains
+    eqcheck final: 4750 points compared, 0 tap and filler cells dropped, 20 s, 1617 MB
+    PASS check-views: every arc class within 5.0 ps at SS and FF
+    PASS insertion-delay: insertion delay 238.8 to 311.2 ps at SS (326.7 ps derated), 143.8 to 187.4 ps at FF, ...
+    PASS power-windows: idle 10.5% (limit 15%) and loading 31.0% (limit 40%) of the full-load 29.775 mW
+
+The sign-off's lock check had nothing to compare in a clone outside the
+project's working folder, and the kit has no antenna rules; the other four
+checks that did not apply have no entries in the configuration.
+
+A first attempt on commit b5abf8f stopped in the final stage when the disk of
+the machine filled (``ODB-0172 Cannot write DEF file ... No space left on
+device``). After old build folders were removed, the run was started again on
+a fresh clone of 701d8cd, which differs from b5abf8f only in the
+specification's text.
+
+Differences from the earlier runs
+---------------------------------
+
+The layout is the one recorded by ``signoff run --record`` on a clean clone of
+038f45d (same flow inputs) before the release, and the one CI built from that
+commit. The final DEF is byte-identical to both; the GDS has the same size and differs in 1,812 bytes, the first of them in the date fields of its library and structure records (the shapes were not compared). The sign-off's figures matched ``runs/signoff.csv``
+(check record). Against the last release layout of 6e78f2a:
+
+==========================  ======================  ======================
+Figure                      6e78f2a                 release 1.0
+==========================  ======================  ======================
+setup at SS (sign-off)      +18.7 ps                +31.7 ps
+hold at FF (sign-off)       +6.5 ps                 +8.0 ps
+port register skew at SS    15.2 ps                 6.4 ps
+insertion at SS, derated    376.0 ps                326.7 ps
+global-route overflow       391 tracks              14 tracks
+placed slack before repair  -74.0 ps                -26.6 ps
+synthesized cells           72,031                  71,977
+routed utilization          61.6%                   61.9%
+die                         81,647 um2              81,660 um2
+IR drop, VDD and VSS        1.25%, 1.32%            1.10%, 1.12%
+SLVT share of cells         9.2%                    12.4%
+idle and loading power      9.1%, 29.4%             10.5%, 31.0%
+full-load cell power (TT)   29.121 mW               29.775 mW
+sign-off power (TT)         124.3 mW                125.0 mW
+==========================  ======================  ======================
+
+The SLVT clock tree and its larger buffer count cost 0.65 mW of full-load
+cell power and raised the idle share by 1.4 points, both within their
+limits.
+
+What is open
+------------
+
+Two rows stay in ``signoff/pending``: 14 tracks over the adjusted capacity
+after the first global route (``flow_overflow_global_route``) and -26.6 ps of
+placed slack before repair, within the placement aim (``flow_setup_place``).
+The DRC deck ran on 168 of the 840 windows, LVS traced metal to the cells'
+pins, and every figure that includes the memories rests on their typical
+views and stated power.
