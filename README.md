@@ -26,7 +26,8 @@ that commit rebuilt the block from the RTL to the GDS and the hand-off views,
 ended the sign-off run with `SIGNOFF PASS khojak_pcg: 28 passed`, and passed every project
 script, in 54 minutes at 8 threads (run record Release 1.0). The
 commits after it add only this README, run records and documents, and change
-no input of the flow.
+no input of the flow. CI (`.ci/run`, which calls `make test`) on a clean clone
+of 5946206 passed all 29 steps in 14 minutes and built the same final DEF.
 
 To rebuild it:
 
