@@ -139,7 +139,8 @@ A single header beat with type 0x07. On it the block checks the window:
   camera index below C.
 
 If every check holds, the block solves. Otherwise it returns only a status
-packet with the code ``CONFIG_ERROR``.
+packet with the code ``CONFIG_ERROR``, whose check field (release 1.1) names
+every check that failed.
 
 Packet errors
 ~~~~~~~~~~~~~
@@ -175,6 +176,7 @@ Status beat:
 Bits     Field
 =======  ========================================================
 3:0      status code
+12:4     check field, for ``CONFIG_ERROR`` only (release 1.1)
 31:16    iterations completed
 63:32    delta_0, the starting r . z
 95:64    the last delta computed (delta_0 after zero iterations)
@@ -186,8 +188,43 @@ Bits     Field
 =======  ========================================================
 
 The cycle fields and the lane count are not part of the bit-exact result.
-After a configuration error the fields other than the code and the lane count
-are zero.
+After a configuration error the fields other than the code, the check field
+and the lane count are zero. Bits 15:13 are zero, and so is the check field
+with every other status code. Release 1.0 leaves bits 15:4 zero.
+
+Check field
+~~~~~~~~~~~
+
+Release 1.1 reports each check of the start packet in a bit of its own, so
+that the linearization engine can tell which one a window failed. A bit is set
+when its check failed:
+
+===  =================================================================
+Bit  Failed check
+===  =================================================================
+4    no valid configuration: none since the last start packet or
+     reset, or the last one had a field out of range
+5    a packet error since the configuration (or since the last start
+     packet or reset, if there was none)
+6    coupling blocks not received since the configuration
+7    landmark inverses not received since the configuration
+8    camera blocks not received since the configuration
+9    right-hand side not received since the configuration
+10   observation list not received since the configuration
+11   the observation list's flags: not exactly L flags among the O
+     entries, or no flag on entry O-1
+12   a camera index of C or above in the observation list
+===  =================================================================
+
+A data packet counts as received when all of its payload beats arrived after
+the configuration with ``ld_last`` on the last one. Without a configuration
+no data packet counts, so bits 6 to 10 are all set. Bits 11 and 12 are set
+only while bit 10 is clear, and judge the payload beats of the last
+observation-list packet that the port wrote. A later copy of the list that
+ends early is therefore judged as well, and sets bit 11 beside the packet
+error. For example, a window that misses only its right-hand side returns the
+status word 0x0202 in bits 15:0, and a window loaded in full whose list has a
+camera index of 20 with C = 16 returns 0x1002.
 
 Status codes
 ~~~~~~~~~~~~

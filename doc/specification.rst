@@ -110,6 +110,20 @@ Iteration n (n = 1, 2, ...), with the steps in this order:
 6. delta' is tested as below. If the solve goes on, beta = delta' / delta and
    delta = delta'.
 
+Window checks
+~~~~~~~~~~~~~
+
+The load port checks every window as its packets pass (configuration ranges,
+packet errors, the five data packets, the observation list's flags and camera
+indices), and decides at the start packet. A window that fails any check is
+not solved, and only a status packet with ``CONFIG_ERROR`` returns. From
+release 1.1 that packet's check field carries one bit for each check that
+failed, as the interface document states in section "Check field". The port
+keeps the nine results in a register that the start packet loads, and the
+sequencer copies it into the status beat, so the field costs no cycle. With
+every other status code the field is zero, so solution beats, the solve and
+every cycle figure are as in release 1.0.
+
 Stop rule
 ~~~~~~~~~
 
