@@ -1,0 +1,95 @@
+# The machine's tools behind the functional ECO of release 1.1 (the Makefile's ECO section).
+# The stages of release 1.0 stay in tools/flow.mk, whose content their input hashes hold.
+
+# The patched copy of the sources is synthesized like release 1.0, with its own file list
+define synthesize_eco
+	rm -f $@
+	SLOW_LIB_FILES="$(call orfs_setting,SLOW_LIB_FILES)" \
+	DONT_USE_CELLS="$(call orfs_setting,DONT_USE_CELLS)" \
+	VERILOG_TOP_PARAMS="$(call orfs_setting,VERILOG_TOP_PARAMS)" \
+	NUM_CORES=$(NUM_CORES) RTL_LIST=$(ECO_RTL_LIST) SDC=constraints/flow.sdc NETLIST=$@ \
+	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-4]|^(cells|registers|area) ' $(@D)/synth.log || true
+endef
+
+# The ECO script edits release 1.0's final database in the router, through the flow's
+# load.tcl, and leaves a routed database for the final report
+define run_functional_eco
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects
+	mkdir -p $(call orfs_results,$(@D))
+	cp $(FINAL_DIR)/$(DESIGN).odb $(call orfs_results,$(@D))/6_final.odb
+	cp $(FINAL_DIR)/$(DESIGN).sdc $(call orfs_results,$(@D))/6_final.sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) \
+		RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl \
+		ECO_CONES=$(abspath $(ECO_LAYOUT_DIR)/cones.tsv) ECO_SCAN_START=$(abspath $(FINAL_DIR)/$(DESIGN).scan) \
+		ECO_SCAN=$(abspath $(@D)/$(DESIGN).scan) ECO_REPORT=$(abspath $(@D)/cells_added.txt) \
+		RUN_LOG_NAME_STEM=5_5_functional_eco run
+	cp $(call orfs_results,$(@D))/5_eco.odb $(@D)/$(DESIGN).odb
+	cp $(call orfs_results,$(@D))/5_eco.sdc $(@D)/$(DESIGN).sdc
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$(@D)/$(DESIGN).def \
+		$(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+endef
+
+# Final report, netlist and DEF of the ECO layout
+define run_eco_final
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/$(DESIGN).gds
+	mkdir -p $(call orfs_results,$(@D))
+	cp $(ECO_LAYOUT_DIR)/$(DESIGN).odb $(call orfs_results,$(@D))/5_route.odb
+	cp $(ECO_LAYOUT_DIR)/$(DESIGN).sdc $(call orfs_results,$(@D))/5_route.sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) do-finish
+	for kind in odb sdc v; do cp $(call orfs_results,$(@D))/6_final.$$kind $(@D)/$(DESIGN).$$kind; done
+	cp $(ECO_LAYOUT_DIR)/$(DESIGN).scan $(@D)/$(DESIGN).scan
+	cp $(call orfs_results,$(@D))/6_final.def $(@D)/$(DESIGN).def
+endef
+
+define run_eco_gds
+	rm -f $@
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) do-gds
+	cp $(call orfs_results,$(@D))/6_final.gds $@
+endef
+
+# Hand-off views of the ECO layout, one session a corner and mode: the functional session
+# writes every view, the scan-shift one only its hand-off SDC. Each SDC is then read alone
+# on the netlist.
+define run_eco_views
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	cp $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).gds $(@D)/
+	for corner in slow fast; do \
+		libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
+		[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
+		for mode in func shift; do \
+			constraints=constraints/views.sdc; \
+			[ $$mode = shift ] && constraints=constraints/handoff/shift.sdc; \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_LIB_FILES="$$libraries" \
+			VIEW_ODB=$(ECO_FINAL_DIR)/$(DESIGN).odb VIEW_SDC=$$constraints \
+			SET_RC_TCL="$(call orfs_setting,SET_RC_TCL)" RCX_RULES="$(call orfs_setting,RCX_RULES)" \
+			$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/logs/views_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(@D)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+			grep -E '^(worst slack|hand-off SDC)' $(@D)/logs/views_$${mode}_$$corner.log | sed "s/^/$$corner $$mode: /"; \
+			sdc=$(DESIGN)_$$corner.sdc; \
+			[ $$mode = shift ] && sdc=$(DESIGN)_shift_$$corner.sdc; \
+			CHECK_STEP=sdc CHECK_SDC=$$sdc VIEWS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" \
+			sta -no_init -no_splash -exit scripts/check_views.tcl > $(@D)/logs/sdc_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(@D)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
+			grep -q '^hand-off SDC read' $(@D)/logs/sdc_$${mode}_$$corner.log \
+			|| { echo "$$sdc was not read"; exit 1; }; \
+			if sed -n '/^hand-off SDC follows/,$$p' $(@D)/logs/sdc_$${mode}_$$corner.log | grep -E '^(Warning|Error)'; then \
+				echo "$$sdc does not read cleanly on its own"; exit 1; \
+			fi; \
+			echo "$$corner: $$sdc reads alone on the netlist without a warning"; \
+		done; \
+	done
+	touch $@
+endef
+
+# Equivalence of the ECO's final netlist with the patched RTL, with the ECO synthesis's
+# stages as hints
+define equivalence_eco
+	DESIGN=$(DESIGN) RTL_LIST=$(ECO_RTL_LIST) \
+	LIBERTY_FILES="$(call orfs_setting,SLOW_LIB_FILES)" \
+	TOP_PARAMS="$(call orfs_setting,VERILOG_TOP_PARAMS)" \
+	PHYSICAL_CELLS="$(call orfs_setting,TAP_CELL_NAME) $(call orfs_setting,FILL_CELLS)" \
+	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" THREADS=$(EQCHECK_THREADS) WALL_S=$(EQCHECK_WALL_S) \
+	tools/equivalence.sh $(ECO_STAGE_DIR)/equivalence/$(1) $(2) $(ECO_SYNTH_DIR)/stages $(3)
+endef
