@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes design.json from rtl/files.f and the bench's run list."""
+"""Writes design.json from rtl/files.f and the bench's run list, and eco/design.json for the
+ECO's patched copy of the sources, which make builds in build/eco/tree."""
 
 import json
 import pathlib
@@ -21,6 +22,10 @@ RUNS = [
     "+test=random_traffic +seed=2",
 ]
 
+# The ECO's bench adds the run of the check field, and reads the patched cases
+ECO_TREE = "build/eco/tree"
+ECO_RUNS = [f"{run} +cases={ECO_TREE}/tests/cases" for run in RUNS + ["+test=window_checks"]]
+
 MACROS = ["fakeram7_256x256", "fakeram_256x64", "fakeram7_64x256", "fakeram7_256x32"]
 
 
@@ -30,24 +35,24 @@ def rtl_files():
     return [name for name in files if name]
 
 
-def design():
+def design(prefix="", runs=RUNS):
     return {
         "top": "khojak_pcg",
-        "files": rtl_files(),
+        "files": [prefix + name for name in rtl_files()],
         "inc": [],
         "clocks": [{"port": "clk", "period_ns": 0.851, "target_ns": 0.851}],
         "reset": {"port": "rst_n", "active": "low", "sync": True},
         "bench": {
             "top": "khojak_pcg_tb",
-            "files": ["tb/khojak_pcg_tb.sv"],
+            "files": [prefix + "tb/khojak_pcg_tb.sv"],
             "inc": [],
-            "data": ["tests/cases"],
+            "data": [prefix + "tests/cases"],
             "seconds": 40,
             "timescale": "1ns/1ps",
-            "plusargs": RUNS,
+            "plusargs": runs,
         },
         "spec": "doc/specification.rst",
-        "model": "model/pcg_model.py",
+        "model": prefix + "model/pcg_model.py",
         "macros": MACROS,
         "platform": "asap7",
         "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
@@ -63,15 +68,21 @@ def design():
 
 
 def main():
-    text = json.dumps(design(), indent=2) + "\n"
-    target = ROOT / "design.json"
-    if len(sys.argv) > 1 and sys.argv[1] == "--check":
-        if not target.exists() or target.read_text() != text:
-            print("design.json is out of date: run scripts/make_design_json.py")
-            return 1
-        return 0
-    target.write_text(text)
-    return 0
+    targets = {
+        ROOT / "design.json": design(),
+        ROOT / "eco" / "design.json": design(ECO_TREE + "/", ECO_RUNS),
+    }
+    check = len(sys.argv) > 1 and sys.argv[1] == "--check"
+    stale = 0
+    for target, content in targets.items():
+        text = json.dumps(content, indent=2) + "\n"
+        if check:
+            if not target.exists() or target.read_text() != text:
+                print(f"{target.relative_to(ROOT)} is out of date: run scripts/make_design_json.py")
+                stale += 1
+        else:
+            target.write_text(text)
+    return 1 if stale else 0
 
 
 if __name__ == "__main__":
