@@ -215,3 +215,122 @@ signoff: views
 # Equivalence of the synthesized, placed and final netlists with the RTL
 include tools/equivalence.mk
 .PHONY: equivalence-synth equivalence-place equivalence-final
+
+# Release 1.1: the check field of the status beat, as a functional ECO on the final
+# database of release 1.0. rtl/ stays at release 1.0; the change to the RTL, the model,
+# the bench and the cases is eco/status_checks.patch, applied to a copy in $(ECO_TREE).
+include tools/eco.mk
+
+ECO_PATCH = eco/status_checks.patch
+ECO_TREE = $(BUILD_DIR)/eco/tree
+ECO_RTL_LIST = $(ECO_TREE)/rtl/files.f
+ECO_STAGE_DIR = $(BUILD_DIR)/$(DESIGN)_eco
+ECO_SYNTH_DIR = $(ECO_STAGE_DIR)/synth
+ECO_LAYOUT_DIR = $(ECO_STAGE_DIR)/eco
+ECO_FINAL_DIR = $(ECO_STAGE_DIR)/final
+ECO_VIEWS_DIR = $(ECO_STAGE_DIR)/views
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-tree eco-synth eco-layout eco-final eco-gds eco-views eco-check-views \
+	eco-check-floorplan eco-measure eco-equivalence eco-signoff
+
+eco-tree: $(ECO_TREE)/sources.sha256
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-layout: $(ECO_LAYOUT_DIR)/$(DESIGN).def
+eco-final: $(ECO_FINAL_DIR)/$(DESIGN).def
+eco-gds: $(ECO_FINAL_DIR)/$(DESIGN).gds
+eco-views: $(ECO_VIEWS_DIR)/done
+
+# The copy holds the sources that the patch touches. Its file list names the copies, and
+# sources.sha256 changes only with their content.
+ECO_SOURCES = $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null | sort)
+$(eval $(call input_hash,$(BUILD_DIR)/eco,$(ECO_PATCH) $(ECO_SOURCES),tree))
+
+$(ECO_TREE)/sources.sha256: $(BUILD_DIR)/eco/inputs.sha256
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl model tb tests $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -e 's@^rtl/@$(ECO_TREE)/rtl/@' rtl/files.f > $(ECO_RTL_LIST)
+	cd $(ECO_TREE) && find rtl model tb tests -type f | sort | xargs sha256sum > sources.sha256
+
+$(eval $(call input_hash,$(ECO_SYNTH_DIR),$(ECO_TREE)/sources.sha256 $(CONSTRAINTS) flow/config.mk tools/flow.mk tools/eco.mk tools/synth.tcl,LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(synthesize_eco)
+
+# The cones that the change needs, from the ECO synthesis and release 1.0's final netlist
+ECO_LEFS = $(call orfs_setting,TECH_LEF) $(call orfs_setting,SC_LEF) $(call orfs_setting,ADDITIONAL_LEFS)
+$(ECO_LAYOUT_DIR)/cones.tsv: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v eco/changed_registers.txt scripts/eco_cones.py
+	mkdir -p $(@D)
+	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v eco/changed_registers.txt \
+		$(ECO_LEFS) > $@.new
+	mv $@.new $@
+
+ECO_LAYOUT_INPUTS = $(ECO_LAYOUT_DIR)/cones.tsv $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).scan \
+	$(LATE_SETTINGS) tools/eco.mk flow/functional_eco.tcl flow/global_route.tcl tools/routed_repair.tcl
+$(eval $(call input_hash,$(ECO_LAYOUT_DIR)/hash,$(ECO_LAYOUT_INPUTS),LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+
+$(ECO_LAYOUT_DIR)/$(DESIGN).odb $(ECO_LAYOUT_DIR)/$(DESIGN).scan: $(ECO_LAYOUT_DIR)/$(DESIGN).def
+$(ECO_LAYOUT_DIR)/$(DESIGN).def: $(ECO_LAYOUT_DIR)/hash/inputs.sha256 | $(FINAL_DIR)/$(DESIGN).odb
+	$(run_functional_eco)
+
+$(eval $(call input_hash,$(ECO_FINAL_DIR),$(ECO_LAYOUT_DIR)/$(DESIGN).def $(LATE_SETTINGS) tools/eco.mk flow/final.tcl,LANES=$(LANES) NUM_CORES=$(NUM_CORES)))
+
+$(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).scan: $(ECO_FINAL_DIR)/$(DESIGN).def
+$(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_FINAL_DIR)/inputs.sha256
+	$(run_eco_final)
+
+$(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).def
+	$(run_eco_gds)
+
+$(ECO_VIEWS_DIR)/done: $(ECO_FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
+		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+	$(run_eco_views)
+
+eco-check-views: $(ECO_VIEWS_DIR)/done scripts/check_views_gds.py
+	$(call check_views,$(ECO_VIEWS_DIR),$(ECO_STAGE_DIR)/check_views)
+
+eco-check-floorplan: $(ECO_FINAL_DIR)/$(DESIGN).def
+	$(call check_floorplan,$(ECO_FINAL_DIR)/$(DESIGN).def)
+
+eco-equivalence: $(ECO_FINAL_DIR)/$(DESIGN).v
+	$(call equivalence_eco,final,$<,layout)
+
+# The project's measurements, on the ECO layout with the extracted wires of its views. The
+# power windows simulate the workload of release 1.0's bench, which the patch leaves as it is.
+ECO_MEASURE_DIR = $(if $(MEASURE_INSIDE),$(or $(TMPDIR),/tmp)/$(DESIGN)-eco-measure,$(ECO_STAGE_DIR)/measure)
+ECO_MEASURE = MEASURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def MEASURE_SPEF=$(ECO_VIEWS_DIR)/$(DESIGN)_slow.spef \
+	MEASURE_FAST_SPEF=$(ECO_VIEWS_DIR)/$(DESIGN)_fast.spef MEASURE_DIR=$(ECO_MEASURE_DIR)
+eco-measure: $(ECO_VIEWS_DIR)/done
+	$(MAKE) --no-print-directory -k measure-gating measure-vt measure-insertion $(ECO_MEASURE)
+
+# Power of the three load cases with their activity, beside the ECO's views
+ECO_POWER_VIEWS_DIR = $(ECO_VIEWS_DIR)/power
+.PHONY: eco-views-power
+eco-views-power: $(ECO_VIEWS_DIR)/done
+	$(MAKE) --no-print-directory measure-power $(ECO_MEASURE)
+	rm -rf $(ECO_POWER_VIEWS_DIR)
+	mkdir -p $(ECO_POWER_VIEWS_DIR)
+	for window in $(POWER_WINDOWS); do \
+		cp $(ECO_MEASURE_DIR)/power/power_$$window.json $(ECO_MEASURE_DIR)/power/saif/$$window.activity \
+			$(ECO_POWER_VIEWS_DIR)/; \
+	done
+	scripts/power_conditions.sh $(ECO_MEASURE_DIR)/power "$(call orfs_setting,TC_NLDM_LIB_FILES)" \
+		> $(ECO_POWER_VIEWS_DIR)/conditions.txt
+	cat $(ECO_POWER_VIEWS_DIR)/conditions.txt
+
+# The ECO's whole sign-off from the checkout: release 1.0's layout, the ECO to its views,
+# the sign-off command on the ECO configuration, and the project's own checks on the ECO
+# layout. Every step runs, and the target fails if any of them failed.
+eco-signoff: $(ECO_VIEWS_DIR)/done
+	@status=0; \
+	signoff run signoff/khojak_pcg_eco.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	bash tools/scan_shift.sh $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-eco-scan-shift || status=1; \
+	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-eco-four-state $(ECO_TREE)/rtl || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-check-views || status=1; \
+	$(MAKE) --no-print-directory eco-measure || status=1; \
+	$(MAKE) --no-print-directory eco-views-power || status=1; \
+	exit $$status
