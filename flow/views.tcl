@@ -6,6 +6,10 @@
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 
+# The scan-shift session writes only its hand-off SDC, on the SPEF of the functional one
+set shift [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"}]
+set sdc_name [expr {$shift ? "khojak_pcg_shift_$corner.sdc" : "khojak_pcg_$corner.sdc"}]
+
 foreach library $::env(VIEW_LIB_FILES) {
     read_liberty $library
 }
@@ -14,8 +18,10 @@ source $::env(SET_RC_TCL)
 
 # Parasitics. The extraction reaches the timer only through the SPEF, so the model is timed
 # on exactly the wires that are delivered.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/khojak_pcg_$corner.spef
+if {!$shift} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/khojak_pcg_$corner.spef
+}
 read_spef $out/khojak_pcg_$corner.spef
 
 # The port budgets count from the mean clock arrival, which the constraints measure on
@@ -30,7 +36,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing model
-write_timing_model -library_name khojak_pcg_$corner $out/khojak_pcg_$corner.lib
+if {!$shift} {
+    write_timing_model -library_name khojak_pcg_$corner $out/khojak_pcg_$corner.lib
+}
 
 # Hand-off constraints. The budgets refer to a register's clock pin, which only this
 # layout has, so each delay is written relative to the clk port: an input delay adds the
@@ -45,9 +53,9 @@ proc clock_arrival {pin} {
     return [list $early $late]
 }
 
-write_sdc -digits 6 $out/khojak_pcg_$corner.sdc.referenced
-set source [open $out/khojak_pcg_$corner.sdc.referenced]
-set sink [open $out/khojak_pcg_$corner.sdc w]
+write_sdc -digits 6 $out/$sdc_name.referenced
+set source [open $out/$sdc_name.referenced]
+set sink [open $out/$sdc_name w]
 set converted 0
 while {[gets $source line] >= 0} {
     if {[regexp {^set_(input|output)_delay ([-0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
@@ -70,15 +78,15 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $sink
-file delete $out/khojak_pcg_$corner.sdc.referenced
+file delete $out/$sdc_name.referenced
 if {$converted == 0} {
     error "no port delay with a reference pin was found to convert"
 }
-puts "hand-off SDC: $converted port delays written relative to the clk port"
+puts "hand-off SDC: $converted port delays written relative to the clk port in $sdc_name"
 
 # Abstract: every routing layer of the block is closed up to M7, the M8 straps stand as
 # obstructions, and the M9 straps are the supply pins, left open for the grid above.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && !$shift} {
     write_abstract_lef -bloat_occupied_layers $out/khojak_pcg.lef.full
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

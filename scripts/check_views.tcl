@@ -262,7 +262,11 @@ set views [setting VIEWS_DIR]
 switch $step {
     sdc {
         # The hand-off SDC alone on the final netlist
-        set sdc [readable $views/khojak_pcg_[setting VIEW_CORNER].sdc]
+        set name khojak_pcg_[setting VIEW_CORNER].sdc
+        if {[info exists ::env(CHECK_SDC)]} {
+            set name $::env(CHECK_SDC)
+        }
+        set sdc [readable $views/$name]
         foreach library [setting VIEW_LIB_FILES] {
             read_liberty $library
         }
