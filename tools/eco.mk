@@ -93,3 +93,12 @@ define equivalence_eco
 	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" THREADS=$(EQCHECK_THREADS) WALL_S=$(EQCHECK_WALL_S) \
 	tools/equivalence.sh $(ECO_STAGE_DIR)/equivalence/$(1) $(2) $(ECO_SYNTH_DIR)/stages $(3)
 endef
+
+# Negative test of the ECO's equivalence: release 1.0's final netlist, which lacks the
+# change, against the patched RTL. tools/equivalence_stale.py passes it only when eqcheck
+# ends on a difference in the check field of the status beat.
+define equivalence_eco_stale
+	status=0; $(call equivalence_eco,stale,$(FINAL_DIR)/$(DESIGN).v,layout) || status=$$?; \
+	[ $$status -ne 0 ] || { echo "eqcheck stale: release 1.0's netlist passed against the patched RTL"; exit 1; }
+	python3 tools/equivalence_stale.py $(ECO_STAGE_DIR)/equivalence/stale/report.json
+endef
