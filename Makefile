@@ -232,7 +232,7 @@ ECO_VIEWS_DIR = $(ECO_STAGE_DIR)/views
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 .PHONY: eco-tree eco-synth eco-layout eco-final eco-gds eco-views eco-check-views \
-	eco-check-floorplan eco-measure eco-equivalence eco-signoff
+	eco-check-floorplan eco-measure eco-equivalence eco-equivalence-stale eco-signoff
 
 eco-tree: $(ECO_TREE)/sources.sha256
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -297,6 +297,10 @@ eco-check-floorplan: $(ECO_FINAL_DIR)/$(DESIGN).def
 eco-equivalence: $(ECO_FINAL_DIR)/$(DESIGN).v
 	$(call equivalence_eco,final,$<,layout)
 
+# The same check has to fail on release 1.0's netlist, which lacks the change
+eco-equivalence-stale: $(FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_NETLIST)
+	$(call equivalence_eco_stale)
+
 # The project's measurements, on the ECO layout with the extracted wires of its views. The
 # power windows simulate the workload of release 1.0's bench, which the patch leaves as it is.
 ECO_MEASURE_DIR = $(if $(MEASURE_INSIDE),$(or $(TMPDIR),/tmp)/$(DESIGN)-eco-measure,$(ECO_STAGE_DIR)/measure)
@@ -330,6 +334,7 @@ eco-signoff: $(ECO_VIEWS_DIR)/done
 	bash tools/scan_shift.sh $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-eco-scan-shift || status=1; \
 	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-eco-four-state $(ECO_TREE)/rtl || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-stale || status=1; \
 	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	$(MAKE) --no-print-directory eco-measure || status=1; \
 	$(MAKE) --no-print-directory eco-views-power || status=1; \

@@ -150,6 +150,9 @@ foreach register $registers {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size flavor]} {
         error "functional ECO: no scan twin for $name ($master_name)"
     }
+    # The start's register names keep the netlist's escaped brackets, and a new flop must
+    # be named the same way, or the SPEF writer and the netlist reader see two names.
+    set name [string map {[ \\[ ] \\]} $name]
     set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavor] $name]
     [$flop findITerm D] connect [layout_net $d_net $d_end]
     [$flop findITerm QN] connect [new_net $qn_net]
