@@ -80,6 +80,7 @@ set report [open $::env(ECO_REPORT) w]
 puts $report "# Cells added by the functional ECO (flow/functional_eco.tcl): cell, master, why"
 set new_cells {}
 set cell_of {}
+set first_master {}
 set count 0
 foreach cell $cells {
     lassign $cell synth_name master_name readers
@@ -90,6 +91,7 @@ foreach cell $cells {
     set name eco_status_[incr count]
     set inst [odb::dbInst_create $block $master $name]
     dict set cell_of $synth_name $inst
+    dict set first_master $name $master_name
     lappend new_cells $inst
     puts $report "$name\t$master_name\tcone of [join [split $readers ,] {, }] (copy of $synth_name)"
 }
@@ -158,6 +160,7 @@ foreach register $registers {
     [$flop findITerm QN] connect [new_net $qn_net]
     lappend new_flops [list $flop [find_inst $clock_gate]]
     lappend new_cells $flop
+    dict set first_master $name SDFHx${size}_ASAP7_75t_$flavor
     puts $report "$name\tSDFHx${size}_ASAP7_75t_$flavor\tnew register of the change, on the tree of $clock_gate"
 }
 close $report
@@ -419,6 +422,47 @@ foreach {inst status} $start_cells {
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
+
+# The report's last lines: each cell that the repair added, with the pins it drives, and
+# each copied cell that it gave another size. Held cells of the start can't be among them.
+set known {}
+foreach {inst status} $start_cells {
+    dict set known [$inst getName] 1
+}
+set report [open $::env(ECO_REPORT) a]
+foreach inst $new_cells {
+    dict set known [$inst getName] 1
+    set first [dict get $first_master [$inst getName]]
+    if {[[$inst getMaster] getName] ne $first} {
+        puts $report "# [$inst getName] was $first and is now [[$inst getMaster] getName]: resized by the repair"
+    }
+}
+set repaired 0
+foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    # The repair names its hold buffers hold*, and the design repair's buffers otherwise
+    set why "buffer of the design repair (slew or load)"
+    if {[string match hold* [$inst getName]]} {
+        set why "hold buffer of the repair"
+    }
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend sinks "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+                }
+            }
+        }
+    }
+    puts $report "[$inst getName]\t$master\t$why, drives [join $sinks {, }]"
+    incr repaired
+}
+close $report
+puts "ECO: the repair added $repaired cells"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
