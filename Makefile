@@ -232,7 +232,7 @@ ECO_VIEWS_DIR = $(ECO_STAGE_DIR)/views
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 .PHONY: eco-tree eco-synth eco-layout eco-final eco-gds eco-views eco-check-views \
-	eco-check-floorplan eco-measure eco-equivalence eco-equivalence-stale eco-signoff
+	eco-check-floorplan eco-measure eco-equivalence eco-equivalence-stale eco-pictures eco-signoff
 
 eco-tree: $(ECO_TREE)/sources.sha256
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -323,6 +323,13 @@ eco-views-power: $(ECO_VIEWS_DIR)/done
 	scripts/power_conditions.sh $(ECO_MEASURE_DIR)/power "$(call orfs_setting,TC_NLDM_LIB_FILES)" \
 		> $(ECO_POWER_VIEWS_DIR)/conditions.txt
 	cat $(ECO_POWER_VIEWS_DIR)/conditions.txt
+
+# Pictures of the cells that the ECO added, on the whole die and around them
+eco-pictures: $(ECO_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
+	$(LAYOUT_PICTURE) eco $(ECO_FINAL_DIR)/$(DESIGN).def runs/eco_cells.png --start $(FINAL_DIR)/$(DESIGN).def \
+		--title "Release 1.1: cells added by the functional ECO"
+	$(LAYOUT_PICTURE) eco $(ECO_FINAL_DIR)/$(DESIGN).def runs/eco_cells_zoom.png --start $(FINAL_DIR)/$(DESIGN).def \
+		--zoom --title "Release 1.1: the neighbourhood of the added cells"
 
 # The ECO's whole sign-off from the checkout: release 1.0's layout, the ECO to its views,
 # the sign-off command on the ECO configuration, and the project's own checks on the ECO

@@ -1,5 +1,6 @@
 # PNG of a placed or routed DEF drawn with KLayout's Python module: cells coloured by unit, or the clock tree
 # usage: $PYTHON_EXE scripts/layout_picture.py {units,clock} DEF PNG [--width PX] [--arrivals TSV]
+#        $PYTHON_EXE scripts/layout_picture.py eco ECO_DEF PNG --start START_DEF [--zoom]
 
 import argparse
 import collections
@@ -680,20 +681,96 @@ def draw_clock(design, masters, path, width, arrivals, title):
           f"{len(sinks)} sinks ({branches} SRAMs)" + (f", arrival {low:.1f} to {high:.1f} ps" if arrivals else ""))
 
 
+# The functional ECO: the start's cells in grey, the cells that the ECO added in colour
+# (copied cones and new flops, repair buffers), each with a ring so that single cells show
+# at the die's scale; with --zoom, only the neighbourhood of the added cells
+ECO_COPY = 0xD00000
+ECO_REPAIR = 0x0050D0
+ECO_START = 0xB4B4B4
+
+
+def draw_eco(start, design, masters, path, width, title, zoom):
+    classes, _ = classify(design, masters)
+    added = sorted(name for name in design["components"]
+                   if name not in start["components"] and classes.get(name) != "fill")
+    moved = [name for name in start["components"]
+             if name in design["components"] and start["components"][name] != design["components"][name]
+             and classes.get(name) != "fill"]
+    if not added:
+        sys.exit(f"{design['path']}: no cell beyond those of {start['path']}")
+    x1, y1, x2, y2 = design["die"]
+    boxes = {name: outline(design, masters, name) for name in added}
+    if zoom:
+        margin = 12.0
+        x1 = max(x1, min(box[0] for box in boxes.values()) - margin)
+        y1 = max(y1, min(box[1] for box in boxes.values()) - margin)
+        x2 = min(x2, max(box[2] for box in boxes.values()) + margin)
+        y2 = min(y2, max(box[3] for box in boxes.values()) + margin)
+    scale = width / ((x2 - x1) * 1.06)
+    text_height = 13.0 / scale
+    canvas = Canvas()
+    canvas.box(canvas.layer(0xF8F8F8), x1, y1, x2, y2)
+    start_layer = canvas.layer(ECO_START)
+    for name in design["components"]:
+        if name in boxes or classes.get(name) in ("fill", "macro"):
+            continue
+        bx1, by1, bx2, by2 = outline(design, masters, name)
+        if bx2 < x1 or bx1 > x2 or by2 < y1 or by1 > y2:
+            continue
+        canvas.box(start_layer, max(bx1, x1), max(by1, y1), min(bx2, x2), min(by2, y2))
+    if not zoom:
+        draw_macros(canvas, design, masters, classes, MACRO_LINE, TEXT, text_height)
+    counts = collections.Counter()
+    ring = 4.0 / scale
+    stroke = max(1.2 / scale, 0.05)
+    for name, (bx1, by1, bx2, by2) in boxes.items():
+        kind = "repair" if REPAIR_NAME.match(name) else "copy"
+        counts[kind] += 1
+        colour = ECO_REPAIR if kind == "repair" else ECO_COPY
+        layer = canvas.layer(colour)
+        canvas.box(layer, bx1, by1, bx2, by2)
+        cx, cy = (bx1 + bx2) / 2, (by1 + by2) / 2
+        for box in ((cx - ring, cy - ring, cx + ring, cy - ring + stroke), (cx - ring, cy + ring - stroke, cx + ring, cy + ring),
+                    (cx - ring, cy - ring, cx - ring + stroke, cy + ring), (cx + ring - stroke, cy - ring, cx + ring, cy + ring)):
+            canvas.box(layer, *box)
+    entries = [(ECO_START, "Cells of release 1.0", False),
+               (ECO_COPY, f"Added: copied cones and new flops ({counts['copy']})", False),
+               (ECO_REPAIR, f"Added by the repair ({counts['repair']})", False)]
+    if not zoom:
+        entries.append((MACRO_LINE, "SRAM macro", True))
+    bottom = legend(canvas, entries, x1, y1 - 1.2 * text_height, x2 - x1, text_height)
+    text_layer = canvas.layer(TEXT)
+    if title:
+        canvas.text(text_layer, title, x1, y2 + 0.8 * text_height, text_height)
+        y2 += 2.2 * text_height
+    margin = 1.0 * text_height
+    area = db.DBox(x1 - margin, bottom - 0.6 * text_height, x2 + margin, y2 + 0.5 * text_height)
+    canvas.save(path, area, width, f"{stage_name(design)} against {stage_name(start)}")
+    print(f"{path}: {len(added)} cells added ({counts['copy']} copied or new, {counts['repair']} by the repair), "
+          f"{len(moved)} cells of the start moved")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("view", choices=("units", "clock"))
+    parser.add_argument("view", choices=("units", "clock", "eco"))
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--arrivals", help="clock arrival table from scripts/clock_arrivals.tcl")
     parser.add_argument("--title", default="")
     parser.add_argument("--compact", action="store_true", help="short legend for a small picture")
+    parser.add_argument("--start", help="eco: the DEF that the ECO started from")
+    parser.add_argument("--zoom", action="store_true", help="eco: only the neighbourhood of the added cells")
     arguments = parser.parse_args()
 
     masters = read_lef([os.path.join(PLATFORM_LEF, name) for name in LEF_FILES])
     design = read_def(arguments.def_file, masters)
-    if arguments.view == "units":
+    if arguments.view == "eco":
+        if not arguments.start:
+            sys.exit("eco: name the start's DEF with --start")
+        start = read_def(arguments.start, masters)
+        draw_eco(start, design, masters, arguments.png, arguments.width, arguments.title, arguments.zoom)
+    elif arguments.view == "units":
         draw_units(design, masters, arguments.png, arguments.width, arguments.title, arguments.compact)
     else:
         arrivals = read_arrivals(arguments.arrivals) if arguments.arrivals else None
