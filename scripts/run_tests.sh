@@ -115,16 +115,18 @@ step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/f
 step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
 
-# The functional ECO of release 1.1 on that final database, its slack, router DRC and scan
-# chains, and the frozen figures of its sign-off configuration against their goals
+# The functional ECO of release 1.1 on that final database, its slack, router DRC, scan
+# chains and equivalence, and the frozen figures of its sign-off configuration against
+# their goals (the goals read the bench's and the placement's figures too)
 step eco-layout make eco-gds
 eco_stages=$build/khojak_pcg_eco
-step eco-slack python3 scripts/check_stage_slack.py eco "$eco_stages/eco/logs/asap7/khojak_pcg/base/5_5_functional_eco.log" signoff/pending --hold
+step eco-stage-slack python3 scripts/check_stage_slack.py eco "$eco_stages/eco/logs/asap7/khojak_pcg/base/5_5_functional_eco.log" signoff/pending --hold
 step eco-route-drc python3 scripts/check_route_drc.py "$eco_stages/eco/logs/asap7/khojak_pcg/base/5_5_functional_eco.log" \
     "$eco_stages/eco/reports/asap7/khojak_pcg/base/5_eco_drc.rpt" signoff/pending
 step eco-final-slack python3 scripts/check_stage_slack.py final "$eco_stages/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
-background eco-frozen signoff run signoff/khojak_pcg_eco.toml --only frozen,goals -j 4 --out "$build/signoff/eco-frozen"
+background eco-frozen signoff run signoff/khojak_pcg_eco.toml --only bench,placement,frozen,goals -j 8 --out "$build/signoff/eco-frozen"
 background eco-scan-shift bash tools/scan_shift.sh "$eco_stages/final/khojak_pcg.v" "$eco_stages/final/khojak_pcg.scan" "$outside/eco_scan"
+background eco-equivalence make eco-equivalence
 collect
 step views make views
 background check-views make check-views
