@@ -24,3 +24,28 @@ khojak_pcg,setup_slack_ns,0.031741
 khojak_pcg,synth_cells,71977
 khojak_pcg,timed_endpoints,73038
 khojak_pcg,wire_length_um,1.24684e+06
+khojak_pcg_eco,bench_alternating_iteration_cycles,4180
+khojak_pcg_eco,bench_cycles,66876
+khojak_pcg_eco,bench_idle_end_ns,61338.8
+khojak_pcg_eco,bench_idle_start_ns,59636.8
+khojak_pcg_eco,bench_iteration_cycles,7470
+khojak_pcg_eco,bench_lanes,6
+khojak_pcg_eco,bench_load_end_ns,2601.08
+khojak_pcg_eco,bench_load_start_ns,8.935
+khojak_pcg_eco,bench_solve_end_ns,59512.6
+khojak_pcg_eco,bench_solve_start_ns,2601.08
+khojak_pcg_eco,bench_uneven_iteration_cycles,7470
+khojak_pcg_eco,bench_workload_iteration_cycles,7396
+khojak_pcg_eco,cell_area_um2,13360.8
+khojak_pcg_eco,core_area_um2,79160.4
+khojak_pcg_eco,die_area_um2,81660
+khojak_pcg_eco,excepted_endpoints,0
+khojak_pcg_eco,exceptions,2
+khojak_pcg_eco,hold_slack_ns,0.006541
+khojak_pcg_eco,iteration_cycle_margin,530
+khojak_pcg_eco,period_ns,0.851
+khojak_pcg_eco,power_mw,124.981
+khojak_pcg_eco,setup_slack_ns,0.031856
+khojak_pcg_eco,synth_cells,72014
+khojak_pcg_eco,timed_endpoints,73078
+khojak_pcg_eco,wire_length_um,1.25058e+06
