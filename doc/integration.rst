@@ -45,6 +45,98 @@ the run that gave the figure:
 A rebuilt layout changes the tables and the worked example under Port budgets.
 The budgets and rules in the text are the specification's.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with one functional ECO: the status beat
+of a ``CONFIG_ERROR`` names each failed check of the start packet in bits
+12:4 (interface document, section "Check field"). Every cell of release 1.0
+keeps its place, size and connections to the clock tree; the ECO added 122
+cells in free sites and routed 239 nets again. For the chip this means:
+
+* The outline, the pins, the abstract LEF, the supply straps and the port
+  budgets are those of release 1.0. The GDS, the netlist, the SPEF and the
+  Liberty models are new, and the chip takes all of them from
+  ``build/khojak_pcg_eco/views/`` (``make eco-views``) together.
+* Scan: the ten new flops joined chains 4 and 5, which now hold 1,018 and
+  1,010 flops (16,154 in all); the other fourteen chains keep their 1,009.
+  Both chains now have an even length, so they deliver their stream at
+  ``scan_out[4]`` and ``scan_out[5]`` as it went in, not inverted like the
+  others. Filling every chain takes 1,018 shift cycles (10.18 us at 100 MHz).
+* The views add a stand-alone scan-shift SDC per corner,
+  ``khojak_pcg_shift_slow.sdc`` and ``khojak_pcg_shift_fast.sdc``: the 100 MHz
+  shift clock with ``scan_en`` held at 1 and every port at its 3 ns budget as
+  plain port delays relative to the ``clk`` port (3,306.154 ps ``-max`` and
+  264.757 ps ``-min`` for inputs at SS), written like the functional file and
+  read back alone on the netlist without a warning.
+
+Figures that moved, with the run that gave each (release 1.0's figures are in
+the tables below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Run
+   * - setup slack at SS, sign-off
+     - +31.7 ps
+     - +31.9 ps
+     - ECO sign-off
+   * - hold slack at FF, sign-off
+     - +8.0 ps
+     - +6.5 ps
+     - ECO sign-off
+   * - flops, all on the chains
+     - 16,144
+     - 16,154
+     - ECO scan list
+   * - insertion delay at SS (derated)
+     - 238.8 to 311.2 ps (326.7 ps)
+     - 238.9 to 311.2 ps (326.8 ps)
+     - ECO insertion
+   * - routed utilization
+     - 61.9% (48,964 um2)
+     - 61.9% (48,978 um2)
+     - ECO floorplan check
+   * - IR drop, VDD and VSS
+     - 1.10%, 1.12%
+     - 1.10%, 1.12%
+     - ECO sign-off
+   * - standard-cell power at TT: full, loading, idle
+     - 29.775, 9.237, 3.127 mW
+     - 29.778, 9.257, 3.129 mW
+     - ECO power windows
+
+The ECO's runs, on commit f0650fd's build of release 1.1 (the later commits
+change only the ECO's report text and the documents):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What was run
+   * - ECO sign-off
+     - ``signoff run signoff/khojak_pcg_eco.toml`` in full, SIGNOFF PASS
+       khojak_pcg_eco with 29 checks passed (figures in ``runs/signoff.csv``)
+   * - ECO scan list
+     - the chain list that the ECO wrote, checked by ``tools/scan_shift.sh``,
+       which shifted a marker and a pattern through all 16 chains
+   * - ECO insertion
+     - ``make eco-measure``, with the extracted wires of the ECO's views
+   * - ECO floorplan check
+     - ``make eco-check-floorplan`` on the ECO's final DEF
+   * - ECO power windows
+     - ``make eco-views-power``: the workload of release 1.0's bench on the
+       ECO's final netlist and wires
+
+The port registers' skew at SS is 6.4 ps in both releases, and their mean
+clock arrival at SS is 294.9 ps against release 1.0's 294.8 ps (ECO sign-off),
+so the worked example under Port budgets holds for release 1.1 within 0.1 ps.
+
 Pins
 ----
 
@@ -277,11 +369,12 @@ leave it free, as the flow does, so they carry its setup and hold arcs against
 the functional budget of 340 ps. The sign-off holds it low in function, which
 only takes those arcs away.
 
-The chip team gets the functional hand-off SDC only, and a stand-alone shift
-SDC is not delivered. The block's shift constraints (``constraints/shift.sdc``)
-count the 3 ns budgets from the mean clock arrival through a helper of the
-sign-off installation, so the chip applies the shift budgets of the table under
-Port budgets in its own constraints.
+Release 1.0 delivers the functional hand-off SDC only. The block's shift
+constraints (``constraints/shift.sdc``) count the 3 ns budgets from the mean
+clock arrival through a helper of the sign-off installation, so with release
+1.0 the chip applies the shift budgets of the table under Port budgets in its
+own constraints. Release 1.1 delivers a stand-alone shift SDC per corner (see
+Release 1.1 above).
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,9 @@ One row for each run that decided something. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty; hold is at the fast
 corner. Placement runs use ideal clocks and estimated wires, routed runs
 extracted wires. A record of each run follows the table. ``signoff.csv`` holds
-the figures of the last full sign-off run and is written by ``signoff run
-signoff/khojak_pcg.toml --record``.
+the figures of the last full sign-off run of each configuration and is
+written by ``signoff run signoff/khojak_pcg.toml --record`` (release 1.0) and
+``signoff run signoff/khojak_pcg_eco.toml --record`` (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +122,16 @@ signoff/khojak_pcg.toml --record``.
      - 0
      - 13,589 with taps (13,346 at sign-off), 61.9% utilization
      - Release 1.0
+   * - release 1.1, functional ECO on release 1.0's final database, signed off
+     - d1cafb0
+     - ECO stage, GDS, views and full sign-off of the ECO configuration (SIGNOFF PASS)
+     - +31.9 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - no overflow added by the incremental route of the touched nets
+     - 0
+     - 13,361 at sign-off, 61.9% utilization; 122 cells added, none moved
+     - Release 1.1
 
 Records
 -------
@@ -141,3 +152,5 @@ Records
   SLVT tree that recovered the room.
 * Release 1.0: the release run from a clean clone, and how its
   figures compare with the layout signed off at RTL freeze.
+* Release 1.1: the functional ECO that adds the check field, its sign-off,
+  the faults found on the way, and its figures against release 1.0's.
