@@ -127,7 +127,7 @@ To build either release from a checkout of this repository:
     make signoff        # release 1.0: the flow to the views, sign-off and every project check
     make eco-signoff    # release 1.1: release 1.0's layout, the ECO, its sign-off and checks
 
-## Targets and results
+## Targets and results of release 1.0
 
 Every figure below comes from the release run of commit 701d8cd (its flow
 inputs are those of cf3ed90, and CI of 038f45d built the same final DEF). "Sign-off" is the full run of the `signoff`
