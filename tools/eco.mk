@@ -1,7 +1,7 @@
-# The machine's tools behind the functional ECO of release 1.1 (the Makefile's ECO section).
-# The stages of release 1.0 stay in tools/flow.mk, whose content their input hashes hold.
+# The machine's tools behind a functional ECO on the final database (the Makefile's ECO
+# section). The base flow's stages stay in tools/flow.mk.
 
-# The patched copy of the sources is synthesized like release 1.0, with its own file list
+# The patched copy of the sources is synthesized like the base, with its own file list
 define synthesize_eco
 	rm -f $@
 	SLOW_LIB_FILES="$(call orfs_setting,SLOW_LIB_FILES)" \
@@ -12,7 +12,7 @@ define synthesize_eco
 	grep -E 'FLOW-04[0-4]|^(cells|registers|area) ' $(@D)/synth.log || true
 endef
 
-# The ECO script edits release 1.0's final database in the router, through the flow's
+# The ECO script edits the final database in the router, through the flow's
 # load.tcl, and leaves a routed database for the final report
 define run_functional_eco
 	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects
@@ -48,40 +48,8 @@ define run_eco_gds
 	cp $(call orfs_results,$(@D))/6_final.gds $@
 endef
 
-# Hand-off views of the ECO layout, one session a corner and mode: the functional session
-# writes every view, the scan-shift one only its hand-off SDC. Each SDC is then read alone
-# on the netlist.
-define run_eco_views
-	rm -rf $(@D)
-	mkdir -p $(@D)/logs
-	cp $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).gds $(@D)/
-	for corner in slow fast; do \
-		libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
-		[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
-		for mode in func shift; do \
-			constraints=constraints/views.sdc; \
-			[ $$mode = shift ] && constraints=constraints/handoff/shift.sdc; \
-			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_LIB_FILES="$$libraries" \
-			VIEW_ODB=$(ECO_FINAL_DIR)/$(DESIGN).odb VIEW_SDC=$$constraints \
-			SET_RC_TCL="$(call orfs_setting,SET_RC_TCL)" RCX_RULES="$(call orfs_setting,RCX_RULES)" \
-			$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/logs/views_$${mode}_$$corner.log 2>&1 \
-			|| { tail -n 20 $(@D)/logs/views_$${mode}_$$corner.log; exit 1; }; \
-			grep -E '^(worst slack|hand-off SDC)' $(@D)/logs/views_$${mode}_$$corner.log | sed "s/^/$$corner $$mode: /"; \
-			sdc=$(DESIGN)_$$corner.sdc; \
-			[ $$mode = shift ] && sdc=$(DESIGN)_shift_$$corner.sdc; \
-			CHECK_STEP=sdc CHECK_SDC=$$sdc VIEWS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" \
-			sta -no_init -no_splash -exit scripts/check_views.tcl > $(@D)/logs/sdc_$${mode}_$$corner.log 2>&1 \
-			|| { tail -n 20 $(@D)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
-			grep -q '^hand-off SDC read' $(@D)/logs/sdc_$${mode}_$$corner.log \
-			|| { echo "$$sdc was not read"; exit 1; }; \
-			if sed -n '/^hand-off SDC follows/,$$p' $(@D)/logs/sdc_$${mode}_$$corner.log | grep -E '^(Warning|Error)'; then \
-				echo "$$sdc does not read cleanly on its own"; exit 1; \
-			fi; \
-			echo "$$corner: $$sdc reads alone on the netlist without a warning"; \
-		done; \
-	done
-	touch $@
-endef
+# Hand-off views of the ECO layout, as for the base
+run_eco_views = $(call write_views,$(ECO_FINAL_DIR))
 
 # Equivalence of the ECO's final netlist with the patched RTL, with the ECO synthesis's
 # stages as hints
@@ -94,11 +62,12 @@ define equivalence_eco
 	tools/equivalence.sh $(ECO_STAGE_DIR)/equivalence/$(1) $(2) $(ECO_SYNTH_DIR)/stages $(3)
 endef
 
-# Negative test of the ECO's equivalence: release 1.0's final netlist, which lacks the
-# change, against the patched RTL. tools/equivalence_stale.py passes it only when eqcheck
-# ends on a difference in the check field of the status beat.
+# Negative test of the ECO's equivalence: the start's final netlist, which lacks the change,
+# against the patched RTL. tools/equivalence_stale.py passes it only when eqcheck ends on a
+# difference at an output that ECO_STALE_OUTPUTS names.
 define equivalence_eco_stale
+	@[ -n '$(ECO_STALE_OUTPUTS)' ] || { echo "eqcheck stale: ECO_STALE_OUTPUTS names no output where the change shows"; exit 1; }
 	status=0; $(call equivalence_eco,stale,$(FINAL_DIR)/$(DESIGN).v,layout) || status=$$?; \
-	[ $$status -ne 0 ] || { echo "eqcheck stale: release 1.0's netlist passed against the patched RTL"; exit 1; }
-	python3 tools/equivalence_stale.py $(ECO_STAGE_DIR)/equivalence/stale/report.json
+	[ $$status -ne 0 ] || { echo "eqcheck stale: the start's netlist passed against the patched RTL"; exit 1; }
+	python3 tools/equivalence_stale.py $(ECO_STAGE_DIR)/equivalence/stale/report.json '$(ECO_STALE_OUTPUTS)'
 endef

@@ -102,34 +102,44 @@ define run_gds
 	cp $(call orfs_results,$(@D))/6_final.gds $@
 endef
 
-# Hand-off views, one session a corner (flow/views.tcl). Each corner's hand-off SDC is then
-# read alone into a fresh OpenSTA session on the final netlist, where any warning after
-# the libraries (a name that matches nothing, say) fails the views.
-define run_views
+# Hand-off views of the final layout in $(1), one session a corner and mode
+# (flow/views.tcl): the functional session writes every view, the scan-shift one only its
+# hand-off SDC. Each SDC is then read alone into a fresh OpenSTA session on the final
+# netlist, where any warning after the libraries (a name that matches nothing, say) fails
+# the views.
+define write_views
 	rm -rf $(@D)
 	mkdir -p $(@D)/logs
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds $(@D)/
+	cp $(1)/$(DESIGN).v $(1)/$(DESIGN).gds $(@D)/
 	for corner in slow fast; do \
 		libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
 		[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
-		VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_LIB_FILES="$$libraries" VIEW_ODB=$(FINAL_DIR)/$(DESIGN).odb \
-		VIEW_SDC=constraints/views.sdc SET_RC_TCL="$(call orfs_setting,SET_RC_TCL)" \
-		RCX_RULES="$(call orfs_setting,RCX_RULES)" \
-		$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/logs/views_$$corner.log 2>&1 \
-		|| { tail -n 20 $(@D)/logs/views_$$corner.log; exit 1; }; \
-		grep -E '^(worst slack|hand-off SDC)' $(@D)/logs/views_$$corner.log | sed "s/^/$$corner: /"; \
-		CHECK_STEP=sdc VIEWS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" \
-		sta -no_init -no_splash -exit scripts/check_views.tcl > $(@D)/logs/sdc_$$corner.log 2>&1 \
-		|| { tail -n 20 $(@D)/logs/sdc_$$corner.log; exit 1; }; \
-		grep -q '^hand-off SDC read' $(@D)/logs/sdc_$$corner.log \
-		|| { echo "$(DESIGN)_$$corner.sdc was not read"; exit 1; }; \
-		if sed -n '/^hand-off SDC follows/,$$p' $(@D)/logs/sdc_$$corner.log | grep -E '^(Warning|Error)'; then \
-			echo "$(DESIGN)_$$corner.sdc does not read cleanly on its own"; exit 1; \
-		fi; \
-		echo "$$corner: $(DESIGN)_$$corner.sdc reads alone on the netlist without a warning"; \
+		for mode in func shift; do \
+			constraints=constraints/views.sdc; \
+			[ $$mode = shift ] && constraints=constraints/handoff/shift.sdc; \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_LIB_FILES="$$libraries" \
+			VIEW_ODB=$(1)/$(DESIGN).odb VIEW_SDC=$$constraints \
+			SET_RC_TCL="$(call orfs_setting,SET_RC_TCL)" RCX_RULES="$(call orfs_setting,RCX_RULES)" \
+			$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/logs/views_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(@D)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+			grep -E '^(worst slack|hand-off SDC)' $(@D)/logs/views_$${mode}_$$corner.log | sed "s/^/$$corner $$mode: /"; \
+			sdc=$(DESIGN)_$$corner.sdc; \
+			[ $$mode = shift ] && sdc=$(DESIGN)_shift_$$corner.sdc; \
+			CHECK_STEP=sdc CHECK_SDC=$$sdc VIEWS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" \
+			sta -no_init -no_splash -exit scripts/check_views.tcl > $(@D)/logs/sdc_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(@D)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
+			grep -q '^hand-off SDC read' $(@D)/logs/sdc_$${mode}_$$corner.log \
+			|| { echo "$$sdc was not read"; exit 1; }; \
+			if sed -n '/^hand-off SDC follows/,$$p' $(@D)/logs/sdc_$${mode}_$$corner.log | grep -E '^(Warning|Error)'; then \
+				echo "$$sdc does not read cleanly on its own"; exit 1; \
+			fi; \
+			echo "$$corner: $$sdc reads alone on the netlist without a warning"; \
+		done; \
 	done
 	touch $@
 endef
+
+run_views = $(call write_views,$(FINAL_DIR))
 
 # Read-back of the views in $(1), work files in $(2): the GDS against the netlist, then at
 # each corner the abstract and the Liberty model under a small top (openroad), and flat
