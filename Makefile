@@ -120,7 +120,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
 $(VIEWS_DIR)/done: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
-		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc
+		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(run_views)
 
 # Read-back of the views against flat timing of the final layout (CHECK_VIEWS_DIR= for
@@ -216,12 +216,18 @@ signoff: views
 include tools/equivalence.mk
 .PHONY: equivalence-synth equivalence-place equivalence-final
 
-# Release 1.1: the check field of the status beat, as a functional ECO on the final
-# database of release 1.0. rtl/ stays at release 1.0; the change to the RTL, the model,
-# the bench and the cases is eco/status_checks.patch, applied to a copy in $(ECO_TREE).
+# Functional ECO on the final database. The frozen sources stay as they are; the change to
+# the RTL, the model, the bench and the cases is a patch in eco/ (ECO_PATCH), applied to a
+# copy in $(ECO_TREE), with the registers whose next state it changes (ECO_REGISTERS) and
+# its own sign-off configuration (ECO_CONFIG). No change is pending in this release, so
+# the targets below stop until ECO_PATCH names one. Release 1.1 was built this way from
+# release 1.0 (see the README).
 include tools/eco.mk
 
-ECO_PATCH = eco/status_checks.patch
+ECO_PATCH ?=
+ECO_REGISTERS ?= eco/changed_registers.txt
+ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_TITLE ?= cells added by the functional ECO
 ECO_TREE = $(BUILD_DIR)/eco/tree
 ECO_RTL_LIST = $(ECO_TREE)/rtl/files.f
 ECO_STAGE_DIR = $(BUILD_DIR)/$(DESIGN)_eco
@@ -247,6 +253,7 @@ ECO_SOURCES = $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/
 $(eval $(call input_hash,$(BUILD_DIR)/eco,$(ECO_PATCH) $(ECO_SOURCES),tree))
 
 $(ECO_TREE)/sources.sha256: $(BUILD_DIR)/eco/inputs.sha256
+	@[ -n "$(ECO_PATCH)" ] || { echo "No functional ECO is pending: name its patch with ECO_PATCH=eco/NAME.patch"; exit 1; }
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cp -r rtl model tb tests $(ECO_TREE)/
@@ -259,11 +266,11 @@ $(eval $(call input_hash,$(ECO_SYNTH_DIR),$(ECO_TREE)/sources.sha256 $(CONSTRAIN
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	$(synthesize_eco)
 
-# The cones that the change needs, from the ECO synthesis and release 1.0's final netlist
+# The cones that the change needs, from the ECO synthesis and the final netlist
 ECO_LEFS = $(call orfs_setting,TECH_LEF) $(call orfs_setting,SC_LEF) $(call orfs_setting,ADDITIONAL_LEFS)
-$(ECO_LAYOUT_DIR)/cones.tsv: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v eco/changed_registers.txt scripts/eco_cones.py
+$(ECO_LAYOUT_DIR)/cones.tsv: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v $(ECO_REGISTERS) scripts/eco_cones.py
 	mkdir -p $(@D)
-	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v eco/changed_registers.txt \
+	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v $(ECO_REGISTERS) \
 		$(ECO_LEFS) > $@.new
 	mv $@.new $@
 
@@ -297,12 +304,14 @@ eco-check-floorplan: $(ECO_FINAL_DIR)/$(DESIGN).def
 eco-equivalence: $(ECO_FINAL_DIR)/$(DESIGN).v
 	$(call equivalence_eco,final,$<,layout)
 
-# The same check has to fail on release 1.0's netlist, which lacks the change
+# The same check has to fail on the start's netlist, which lacks the change. The outputs
+# where the change shows (ECO_STALE_OUTPUTS, a regular expression) must be among the differences.
+ECO_STALE_OUTPUTS ?=
 eco-equivalence-stale: $(FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_NETLIST)
 	$(call equivalence_eco_stale)
 
 # The project's measurements, on the ECO layout with the extracted wires of its views. The
-# power windows simulate the workload of release 1.0's bench, which the patch leaves as it is.
+# power windows simulate the workload of the bench.
 ECO_MEASURE_DIR = $(if $(MEASURE_INSIDE),$(or $(TMPDIR),/tmp)/$(DESIGN)-eco-measure,$(ECO_STAGE_DIR)/measure)
 ECO_MEASURE = MEASURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def MEASURE_SPEF=$(ECO_VIEWS_DIR)/$(DESIGN)_slow.spef \
 	MEASURE_FAST_SPEF=$(ECO_VIEWS_DIR)/$(DESIGN)_fast.spef MEASURE_DIR=$(ECO_MEASURE_DIR)
@@ -327,16 +336,16 @@ eco-views-power: $(ECO_VIEWS_DIR)/done
 # Pictures of the cells that the ECO added, on the whole die and around them
 eco-pictures: $(ECO_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
 	$(LAYOUT_PICTURE) eco $(ECO_FINAL_DIR)/$(DESIGN).def runs/eco_cells.png --start $(FINAL_DIR)/$(DESIGN).def \
-		--title "Release 1.1: cells added by the functional ECO"
+		--title "$(ECO_TITLE)"
 	$(LAYOUT_PICTURE) eco $(ECO_FINAL_DIR)/$(DESIGN).def runs/eco_cells_zoom.png --start $(FINAL_DIR)/$(DESIGN).def \
-		--zoom --title "Release 1.1: the neighbourhood of the added cells"
+		--zoom --title "$(ECO_TITLE), close up"
 
-# The ECO's whole sign-off from the checkout: release 1.0's layout, the ECO to its views,
+# The ECO's whole sign-off from the checkout: the start's layout, the ECO to its views,
 # the sign-off command on the ECO configuration, and the project's own checks on the ECO
 # layout. Every step runs, and the target fails if any of them failed.
 eco-signoff: $(ECO_VIEWS_DIR)/done
 	@status=0; \
-	signoff run signoff/khojak_pcg_eco.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	bash tools/scan_shift.sh $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-eco-scan-shift || status=1; \
 	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-eco-four-state $(ECO_TREE)/rtl || status=1; \

@@ -61,7 +61,8 @@
       "+test=reset_load",
       "+test=reset_solve",
       "+test=reset_output",
-      "+test=random_traffic +seed=2"
+      "+test=random_traffic +seed=2",
+      "+test=window_checks"
     ]
   },
   "spec": "doc/specification.rst",

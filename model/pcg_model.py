@@ -463,6 +463,10 @@ def list_entry(camera, last):
     return (camera & 0x7F) | (0x80 if last else 0)
 
 
+def list_decode(entry):
+    return entry & 0x7F, bool(entry & 0x80)
+
+
 def observation_payload(window):
     beats = []
     for a in range(words(window.observation_count)):
@@ -500,8 +504,9 @@ def solution_beat(camera, x_camera):
     return pack_floats(x_camera) | (camera & 0xFF) << 240 | 0x01 << 248
 
 
-def status_beat(status, iterations=0, delta_0=0, delta=0):
-    return (status & 0xF) | (iterations & 0xFFFF) << 16 | delta_0 << 32 | delta << 64 | 0x02 << 248
+def status_beat(status, iterations=0, delta_0=0, delta=0, checks=0):
+    return ((status & 0xF) | (checks & 0x1FF) << 4 | (iterations & 0xFFFF) << 16
+            | delta_0 << 32 | delta << 64 | 0x02 << 248)
 
 
 def result_beats(result):
@@ -512,8 +517,22 @@ def result_beats(result):
     return beats
 
 
-def error_beats():
-    return [(True, status_beat(CONFIG_ERROR))]
+def error_beats(checks):
+    return [(True, status_beat(CONFIG_ERROR, checks=checks))]
+
+
+# Check field, as bit numbers of the status word
+
+CHECK_CONFIGURATION = 4
+CHECK_PACKET_ERROR = 5
+CHECK_MISSING = {COUPLING: 6, LANDMARK_INVERSES: 7, CAMERA_BLOCKS: 8, RIGHT_HAND_SIDE: 9, OBSERVATION_LIST: 10}
+CHECK_FLAGS = 11
+CHECK_CAMERA_INDEX = 12
+
+
+def check_field(*bits):
+    """Value of bits 12:4 with the given bits of the status word set."""
+    return sum(1 << (bit - 4) for bit in set(bits))
 
 
 # Load port
@@ -535,6 +554,9 @@ class LoadPort:
         self.current = None
         self.expected = 0
         self.beats = []
+        self.list_flags = 0
+        self.list_final_flag = False
+        self.list_camera_fault = False
 
     def payload_length(self, packet_type):
         cameras = self.fields["cameras"]
@@ -566,6 +588,25 @@ class LoadPort:
         self.packet_error = False
         self.received = set()
 
+    def judge_list_beat(self, data):
+        """Flag count, final flag and camera range of one written list beat."""
+        # the judgement covers the last list packet that wrote a beat
+        if len(self.beats) == 1:
+            self.list_flags = 0
+            self.list_final_flag = False
+            self.list_camera_fault = False
+        word = len(self.beats) - 1
+        for h in range(4):
+            o = 4 * word + h
+            if o >= self.fields["observations"]:
+                break
+            camera, last = list_decode((data >> (8 * h)) & 0xFF)
+            self.list_flags += last
+            if o == self.fields["observations"] - 1:
+                self.list_final_flag = last
+            if camera >= self.fields["cameras"]:
+                self.list_camera_fault = True
+
     def accept(self, last, data):
         """Take one beat; return the result beats when it completes a start packet."""
         if self.current is None:
@@ -584,6 +625,8 @@ class LoadPort:
                 self.current = IGNORED
         else:
             self.beats.append(data)
+            if self.current == OBSERVATION_LIST and len(self.beats) <= self.expected:
+                self.judge_list_beat(data)
 
         if not last:
             return []
@@ -601,19 +644,31 @@ class LoadPort:
             return self.start()
         return []
 
+    def checks(self):
+        """Check field of the window as it stands, zero when it can be solved."""
+        failed = []
+        if not (self.configured and self.config_valid):
+            failed.append(CHECK_CONFIGURATION)
+        if self.packet_error:
+            failed.append(CHECK_PACKET_ERROR)
+        failed += [bit for packet_type, bit in CHECK_MISSING.items() if packet_type not in self.received]
+        if OBSERVATION_LIST in self.received:
+            if self.list_flags != self.fields["landmarks"] or not self.list_final_flag:
+                failed.append(CHECK_FLAGS)
+            if self.list_camera_fault:
+                failed.append(CHECK_CAMERA_INDEX)
+        return check_field(*failed)
+
     def start(self):
-        window = self.window() if self.window_complete() else None
+        checks = self.checks()
+        window = self.window() if checks == 0 else None
         self.configured = False
         self.config_valid = False
         self.packet_error = False
         self.received = set()
-        if window is None or not window_checks(window, self.fields):
-            return error_beats()
+        if window is None:
+            return error_beats(checks)
         return result_beats(solve(window))
-
-    def window_complete(self):
-        return (self.configured and self.config_valid and not self.packet_error
-                and self.received == set(DATA_PACKETS))
 
     def window(self):
         """Decode the received payloads into a window."""
@@ -643,8 +698,7 @@ class LoadPort:
 
         entries = []
         for o in range(observations):
-            entry = (self.payloads[OBSERVATION_LIST][o // 4] >> (8 * (o % 4))) & 0xFF
-            entries.append((entry & 0x7F, bool(entry & 0x80)))
+            entries.append(list_decode((self.payloads[OBSERVATION_LIST][o // 4] >> (8 * (o % 4))) & 0xFF))
 
         return Window(
             tol=self.fields["tol"],
@@ -656,13 +710,6 @@ class LoadPort:
             rhs=[unpack_floats(self.payloads[RIGHT_HAND_SIDE][i], 6) for i in range(cameras)],
             observations=entries,
         )
-
-
-def window_checks(window, fields):
-    flags = sum(1 for camera, last in window.observations if last)
-    return (flags == fields["landmarks"]
-            and window.observations[-1][1]
-            and all(camera < fields["cameras"] for camera, last in window.observations))
 
 
 def run_stream(beats):

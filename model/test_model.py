@@ -600,6 +600,134 @@ def test_configuration_checks():
     assert results_of(m.load_beats(too_many_cameras)) == [(True, m.CONFIG_ERROR)]
 
 
+# Check field
+
+def status_word(beats):
+    """Bits 15:0 of the last status beat of a stream."""
+    last, data = m.run_stream(beats)[-1]
+    assert last and field(data, 255, 248) == 0x02
+    return field(data, 15, 0)
+
+
+def stream(packet_list):
+    return [beat for p in packet_list for beat in p]
+
+
+def test_check_field_position():
+    assert m.check_field(4) == 0x001
+    assert m.check_field(12) == 0x100
+    beat = m.status_beat(m.CONFIG_ERROR, checks=m.check_field(5, 9))
+    assert field(beat, 15, 0) == 0x0222
+    assert field(beat, 247, 16) == 0
+
+
+def test_each_missing_packet_sets_its_bit():
+    packets = m.load_packets(make_window())
+    for position, bit in zip(range(1, 6), range(6, 11)):
+        assert status_word(stream(packets[:position] + packets[position + 1:])) == 0x0002 | 1 << bit
+    # a window without its right-hand side
+    assert status_word(stream(packets[:4] + packets[5:])) == 0x0202
+
+
+def test_camera_index_example():
+    window = make_window(cameras=16, counts=(2, 1, 3))
+    observations = [(20, window.observations[0][1])] + window.observations[1:]
+    assert status_word(m.load_beats(changed(window, observations=observations))) == 0x1002
+
+
+def test_list_flag_faults():
+    window = make_window()
+    observations = window.observations
+    no_final_flag = observations[:-1] + [(observations[-1][0], False)]
+    extra = [(camera, True) for camera, last in observations]
+    for faulty in (no_final_flag, extra):
+        assert status_word(m.load_beats(changed(window, observations=faulty))) == 0x0802
+    both = [(window.cameras + 3, True)] + observations[1:]
+    assert status_word(m.load_beats(changed(window, observations=both))) == 0x1802
+
+
+def test_entries_past_the_count_are_ignored():
+    window = make_window(counts=(2, 3, 1, 3))
+    packets = m.load_packets(window)
+    assert window.observation_count % 4 == 1
+    payload = m.observation_payload(window)
+    payload[-1] |= m.list_entry(127, True) << 8 | m.list_entry(100, False) << 16
+    packets[5] = m.packet(m.OBSERVATION_LIST, payload)
+    assert m.run_stream(stream(packets)) == m.run_stream(m.load_beats(window))
+
+
+def test_without_configuration():
+    packets = m.load_packets(make_window())
+    assert status_word(stream(packets[6:])) == 0x07D2
+    # data packets before any configuration are packet errors and count for nothing
+    assert status_word(stream(packets[1:])) == 0x07F2
+    # a start packet forgets the configuration and the packets of its window
+    assert status_word(stream(packets) + stream(packets[6:])) == 0x07D2
+
+
+def test_configuration_out_of_range_alone():
+    window = make_window()
+    packets = m.load_packets(window)
+    for tol in (m.ONE, m.CANONICAL_NAN, 0xBF000000):
+        header = m.configuration_header(window.cameras, window.landmarks, window.observation_count,
+                                        window.cap, tol)
+        assert status_word(stream([m.packet(header, [])] + packets[1:])) == 0x0012
+
+
+def test_packet_error_alone():
+    window = make_window()
+    packets = m.load_packets(window)
+    assert status_word(stream(packets[:3] + [m.packet(0x09, [0])] + packets[3:])) == 0x0022
+
+    # a right-hand side one beat too long, then a good copy
+    long_rhs = m.packet(m.RIGHT_HAND_SIDE, m.rhs_payload(window) + [0])
+    assert status_word(stream(packets[:4] + [long_rhs] + packets[4:])) == 0x0022
+
+    # a short coupling packet is not received
+    short = m.packet(m.COUPLING, m.coupling_payload(window)[:-1])
+    assert status_word(stream(packets[:1] + [short] + packets[2:])) == 0x0062
+
+    # a later configuration clears the error
+    assert m.run_stream(stream([m.packet(0x09, [])] + packets)) == m.run_stream(stream(packets))
+
+
+def test_list_judged_by_last_written_copy():
+    window = make_window()
+    packets = m.load_packets(window)
+    payload = m.observation_payload(window)
+
+    # a later copy that ends early sets bit 11 beside the packet error
+    short = m.packet(m.OBSERVATION_LIST, payload[:-1])
+    assert status_word(stream(packets[:6] + [short] + packets[6:])) == 0x0822
+
+    # a short copy alone leaves the list missing, and bits 11 and 12 are not judged
+    bad = list(payload)
+    bad[0] |= 0x7F
+    assert status_word(stream(packets[:5] + [m.packet(m.OBSERVATION_LIST, bad[:-1])] + packets[6:])) == 0x0422
+
+    # a long copy is written up to the list length, and the good copy after it decides
+    long_list = m.packet(m.OBSERVATION_LIST, bad + [0xFF])
+    assert status_word(stream(packets[:5] + [long_list] + packets[5:])) == 0x0022
+    assert status_word(stream(packets[:6] + [long_list] + packets[6:])) == 0x1022
+
+
+def test_several_checks_together():
+    window = make_window()
+    packets = m.load_packets(window)
+    header = m.configuration_header(window.cameras, window.landmarks, window.observation_count,
+                                    window.cap, m.CANONICAL_NAN)
+    short_cameras = m.packet(m.CAMERA_BLOCKS, m.camera_payload(window)[:-1])
+    beats = stream([m.packet(header, []), short_cameras] + packets[4:])
+    assert status_word(beats) == 0x01F2
+
+
+def test_check_field_zero_on_other_codes():
+    window = make_window()
+    for variant in (window, changed(window, cap=0), changed(window, tol=m.POSITIVE_ZERO, cap=50)):
+        status = m.run_stream(m.load_beats(variant))[-1][1]
+        assert field(status, 3, 0) != m.CONFIG_ERROR
+        assert field(status, 15, 4) == 0
+
 if __name__ == "__main__":
     try:
         import pytest

@@ -93,6 +93,7 @@ module khojak_pcg #(
     wire [31:0]  cfg_tol;
     wire         start_valid;
     wire         start_ok;
+    wire [8:0]   start_checks;
     wire         window_done;
 
     pcg_load_port u_load_port (
@@ -122,6 +123,7 @@ module khojak_pcg #(
         .cfg_tol          (cfg_tol),
         .start_valid      (start_valid),
         .start_ok         (start_ok),
+        .start_checks     (start_checks),
         .window_done      (window_done)
     );
 
@@ -552,6 +554,7 @@ module khojak_pcg #(
         .cfg_landmarks      (cfg_landmarks),
         .start_valid        (start_valid),
         .start_ok           (start_ok),
+        .start_checks       (start_checks),
         .window_done        (window_done),
         .solving            (solving),
         .solve_start        (solve_start),

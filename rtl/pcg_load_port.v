@@ -38,6 +38,7 @@ module pcg_load_port (
 
     output reg          start_valid,
     output reg          start_ok,
+    output reg  [8:0]   start_checks,
     input  wire         window_done
 );
 
@@ -299,6 +300,8 @@ module pcg_load_port (
     reg       packet_error;
     reg [4:0] received;
     reg       list_ok;
+    reg       list_flags_ok;
+    reg       camera_error;
 
     wire [4:0] received_set = {5{packet_done}} & (5'd1 << (kind - KIND_COUPLING));
 
@@ -318,8 +321,14 @@ module pcg_load_port (
             packet_error <= 1'b0;
             received <= 5'd0;
             start_ok <= 1'b0;
+            start_checks <= 9'd0;
         end else if (start_pending) begin
             start_ok <= configured & config_valid & ~packet_error & (&received) & list_ok;
+            start_checks <= {received[4] & camera_error,
+                             received[4] & ~list_flags_ok,
+                             ~received,
+                             packet_error,
+                             ~(configured & config_valid)};
             configured <= 1'b0;
             config_valid <= 1'b0;
             packet_error <= 1'b0;
@@ -641,7 +650,6 @@ module pcg_load_port (
     reg [2:0] left_low;
     reg [7:0] left_high;
     reg       left_borrow;
-    reg       camera_error;
 
     wire [2:0] check_flag_count = {2'd0, check_flags[0]} + {2'd0, check_flags[1]}
                                 + {2'd0, check_flags[2]} + {2'd0, check_flags[3]};
@@ -649,6 +657,8 @@ module pcg_load_port (
     wire [7:0] high_expected = check_first ? {2'd0, cfg_landmarks[8:3]} : left_high - {7'd0, left_borrow};
     wire [3:0] low_difference = {1'b0, low_expected} - {1'b0, check_flag_count};
     wire       camera_error_next = (camera_error & ~check_first) | check_outside;
+    wire       flags_ok_next = check_final & check_final_flag
+                             & (low_expected == check_flag_count) & (high_expected == 8'd0);
 
     wire clk_totals;
 
@@ -666,14 +676,18 @@ module pcg_load_port (
             left_borrow <= 1'b0;
             camera_error <= 1'b0;
             list_ok <= 1'b0;
+            list_flags_ok <= 1'b0;
         end else begin
             left_low <= low_difference[2:0];
             left_high <= high_expected;
             left_borrow <= low_difference[3];
             camera_error <= camera_error_next;
-            list_ok <= check_final & check_final_flag & ~camera_error_next
-                     & (low_expected == check_flag_count) & (high_expected == 8'd0);
+            list_ok <= flags_ok_next & ~camera_error_next;
+            list_flags_ok <= flags_ok_next;
         end
     end
+
+    // The check field is clear exactly when the window may solve
+    assert property (@(posedge clk) rst || !start_valid || (start_ok == (start_checks == 9'd0)));
 
 endmodule

@@ -15,6 +15,7 @@ module pcg_sequencer #(
     input  wire [8:0]    cfg_landmarks,
     input  wire          start_valid,
     input  wire          start_ok,
+    input  wire [8:0]    start_checks,
     input  wire          window_done,
     output wire          solving,
     output reg           solve_start,
@@ -634,7 +635,7 @@ module pcg_sequencer #(
     end
 
     wire [255:0] status_beat = status_error ?
-        {8'h02, 80'd0, LANE_COUNT, 156'd0, CONFIG_ERROR} :
+        {8'h02, 80'd0, LANE_COUNT, 147'd0, start_checks, CONFIG_ERROR} :
         {8'h02, 80'd0, LANE_COUNT, longest_iteration, solve_cycles, delta_last, delta_first, iterations, 12'd0, status_code};
 
     // Phase control
@@ -879,7 +880,7 @@ module pcg_sequencer #(
         if (rst) begin
             beat_data <= 256'd0;
         end else if (phase == PH_IDLE) begin
-            beat_data <= {8'h02, 80'd0, LANE_COUNT, 156'd0, CONFIG_ERROR};
+            beat_data <= {8'h02, 80'd0, LANE_COUNT, 147'd0, start_checks, CONFIG_ERROR};
         end else if (output_pending) begin
             beat_data <= {8'h01, 3'd0, output_camera, 48'd0, v0_read_data};
         end else begin

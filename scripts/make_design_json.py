@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Writes design.json from rtl/files.f and the bench's run list, and eco/design.json for the
-ECO's patched copy of the sources, which make builds in build/eco/tree."""
+"""Writes design.json from rtl/files.f and the bench's run list."""
 
 import json
 import pathlib
@@ -20,11 +19,8 @@ RUNS = [
     "+test=reset_solve",
     "+test=reset_output",
     "+test=random_traffic +seed=2",
+    "+test=window_checks",
 ]
-
-# The ECO's bench adds the run of the check field, and reads the patched cases
-ECO_TREE = "build/eco/tree"
-ECO_RUNS = [f"{run} +cases={ECO_TREE}/tests/cases" for run in RUNS + ["+test=window_checks"]]
 
 MACROS = ["fakeram7_256x256", "fakeram_256x64", "fakeram7_64x256", "fakeram7_256x32"]
 
@@ -70,7 +66,6 @@ def design(prefix="", runs=RUNS):
 def main():
     targets = {
         ROOT / "design.json": design(),
-        ROOT / "eco" / "design.json": design(ECO_TREE + "/", ECO_RUNS),
     }
     check = len(sys.argv) > 1 and sys.argv[1] == "--check"
     stale = 0

@@ -86,12 +86,6 @@ collect
 # Sign-off on the RTL: lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"
 
-# Release 1.1: the patched copy of the sources, its model, and the sign-off on the ECO's
-# RTL: lock, design and bench
-step eco-tree make eco-tree
-step eco-model python3 -m pytest -q "$build/eco/tree/model"
-step signoff-eco-function signoff run signoff/khojak_pcg_eco.toml --only lock,design,bench -j 8 --out "$build/signoff/eco-function"
-
 # The project's own flow checks on made-up reports
 step flow-checks bash tests/checks/run.sh
 
@@ -115,19 +109,6 @@ step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/f
 step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
 
-# The functional ECO of release 1.1 on that final database, its slack, router DRC, scan
-# chains and equivalence, and the frozen figures of its sign-off configuration against
-# their goals (the goals read the bench's and the placement's figures too)
-step eco-layout make eco-gds
-eco_stages=$build/khojak_pcg_eco
-step eco-stage-slack python3 scripts/check_stage_slack.py eco "$eco_stages/eco/logs/asap7/khojak_pcg/base/5_5_functional_eco.log" signoff/pending --hold
-step eco-route-drc python3 scripts/check_route_drc.py "$eco_stages/eco/logs/asap7/khojak_pcg/base/5_5_functional_eco.log" \
-    "$eco_stages/eco/reports/asap7/khojak_pcg/base/5_eco_drc.rpt" signoff/pending
-step eco-final-slack python3 scripts/check_stage_slack.py final "$eco_stages/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
-background eco-frozen signoff run signoff/khojak_pcg_eco.toml --only bench,placement,frozen,goals -j 8 --out "$build/signoff/eco-frozen"
-background eco-scan-shift bash tools/scan_shift.sh "$eco_stages/final/khojak_pcg.v" "$eco_stages/final/khojak_pcg.scan" "$outside/eco_scan"
-background eco-equivalence make eco-equivalence
-collect
 step views make views
 background check-views make check-views
 

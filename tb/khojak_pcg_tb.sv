@@ -131,6 +131,7 @@ module khojak_pcg_tb;
     // last status beat
     integer status_code;
     integer status_iterations;
+    integer status_checks;
     integer status_solve_cycles;
     integer status_longest;
     integer status_lanes;
@@ -292,6 +293,21 @@ module khojak_pcg_tb;
         end
     endtask
 
+    // first header of a packet type in a window, -1 if none
+    function automatic integer find_header(input integer window, input integer packet_type);
+        integer index;
+        reg packet_start;
+        begin
+            find_header = -1;
+            packet_start = 1'b1;
+            for (index = load_begin[window]; index < load_end[window]; index = index + 1) begin
+                if (packet_start && find_header < 0 && load_mem[index][7:0] == packet_type[7:0])
+                    find_header = index;
+                packet_start = load_mem[index][256];
+            end
+        end
+    endfunction
+
     // beat bookkeeping
     task automatic report_mismatch(input reg [259:0] expected);
         string fields;
@@ -311,7 +327,9 @@ module khojak_pcg_tb;
                     fields = {fields, " delta_0"};
                 if (res_data[95:64] !== expected[95:64])
                     fields = {fields, " last_delta"};
-                if (res_data[15:4] !== expected[15:4] || res_data[247:168] !== expected[247:168])
+                if (res_data[12:4] !== expected[12:4])
+                    fields = {fields, $sformatf(" checks(%03h, expected %03h)", res_data[12:4], expected[12:4])};
+                if (res_data[15:13] !== expected[15:13] || res_data[247:168] !== expected[247:168])
                     fields = {fields, " reserved"};
             end else begin
                 for (element = 0; element < 6; element = element + 1)
@@ -356,12 +374,25 @@ module khojak_pcg_tb;
                 fail($sformatf("result beat %0d of %s transferred with none expected",
                                window_result_beats, where_now()));
             expected = expect_mem[expect_next];
+
+            // status word rules that hold whatever the case expects
+            if (res_data[255:248] === 8'h02) begin
+                if (res_data[15:13] !== 3'b000)
+                    fail($sformatf("status of %s sets bits 15:13 (%03b)", where_now(), res_data[15:13]));
+                if (res_data[3:0] === 4'd2 && res_data[12:4] === 9'd0)
+                    fail($sformatf("CONFIG_ERROR status of %s names no failed check", where_now()));
+                if (res_data[3:0] !== 4'd2 && res_data[12:4] !== 9'd0)
+                    fail($sformatf("status %0d of %s carries check field %03h", res_data[3:0], where_now(),
+                                   res_data[12:4]));
+            end
+
             mask = expected[255:248] == 8'h02 ? STATUS_MASK : {256{1'b1}};
             if ((res_data & mask) !== (expected[255:0] & mask) || res_last !== expected[256])
                 report_mismatch(expected);
             if (expected[255:248] == 8'h02) begin
                 status_code = {28'd0, res_data[3:0]};
                 status_iterations = {16'd0, res_data[31:16]};
+                status_checks = {23'd0, res_data[12:4]};
                 status_solve_cycles = res_data[127:96];
                 status_longest = res_data[159:128];
                 status_lanes = {24'd0, res_data[167:160]};
@@ -659,7 +690,8 @@ module khojak_pcg_tb;
                 if (status_solve_cycles != 0 || status_longest != 0)
                     fail($sformatf("cycle fields of the CONFIG_ERROR status of %s are not zero", where_now()));
                 measured_solve_cycles = 0;
-                $display("[%0d] %s status %0d %s", cycle, where_now(), status_code, status_name(status_code));
+                $display("[%0d] %s status %0d %s, check field %03h", cycle, where_now(), status_code,
+                         status_name(status_code), status_checks);
             end else begin
                 if (first_offer_cycle < 0)
                     fail($sformatf("no solution packet seen for %s", where_now()));
@@ -808,6 +840,89 @@ module khojak_pcg_tb;
                 if (status_code == 2)
                     run_case("tiny_1x1x1");
             end
+        end
+    endtask
+
+    // Every case here begins with a window that fails its checks, and
+    // several_checks with three of them.
+    task automatic test_window_checks;
+        string names [0:16];
+        integer index;
+        integer window;
+        begin
+            names[0] = "start_only";
+            names[1] = "tol_range";
+            names[2] = "long_packet";
+            names[3] = "missing_coupling";
+            names[4] = "missing_landmarks";
+            names[5] = "missing_cameras";
+            names[6] = "missing_rhs";
+            names[7] = "missing_list";
+            names[8] = "few_flags";
+            names[9] = "camera_index";
+            names[10] = "several_checks";
+            names[11] = "bad_final_flag";
+            names[12] = "extra_flag";
+            names[13] = "camera_range";
+            names[14] = "bad_length";
+            names[15] = "unknown_type";
+            names[16] = "no_config";
+            for (index = 0; index < 17; index = index + 1) begin
+                load_case(names[index]);
+                for (window = 0; window < window_count; window = window + 1) begin
+                    run_window(window);
+                    if ((window == 0 || window < window_count - 1) && status_code != 2)
+                        fail($sformatf("%s ended with %s instead of CONFIG_ERROR",
+                                       where_now(), status_name(status_code)));
+                end
+            end
+
+            // the port forgets the configuration and the packets it received
+            reset_in_packet("medium", 6, 10);
+            first_window_after_reset("start_only");
+
+            // and a packet error from before the reset
+            reset_in_packet("unknown_type", 4, 3);
+            first_window_after_reset("missing_rhs");
+        end
+    endtask
+
+    // Reset after some payload beats of the first packet of a type in
+    // window 0 of a case. Beats stay offered, so e0 and e1 can take two more.
+    task automatic reset_in_packet(input string name, input integer packet_type, input integer beats);
+        integer header;
+        begin
+            load_case(name);
+            header = find_header(0, packet_type);
+            if (header < 0)
+                fail($sformatf("%s has no packet of type %0d", name, packet_type));
+            start_window(0);
+            while (load_next < header + 1 + beats) begin
+                tick;
+                check_window_time;
+            end
+            $display("[%0d] reset after %0d payload beats of packet type %0d in %s",
+                     cycle, beats, packet_type, name);
+            apply_reset;
+            if (reset_transfers > 2)
+                fail($sformatf("%0d load beats transferred during the reset", reset_transfers));
+        end
+    endtask
+
+    task automatic first_window_after_reset(input string name);
+        integer window;
+        begin
+            load_case(name);
+            start_window(0);
+            tick;
+            tick;
+            tick;
+            check_release_edge($sformatf("first beat of %s", name));
+            finish_window;
+            if (status_code != 2)
+                fail($sformatf("%s ended with %s instead of CONFIG_ERROR", where_now(), status_name(status_code)));
+            for (window = 1; window < window_count; window = window + 1)
+                run_window(window);
         end
     endtask
 
@@ -974,6 +1089,7 @@ module khojak_pcg_tb;
         start_cycle = 0;
         first_offer_cycle = -1;
         status_code = -1;
+        status_checks = 0;
         status_lanes = 0;
         run_lanes = -1;
         measured_solve_cycles = 0;
@@ -996,9 +1112,13 @@ module khojak_pcg_tb;
             fail("+period_ns must be positive");
         $display("[0] test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
-        // power-on reset, no outputs judged before e1
+        // power-on reset, no outputs judged before e1. The design's assertions
+        // start once the reset has reached every unit, because the state before
+        // it is whatever the flops powered up with.
+        $assertoff(0, dut);
         repeat (8)
             tick;
+        $asserton(0, dut);
         rst_drive = 1'b1;
         repeat (2)
             tick;
@@ -1021,6 +1141,8 @@ module khojak_pcg_tb;
             test_stop_rules;
         end else if (test_name == "bad_packets") begin
             test_bad_packets;
+        end else if (test_name == "window_checks") begin
+            test_window_checks;
         end else if (test_name == "backpressure") begin
             test_backpressure;
         end else if (test_name == "reset_load") begin

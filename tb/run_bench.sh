@@ -15,6 +15,7 @@ runs=(
     "+test=alternating"
     "+test=stop_rules"
     "+test=bad_packets"
+    "+test=window_checks"
     "+test=backpressure +seed=1"
     "+test=reset_load"
     "+test=reset_solve"

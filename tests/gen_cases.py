@@ -175,16 +175,16 @@ def beats_of(packets):
 
 def status_fields(beats):
     status = beats[-1][1]
-    return status & 0xF, (status >> 16) & 0xFFFF
+    return status & 0xF, (status >> 4) & 0x1FF, (status >> 16) & 0xFFFF
 
 
 def describe(window, load, expected, header=None):
     if header is None:
         header = dict(cameras=window.cameras, landmarks=window.landmarks,
                       observations=window.observation_count, tol=window.tol, cap=window.cap)
-    status, iterations = status_fields(expected)
+    status, checks, iterations = status_fields(expected)
     return dict(header, load_beats=len(load), result_beats=len(expected),
-                status=model.STATUS_NAMES[status], iterations=iterations)
+                status=model.STATUS_NAMES[status], checks=checks, iterations=iterations)
 
 
 def tol_text(tol):
@@ -253,6 +253,45 @@ def packets_replacing(window, position, replacement):
     packets = model.load_packets(window)
     packets[position] = replacement
     return packets
+
+
+def packets_without(window, position):
+    packets = model.load_packets(window)
+    return packets[:position] + packets[position + 1:]
+
+
+def configuration_with_tol(window, tol):
+    return model.packet(model.configuration_header(window.cameras, window.landmarks, window.observation_count,
+                                                   window.cap, tol), [])
+
+
+def header_with_tol(window, tol):
+    return dict(cameras=window.cameras, landmarks=window.landmarks, observations=window.observation_count,
+                tol=tol, cap=window.cap)
+
+
+def list_with_padding(window):
+    """List packet whose entries past O hold camera index 127, the first of them flagged."""
+    payload = model.observation_payload(window)
+    for o in range(window.observation_count, 4 * len(payload)):
+        payload[o // 4] |= model.list_entry(127, o == window.observation_count) << (8 * (o % 4))
+    return model.packet(model.OBSERVATION_LIST, payload)
+
+
+def several_checks_windows(small):
+    """Three windows that fail several checks at once, as (load beats, window, header)."""
+    packets = model.load_packets(small)
+    faulty_list = with_changes(small, observations=[(small.cameras + 1 if o == 0 else camera, o in {1, 3})
+                                                    for o, (camera, last) in enumerate(small.observations)])
+    first = (packets[:1] + [model.packet(0x0B, [])] + packets[1:4]
+             + model.load_packets(faulty_list)[5:])
+    second = ([configuration_with_tol(small, model.CANONICAL_NAN),
+               model.packet(model.CAMERA_BLOCKS, model.camera_payload(small)[:-1])] + packets[4:])
+    # a later copy of the list that ends early is judged on its own beats
+    third = packets[:6] + [model.packet(model.OBSERVATION_LIST, model.observation_payload(small)[:-1])] + packets[6:]
+    return [(beats_of(first), small, None),
+            (beats_of(second), small, header_with_tol(small, model.CANONICAL_NAN)),
+            (beats_of(third), small, None)]
 
 
 # Cases
@@ -359,6 +398,42 @@ def main():
         ("no_config", "data packets and start with no configuration packet, then tiny_1x1x1",
          [(beats_of(model.load_packets(small)[1:]), small, no_config_header),
           good(tiny)]),
+        ("start_only", "a lone start packet, so bits 4 and 6 to 10 of the check field are set",
+         [([(True, model.START)], small, no_config_header)]),
+        ("tol_range", "tol = 1.0 lies out of range while all five data packets arrive (check bit 4), "
+         "then tiny_1x1x1",
+         [(beats_of([configuration_with_tol(small, model.ONE)] + model.load_packets(small)[1:]), small,
+           header_with_tol(small, model.ONE)),
+          good(tiny)]),
+        ("long_packet", "a right-hand side one beat too long before a good copy, a packet error alone "
+         "(check bit 5), then tiny_1x1x1",
+         [broken(small, packets_with(small, 4, model.packet(model.RIGHT_HAND_SIDE,
+                                                            model.rhs_payload(small) + [model.ONE]))),
+          good(tiny)]),
+        ("missing_coupling", "no coupling packet (check bit 6), then tiny_1x1x1",
+         [broken(small, packets_without(small, 1)), good(tiny)]),
+        ("missing_landmarks", "no landmark-inverse packet (check bit 7), then tiny_1x1x1",
+         [broken(small, packets_without(small, 2)), good(tiny)]),
+        ("missing_cameras", "no camera-block packet (check bit 8), then tiny_1x1x1",
+         [broken(small, packets_without(small, 3)), good(tiny)]),
+        ("missing_rhs", "no right-hand side (check bit 9), then tiny_1x1x1",
+         [broken(small, packets_without(small, 4)), good(tiny)]),
+        ("missing_list", "no observation list (check bit 10), then tiny_1x1x1",
+         [broken(small, packets_without(small, 5)), good(tiny)]),
+        ("few_flags", "L-1 flags with a flag on entry O-1 (check bit 11), entries of camera 127 past O "
+         "and the first of them flagged, then tiny_1x1x1",
+         [broken(small, packets_replacing(small, 5, list_with_padding(
+             with_changes(small, observations=with_flags(small, {3, 5}))))),
+          good(tiny)]),
+        ("camera_index", "camera index 64 with C = 2 in the observation list (check bit 12), entries of "
+         "camera 127 past O and the first of them flagged, then tiny_1x1x1",
+         [broken(small, packets_replacing(small, 5, list_with_padding(with_changes(
+             small, observations=[(64 if o == 4 else camera, last)
+                                  for o, (camera, last) in enumerate(small.observations)])))),
+          good(tiny)]),
+        ("several_checks", "three windows that fail several checks each (bits 5, 9, 11 and 12, then "
+         "4 to 8, then 5 and 11), then tiny_1x1x1",
+         several_checks_windows(small) + [good(tiny)]),
     ]
 
     tiny_result = ("CONVERGED", range(1, 7))
@@ -387,8 +462,28 @@ def main():
         "beta_underflow": [("CONVERGED", [2])],
         "odd_landmarks": [("CONVERGED", range(1, 21))] * 2,
     }
-    for name in ("bad_final_flag", "extra_flag", "camera_range", "bad_length", "unknown_type", "no_config"):
-        expected[name] = [("CONFIG_ERROR", [0]), tiny_result]
+    checks = {
+        "bad_final_flag": [11],
+        "extra_flag": [11],
+        "camera_range": [12],
+        "bad_length": [5, 6],
+        "unknown_type": [5],
+        "no_config": [4, 5, 6, 7, 8, 9, 10],
+        "tol_range": [4],
+        "long_packet": [5],
+        "missing_coupling": [6],
+        "missing_landmarks": [7],
+        "missing_cameras": [8],
+        "missing_rhs": [9],
+        "missing_list": [10],
+        "few_flags": [11],
+        "camera_index": [12],
+    }
+    for name, bits in checks.items():
+        expected[name] = [("CONFIG_ERROR", [0], bits), tiny_result]
+    expected["start_only"] = [("CONFIG_ERROR", [0], [4, 6, 7, 8, 9, 10])]
+    expected["several_checks"] = [("CONFIG_ERROR", [0], [5, 9, 11, 12]), ("CONFIG_ERROR", [0], [4, 5, 6, 7, 8]),
+                                  ("CONFIG_ERROR", [0], [5, 11]), tiny_result]
 
     failures = []
     for name, purpose, segments in cases:
@@ -398,10 +493,12 @@ def main():
         print("%-20s %s" % (name, summary))
         if len(expected.get(name, [])) != len(details):
             failures.append("%s has no expected result for every window" % name)
-        for detail, (status, iterations) in zip(details, expected.get(name, [])):
+        for detail, (status, iterations, *bits) in zip(details, expected.get(name, [])):
             if detail["status"] != status or detail["iterations"] not in iterations:
                 failures.append("%s ended with %s after %d iterations"
                                 % (name, detail["status"], detail["iterations"]))
+            if detail["checks"] != model.check_field(*(bits[0] if bits else [])):
+                failures.append("%s ended with check field 0x%03X" % (name, detail["checks"]))
 
     # what the status alone does not show
     low, high = [model.solve(window) for window in x_range_windows(tiny)]
