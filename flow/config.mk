@@ -42,6 +42,11 @@ export TARGET_UTILIZATION = 62
 export CORE_WIDTH_TO_HEIGHT = 1.5
 export CORE_MARGIN = 2.16
 
+# The outline was fixed at RTL freeze and the chip's abstract keeps it: a core of 6,380
+# sites by 851 rows, die 348.84 x 234.09 um. The sizing above still runs and its result is
+# logged beside it.
+export CORE_SIZE = 344.520 229.770
+
 # Rows stop this far from every macro edge (um)
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

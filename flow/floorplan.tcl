@@ -125,6 +125,13 @@ if {![llength [$block getRows]]} {
     set row_height [expr {[$site getHeight] / double($dbu)}]
     set width [expr {ceil($width / $site_width) * $site_width}]
     set height [expr {ceil($height / $row_height) * $row_height}]
+
+    # A fixed outline overrides the derived one, which stays in the log for comparison
+    set derived [format "%.1f x %.1f um" $width $height]
+    if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+        lassign $::env(CORE_SIZE) width height
+        puts "Floorplan: core fixed at $width x $height um, derived $derived"
+    }
     if {$height < 2 * $coupling_height + $least_middle_band} {
         error "floorplan: a core of [format %.1f $height] um leaves too little room between the macro rows"
     }
