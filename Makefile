@@ -39,7 +39,7 @@ route: $(ROUTE_DIR)/$(DESIGN).def
 eco: $(ECO_DIR)/$(DESIGN).def
 final: $(FINAL_DIR)/$(DESIGN).def
 gds: $(FINAL_DIR)/$(DESIGN).gds
-views: $(VIEWS_DIR)/done
+views: $(VIEWS_DIR)/done $(VIEWS_DIR)/$(DESIGN)_spares.tsv
 
 # The files that the sign-off configuration names
 signoff-files: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
@@ -52,7 +52,8 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) flow/config.mk tools/flow.mk tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk tools/flow.mk \
 	flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).odb flow/config.mk tools/flow.mk flow/scan_stitch.tcl
+PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).odb flow/config.mk tools/flow.mk flow/scan_stitch.tcl \
+	flow/global_place.tcl flow/spare_cells.tcl
 LATE_SETTINGS = flow/config.mk flow/stages.mk tools/flow.mk
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).odb $(CONSTRAINTS) $(LATE_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/global_route.tcl
@@ -123,6 +124,10 @@ $(VIEWS_DIR)/done: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views
 		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(run_views)
 
+# The spare table of the final layout, a view of its own: a metal-only change starts from it
+$(VIEWS_DIR)/$(DESIGN)_spares.tsv: $(VIEWS_DIR)/done flow/spare_table.tcl
+	$(call write_spare_table,$(FINAL_DIR))
+
 # Read-back of the views against flat timing of the final layout (CHECK_VIEWS_DIR= for
 # another set)
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
@@ -136,6 +141,28 @@ CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 
 check-floorplan: $(CHECK_DEF)
 	$(call check_floorplan,$(CHECK_DEF))
+
+# The floorplan check on a bad layout: the final DEF without the spare cluster whose loss
+# leaves the largest gap must fail the spares item, and only that item
+BAD_DEF_DIR = $(STAGE_DIR)/check_bad_layout
+
+.PHONY: check-floorplan-fails
+check-floorplan-fails: $(FINAL_DIR)/$(DESIGN).def scripts/remove_spare_cluster.tcl
+	rm -rf $(BAD_DEF_DIR)
+	mkdir -p $(BAD_DEF_DIR)
+	TECH_LEF="$(call orfs_setting,TECH_LEF)" SC_LEF="$(call orfs_setting,SC_LEF)" \
+	ADDITIONAL_LEFS="$(call orfs_setting,ADDITIONAL_LEFS)" IN_DEF=$< OUT_DEF=$(BAD_DEF_DIR)/$(DESIGN).def \
+		openroad -exit -no_init -no_splash scripts/remove_spare_cluster.tcl > $(BAD_DEF_DIR)/remove.log 2>&1 \
+		|| { tail -n 20 $(BAD_DEF_DIR)/remove.log; exit 1; }
+	grep '^Removed spare cluster' $(BAD_DEF_DIR)/remove.log
+	status=0; $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BAD_DEF_DIR)/$(DESIGN).def \
+		> $(BAD_DEF_DIR)/check.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(BAD_DEF_DIR)/check.log | cut -c1-300; \
+	[ $$status -ne 0 ] || { echo "the floorplan check passed a layout without a spare cluster"; exit 1; }; \
+	grep -q '^FAIL spares: .* from the nearest cluster, over' $(BAD_DEF_DIR)/check.log \
+		|| { echo "the spares item did not fail on the gap"; exit 1; }; \
+	[ "$$(grep -c '^FAIL ' $(BAD_DEF_DIR)/check.log)" -eq 1 ] || { echo "items other than spares failed"; exit 1; }; \
+	echo "the floorplan check fails on the layout without a spare cluster, at its spares item"
 
 # Layout pictures in runs/, written from the placed and final DEFs, and the congestion map
 # from the global route. The clock tree is coloured by the arrivals on the extracted wires

@@ -74,7 +74,35 @@ export SCAN_CHAINS = 16
 export SCAN_CHAIN_COLUMNS = 4
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/$(DESIGN_NAME).scan
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+
+# Spare cells (flow/spare_cells.tcl), placed after global placement in clusters on a grid
+# of SPARE_PITCH: one in a tile of at least SPARE_LEAST_CELLS logic cells, two in one of
+# over SPARE_DENSE_CELLS. No cluster stands within SPARE_MACRO_CLEARANCE of a macro, in a
+# channel up to SPARE_CHANNEL_WIDTH wide between two macros, or in a placement blockage
+# (um). A cluster holds these masters, by type name and count, and a tie cell.
+export SPARE_PITCH = 25
+export SPARE_LEAST_CELLS = 100
+export SPARE_DENSE_CELLS = 2000
+export SPARE_MACRO_CLEARANCE = 4
+export SPARE_CHANNEL_WIDTH = 30
+export SPARE_CLUSTER = NAND2x1_ASAP7_75t_L nand2 2 NOR2x1_ASAP7_75t_L nor2 1 INVx1_ASAP7_75t_L inv 2 \
+	BUFx2_ASAP7_75t_L buf 1 AOI21x1_ASAP7_75t_L aoi21 1 OAI21x1_ASAP7_75t_L oai21 1 SDFHx1_ASAP7_75t_R flop 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+
+# Clusters are then added where a point of the rows lies farther than SPARE_GAP from one,
+# or a logic cell in a keep-out zone farther than SPARE_ZONE_GAP, up to SPARE_MOST_ADDED of
+# them (um). Repair and legalization move and add cells afterwards, so these aims stay
+# 2 and 5 um inside the specification's limits below.
+export SPARE_GAP = 20
+export SPARE_ZONE_GAP = 95
+export SPARE_MOST_ADDED = 40
+
+# The specification's spare figures, which the floorplan check holds the layout to: at
+# least this many clusters, and the largest gaps from a logic cell to a cluster (um)
+export SPARE_LEAST_CLUSTERS = 60
+export SPARE_GAP_LIMIT = 22
+export SPARE_ZONE_GAP_LIMIT = 100
 
 # Settings of the stages from the clock tree to the GDS. They are kept apart so that a
 # change there reruns only those stages.
