@@ -67,12 +67,16 @@ set die [$block getDieArea]
 
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {![$master isFiller]} {
         lappend cells $inst
+        if {[regexp {^spare_} [$inst getName]]} {
+            lappend spares $inst
+        }
     }
 }
 
@@ -336,6 +340,185 @@ check layers {
     }
 }
 
+# Spare cells: clusters complete, tied low by their own tie cell with outputs open, none in
+# a macro's clearance or a channel between macros, at least the specification's count, and
+# a cluster within reach of every logic cell. A DEF carries no dont_touch, so the spare
+# table of the final database shows that instead.
+check spares {
+    set expected {}
+    foreach {master type count} [setting SPARE_CLUSTER] {
+        dict set expected $type [list $master $count]
+    }
+    set tie_master [setting SPARE_TIE]
+    set clearance [expr {round([setting SPARE_MACRO_CLEARANCE] * $dbu)}]
+    set channel_width [expr {round([setting SPARE_CHANNEL_WIDTH] * $dbu)}]
+
+    # Keep-out zones: macros grown by the clearance, and channels between facing macros
+    set zones {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend zones [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+        foreach other_inst $macros {
+            set other [$other_inst getBBox]
+            set low [expr {max([$box yMin], [$other yMin])}]
+            set high [expr {min([$box yMax], [$other yMax])}]
+            set gap [expr {[$other xMin] - [$box xMax]}]
+            if {$gap > 0 && $gap <= $channel_width && $low < $high} {
+                lappend zones [list [$box xMax] $low [$other xMin] $high]
+            }
+            set low [expr {max([$box xMin], [$other xMin])}]
+            set high [expr {min([$box xMax], [$other xMax])}]
+            set gap [expr {[$other yMin] - [$box yMax]}]
+            if {$gap > 0 && $gap <= $channel_width && $low < $high} {
+                lappend zones [list $low [$box yMax] $high [$other yMin]]
+            }
+        }
+    }
+    # Stacked macros stand 1 um apart, and that seam would split the channel beside them,
+    # so every zone grows by 1 um
+    set grow $dbu
+    set zones [lmap zone $zones {
+        lassign $zone zx0 zy0 zx1 zy1
+        list [expr {$zx0 - $grow}] [expr {$zy0 - $grow}] [expr {$zx1 + $grow}] [expr {$zy1 + $grow}]
+    }]
+    proc zoned {zones x0 y0 x1 y1} {
+        foreach zone $zones {
+            lassign $zone zx0 zy0 zx1 zy1
+            if {$x0 < $zx1 && $zx0 < $x1 && $y0 < $zy1 && $zy0 < $y1} {
+                return 1
+            }
+        }
+        return 0
+    }
+
+    # Clusters by name
+    set problems {}
+    set clusters {}
+    foreach inst $spares {
+        if {![regexp {^spare_([^_]+)_(.+)$} [$inst getName] -> cluster rest]} {
+            lappend problems "[$inst getName] names no cluster"
+            continue
+        }
+        dict lappend clusters $cluster $inst
+    }
+
+    set centres {}
+    set in_zones 0
+    dict for {cluster members} $clusters {
+        set tie ""
+        set found {}
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            set master [[$inst getMaster] getName]
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            if {[zoned $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                incr in_zones
+                if {$in_zones <= 3} {
+                    lappend problems "[$inst getName] stands in a macro's clearance or a channel"
+                }
+            }
+            if {[regexp "^spare_${cluster}_tie\$" [$inst getName]] && $master eq $tie_master} {
+                set tie $inst
+                continue
+            }
+            if {![regexp "^spare_${cluster}_(.+)_\\d+\$" [$inst getName] -> type]
+                || ![dict exists $expected $type] || [lindex [dict get $expected $type] 0] ne $master} {
+                lappend problems "[$inst getName] ($master) is of no spare type"
+                continue
+            }
+            dict incr found $type
+        }
+        dict set centres $cluster [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        dict for {type spec} $expected {
+            set have [expr {[dict exists $found $type] ? [dict get $found $type] : 0}]
+            if {$have != [lindex $spec 1]} {
+                lappend problems "cluster $cluster holds $have $type, expected [lindex $spec 1]"
+            }
+        }
+        if {$tie eq ""} {
+            lappend problems "cluster $cluster has no $tie_master"
+            continue
+        }
+        set tied [[$tie findITerm L] getNet]
+        foreach inst $members {
+            if {$inst eq $tie} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm getIoType] eq "INPUT" && ($tied eq "NULL" || $net ne $tied)} {
+                    lappend problems "$pin is not tied by [$tie getName]"
+                } elseif {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"
+                    && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend problems "$pin drives [$net getName]"
+                }
+            }
+        }
+    }
+
+    # Gaps from every logic cell to the nearest cluster centre
+    set gap_limit [expr {[setting SPARE_GAP_LIMIT] * $dbu}]
+    set zone_gap_limit [expr {[setting SPARE_ZONE_GAP_LIMIT] * $dbu}]
+    set largest 0
+    set largest_zone 0
+    set worst ""
+    set worst_zone ""
+    set points [dict values $centres]
+    set logic 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [regexp {^spare_} [$inst getName]]} {
+            continue
+        }
+        incr logic
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set gap 1e12
+        foreach point $points {
+            lassign $point px py
+            set gap [expr {min($gap, hypot($x - $px, $y - $py))}]
+        }
+        if {[zoned $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            if {$gap > $largest_zone} {
+                set largest_zone $gap
+                set worst_zone [$inst getName]
+            }
+        } elseif {$gap > $largest} {
+            set largest $gap
+            set worst [$inst getName]
+        }
+    }
+    if {$largest > $gap_limit} {
+        lappend problems [format "%s lies %.1f um from the nearest cluster, over %s um" $worst [microns $largest] [setting SPARE_GAP_LIMIT]]
+    }
+    if {$largest_zone > $zone_gap_limit} {
+        lappend problems [format "%s in a keep-out zone lies %.1f um from the nearest cluster, over %s um" \
+            $worst_zone [microns $largest_zone] [setting SPARE_ZONE_GAP_LIMIT]]
+    }
+    set least [setting SPARE_LEAST_CLUSTERS]
+    if {[dict size $clusters] < $least} {
+        lappend problems "[dict size $clusters] clusters, under $least"
+    }
+
+    set text [format "%d clusters, %d spare cells beside %d logic cells (%.2f%%); largest gap %.1f um, %.1f um in keep-out zones" \
+        [dict size $clusters] [llength $spares] $logic [expr {$logic ? 100.0 * [llength $spares] / $logic : 0}] \
+        [microns $largest] [microns $largest_zone]]
+    if {![dict size $clusters] || [llength $problems]} {
+        fail spares "$text: [join [lrange $problems 0 9] {; }]"
+    } else {
+        pass spares "$text; every cluster complete and tied, none in a keep-out zone"
+    }
+}
+
 # Where a net comes from through buffers and inverters, as {instance pin inversions} or
 # {port name inversions}, or nothing
 proc source_of {net} {
@@ -371,17 +554,22 @@ proc source_of {net} {
     return {}
 }
 
-# Scan flops and clock gating
+# Scan flops and clock gating, with the spare flops apart
 set flops {}
 set plain {}
+set spare_flops {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDF} $master]} {
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $master] && [regexp {^spare_} [$inst getName]]} {
+        lappend spare_flops $inst
+    } elseif {[regexp {^SDF} $master]} {
         lappend flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend plain $inst
     }
 }
+
+puts "NOTE spare flops, on no chain and off the clock tree: [join [lmap inst $spare_flops {$inst getName}] {, }]"
 
 check scan-flops {
     set problems {}
@@ -399,7 +587,8 @@ check scan-flops {
             }
         }
     }
-    set text "[llength $flops] scan flops, [llength $plain] others, $loose with SE not on scan_en"
+    set text "[llength $flops] functional scan flops, [llength $plain] others, $loose with SE not on scan_en;\
+        [llength $spare_flops] spare flops apart"
     if {![llength $flops] || [llength $problems]} {
         fail scan-flops "$text: [join $problems {; }]"
     } else {
@@ -420,7 +609,7 @@ check clock-gating {
     }
     set total [expr {[llength $flops] + [llength $plain]}]
     set percent [expr {$total ? 100.0 * $gated / $total : 0}]
-    set text [format "%d of %d flops (%.1f%%) behind clock gates" $gated $total $percent]
+    set text [format "%d of %d functional flops (%.1f%%) behind clock gates" $gated $total $percent]
     if {$percent < 90} {
         fail clock-gating "$text, under 90%"
     } else {
@@ -471,8 +660,14 @@ check scan-chains {
             lappend lengths $length
         }
         set missing [expr {[llength $flops] - [dict size $seen]}]
+        foreach inst $spare_flops {
+            if {[dict exists $seen [$inst getName]]} {
+                lappend problems "spare flop [$inst getName] stands in chain [dict get $seen [$inst getName]]"
+                incr missing
+            }
+        }
         if {$missing} {
-            lappend problems "$missing scan flops are on no chain"
+            lappend problems "$missing functional scan flops are on no chain"
         }
         if {[llength $lengths] == 16} {
             set longest [tcl::mathfunc::max {*}$lengths]
@@ -484,7 +679,7 @@ check scan-chains {
         if {[llength $problems]} {
             fail scan-chains [join [lrange $problems 0 9] {; }]
         } else {
-            pass scan-chains "16 chains of $shortest to $longest flops, every scan flop on one"
+            pass scan-chains "16 chains of $shortest to $longest flops, every functional scan flop on one, no spare flop"
         }
     }
 }

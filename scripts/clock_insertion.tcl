@@ -16,6 +16,10 @@ proc clock_arrivals {{property arrival_max_rise}} {
     set arrivals {}
     set unclocked {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
+        # Spare flops are not sinks: their clock pins are tied, off the tree
+        if {[regexp {^spare_} [get_full_name $pin]]} {
+            continue
+        }
         set arrival [get_property $pin $property]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             lappend unclocked [get_full_name $pin]

@@ -55,10 +55,16 @@ measure clock-gating {
 
     # Every edge-triggered flop, the SRAMs left out
     set counts {gate 0 always-on 0 port 0 logic 0}
+    set spares 0
     set ungated {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set inst [get_cells -of_objects $pin]
         if {[get_property $inst is_memory] || [get_property $inst is_macro]} {
+            continue
+        }
+        # Spare flops wait off the clock tree, their clock pins tied
+        if {[regexp {^spare_} [get_full_name $inst]]} {
+            incr spares
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
@@ -77,6 +83,7 @@ measure clock-gating {
     set share [percent $gated $flops]
     set text [format "%d of %d flops (%.1f%%) behind clock gates; %d on the free clock, %d behind always-on gates, %d clocked from other logic" \
         $gated $flops $share [dict get $counts port] [dict get $counts always-on] [dict get $counts logic]]
+    append text "; $spares spare flops apart"
     if {[dict size $ungated]} {
         set units [lsort -stride 2 -index 1 -integer -decreasing $ungated]
         append text "; ungated by unit: [join [lmap {unit count} [lrange $units 0 11] {string cat "$unit $count"}] {, }]"
