@@ -231,7 +231,9 @@ signoff: views
 	@status=0; \
 	signoff run signoff/khojak_pcg.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-fails || status=1; \
 	bash tools/scan_shift.sh $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-scan-shift || status=1; \
+	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-four-state || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory -k measure || status=1; \
