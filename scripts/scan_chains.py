@@ -7,6 +7,7 @@ import sys
 
 STATE_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_CELL = re.compile(r"^SDF")
+SPARE = re.compile(r"^spare_([^_]+)_")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 SCAN_PORT = re.compile(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;")
@@ -101,6 +102,17 @@ def check(arguments):
     state_lines = sum(1 for line in lines if STATE_CELL.match(line.lstrip()))
     if state_lines != len(flops):
         errors.append(f"{state_lines} lines of the netlist start with a flop or latch, {len(flops)} were read")
+
+    # Spare flops stay off the chains, their clock pin on their cluster's tie net
+    spares = {name for name in flops if SPARE.match(name)}
+    for name in sorted(spares):
+        cluster = SPARE.match(name).group(1)
+        clock = instances[name]["pins"].get("CLK")
+        if name in seen:
+            errors.append(f"spare flop {name} is on chain {seen[name][0]}")
+        if clock is None or plain(clock) != f"spare_{cluster}_tied":
+            errors.append(f"spare flop {name} has its clock pin on {clock}, not on spare_{cluster}_tied")
+    flops -= spares
     missing = sorted(flops - set(seen))
     for name in missing[:20]:
         errors.append(f"{name} ({instances[name]['master']}) is on no chain")
@@ -108,7 +120,8 @@ def check(arguments):
         errors.append(f"{len(missing) - 20} more flops are on no chain")
 
     lengths = [len(chains.get(chain, [])) for chain in range(width)]
-    print(f"netlist {arguments.netlist}: {len(flops)} flops, {width} scan inputs")
+    print(f"netlist {arguments.netlist}: {len(flops)} functional flops, {width} scan inputs; "
+          f"{len(spares)} spare flops apart, on no chain, clock pins tied")
     print(f"scan file {arguments.scan}: {len(seen)} flops in {len(chains)} chains")
     print("lengths " + " ".join(str(length) for length in lengths))
     if arguments.lengths:
