@@ -378,10 +378,11 @@ from 10,042 um2 synthesized to 12,792 um2 routed (1.27), so the outline is the
 synthesized cell area times 1.30 plus 35,375 um2 of macros, divided by 0.62,
 on a core of 3:2. At ``LANES`` 6 the RTL of release 1.0 synthesizes to
 10,518 um2 of cells, which gives a core of 344.5 by 229.8 um (the outline
-fixed at RTL freeze, from 10,511 um2). The routed design holds 13,589 um2 of
-cells with taps (a growth of 1.29, with the larger clock tree and hold repair
-of the triad floorplan) and fills the core to 61.9%. The data flows from west
-to east. In the sketch below a colon marks
+fixed at RTL freeze, from 10,511 um2). The routed design of release 1.0 holds
+13,589 um2 of cells with taps (a growth of 1.29, with the larger clock tree and
+hold repair of the triad floorplan) and fills the core to 61.9%. The chip
+keeps that outline, so the flow now fixes it, and the size that synthesis
+would give is only logged beside it. The data flows from west to east. In the sketch below a colon marks
 a channel that two pin edges face::
 
  +------------------------------------------------------------------------+
@@ -438,6 +439,90 @@ supply stripes are joined by straps over each macro. Static IR drop must stay
 within 3% per rail, counting 3 mW for each 256x256 macro and 1.2 mW for each
 other macro, fed from points that model the chip's bumps.
 
+Spare cells
+-----------
+
+From release 2.0 the layout carries spare cells, so that a late change of a
+few gates can be made in the metal and via layers alone. We plan for the
+changes that a block like this usually needs after hand-off: a gate or a mux
+changed in a datapath or control cone, a new register bit behind an existing
+clock gate, and a control inverted or retimed by a cycle. A change the size of
+release 1.1's check field (102 gates and 10 flops) is beyond spares and needs
+a functional ECO on all layers.
+
+The spares stand in clusters. Each cluster holds the cells below and one
+tie-low cell, which ties every input of the cluster. Every output is left
+open.
+
+==============  ===============  =====  ==================================================
+Type            Cell             Count  Serves
+==============  ===============  =====  ==================================================
+two-input NAND  NAND2x1, LVT     2      a changed gate, or with an inverter a 2:1 mux
+two-input NOR   NOR2x1, LVT      1      a changed gate of the other polarity
+inverter        INVx1, LVT       2      an inverted control, the flop's QN, or a constant 1
+                                        from an inverter whose input stays tied
+buffer          BUFx2, LVT       1      a long wire to the change, or a hold delay
+AOI21           AOI21x1, LVT     1      a 2:1 mux with an inverter, or an and-or term
+OAI21           OAI21x1, LVT     1      the same in the other polarity
+scan flop       SDFHx1, RVT      1      a new register bit or a retimed control
+==============  ===============  =====  ==================================================
+
+The gates are LVT because a change usually enters a path that repair has
+already sped up, and an RVT gate there would be the slowest cell of the path.
+SLVT would leak more for cells that mostly wait unused. The flop is RVT like
+every functional flop. A cluster takes 1.06 um2.
+
+A spare flop waits off the clock tree and off the scan chains, with its clock
+pin tied low, so it neither loads the tree nor toggles. A change that uses one
+connects its clock pin to a leaf of the clock gate whose registers it joins,
+which adds one sink to that leaf, and links it into the nearest chain. The
+spare gates are dont_touch, so that repair leaves them as placed. The spare
+flops are not, because the clock tree builder stops on a dont_touch flop.
+
+A spare is worth as much as the wire that reaches it. At SS an x1 LVT gate
+slows by about 5 ps for each fF of load, and an M3 wire adds 0.15 fF per um,
+so a spare 22 um away (at most 31 um of Manhattan wire) adds roughly 25 ps to
+the path it enters, a little less than the setup slack that the release keeps
+at sign-off. Every logic cell outside the keep-out zones must therefore lie
+within 22 um of a cluster's centre. The flow places one cluster in each 25 um
+tile that holds at least 100 logic cells, at the logic cell nearest the tile's
+centre, so no point of a tile lies more than about 18 um from it. A tile of
+more than 2,000 logic cells, about twice the median tile, gets a cluster in
+each half. Such tiles lie in the lane array, the sequencer and the vector
+unit. Repair and hold buffers later fill places where global placement left no
+logic, so the flow then adds clusters wherever a point of the rows is still
+farther than 20 um from one.
+
+No cluster stands within 4 um of a macro (the 2 um halo and room for
+legalization), in a channel of up to 30 um between two macros, or in a
+placement blockage. The channels carry the macros' pin escapes, the field
+registers, the read selects and the hold buffers of the macro inputs, and the
+blockages keep the channel mouths free for routing. The logic cells in the
+channels, about a sixth of the total, are reached from the band instead. The
+deepest of them, at the closed end of an 84 um coupling channel, lie about
+95 um from a cluster, so their limit is 100 um, and a change there needs the
+cluster's buffer to drive the wire.
+
+On this floorplan the grid and the gaps give about 68 clusters, 680 cells or
+0.9% of the synthesized cells, and about 72 um2, which the 62% utilization
+limit still holds beside the cells of release 1.0. The figures below are what
+the floorplan check holds the layout to.
+
+==========================================================  ====================
+Figure                                                      Specification
+==========================================================  ====================
+clusters, each complete and tied                            at least 60
+largest gap, logic cell outside the keep-out zones          22 um
+largest gap, logic cell in a keep-out zone                  100 um
+keep-out                                                    4 um round a macro,
+                                                            channels up to 30 um,
+                                                            placement blockages
+==========================================================  ====================
+
+The spare table of the final layout (cell, master, origin, orientation,
+cluster, dont_touch) is one of the hand-off views, since a metal-only change
+starts from it.
+
 Targets
 -------
 
@@ -459,7 +544,7 @@ Targets
    * - insertion delay 380 ps to every sink
      - project script
    * - 62% utilization, 3:2 outline, pin sides, macro orientation, chains,
-       layers
+       layers, spare clusters and their gaps
      - project script in CI
    * - SLVT at most 28% of cells
      - project script
