@@ -184,6 +184,7 @@ pictures: $(PLACE_DIR)/$(DESIGN).def $(GLOBAL_ROUTE_DIR)/$(DESIGN).def $(FINAL_D
 	$(LAYOUT_PICTURE) units $(PLACE_DIR)/$(DESIGN).def runs/placed_units.png
 	$(LAYOUT_PICTURE) units $(FINAL_DIR)/$(DESIGN).def runs/final_units.png
 	$(LAYOUT_PICTURE) units $(FINAL_DIR)/$(DESIGN).def runs/layout_small.png --width 600 --compact
+	$(LAYOUT_PICTURE) spares $(FINAL_DIR)/$(DESIGN).def runs/spares.png --title "Spare cells of the final layout"
 	$(measure_env) MEASURE_DESIGN=$(FINAL_DIR)/$(DESIGN).def MEASURE_SDC=$(FINAL_DIR)/$(DESIGN).sdc \
 		MEASURE_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef ARRIVALS=$(PICTURE_DIR)/clock_arrivals.tsv \
 		openroad -exit -no_init -threads $(PICTURE_THREADS) scripts/clock_arrivals.tcl >> $(PICTURE_DIR)/pictures.log 2>&1

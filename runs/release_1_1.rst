@@ -217,3 +217,102 @@ flow (placed slack before repair and the first global route's overflow);
 the ECO adds none. The DRC deck ran on 168 of the 840 windows, LVS traced
 metal to the cells' pins, and every figure that includes the memories rests
 on their typical views and stated power, as in release 1.0.
+
+Targets of release 1.1
+----------------------
+
+This table stood in the README while release 1.1 was the head release.
+
+Every figure comes from the release run of commit d1cafb0 (`make
+eco-signoff` on a clean clone): the full sign-off run of the ECO
+configuration (SIGNOFF PASS khojak_pcg_eco, 29 passed; its record check
+found the figures within 2% of ``runs/signoff.csv``) and the project's scripts on the ECO layout,
+named in the last column. The limits are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Function
+     - bit for bit against the patched model
+     - every case of the bench matches, among them the ``window_checks`` run (each check failing alone, several together, the first window after a reset) and the check-field rule on every status beat, on the RTL and the synthesized and final netlists
+     - sign-off: bench, gatesim
+   * - Iteration over a full window
+     - 8,000 cycles at LANES 6
+     - 7,470 cycles (uneven window), 7,396 (workload window), as in release 1.0
+     - sign-off: bench
+   * - Frozen layout
+     - no cell of release 1.0 moved, removed or resized; ports, pins, pin order, outline, placement and clock tree kept
+     - 0 moved, 0 removed, 0 resized; the ten new flops are the only clock-tree changes, listed with their reason
+     - sign-off: frozen
+   * - Cells added, nets rerouted
+     - goals set before the run: at most 140 and 300
+     - 122 and 239
+     - sign-off: frozen, goals
+   * - Setup at SS, 851 ps
+     - slack >= 0
+     - +31.9 ps (func), +6.58 ns (shift)
+     - sign-off: slack
+   * - Hold at FF
+     - slack >= 0
+     - +6.5 ps
+     - sign-off: slack
+   * - Scan shift, full scan
+     - every flop on a chain
+     - 16 chains of 1,009 to 1,018 flops (16,154), pattern through every chain
+     - ``tools/scan_shift.sh`` on the ECO netlist, ``make eco-check-floorplan``
+   * - Port budgets
+     - 340 ps load stream, 425 ps result stream
+     - met; port register skew 6.4 ps at SS
+     - sign-off: clocks
+   * - Clock insertion delay
+     - at most 380 ps
+     - 238.9 to 311.2 ps at SS, 326.8 ps with the late derates; 143.8 to 187.4 ps at FF
+     - ``make eco-measure``
+   * - Utilization
+     - 62% routed
+     - 61.9% (48,978 of 79,160 um2)
+     - ``make eco-check-floorplan``
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.10% on VDD, 1.12% on VSS
+     - sign-off: ir
+   * - SLVT share
+     - at most 28% of cells
+     - 12.4% of logic cells
+     - ``make eco-measure``
+   * - Flops behind clock gates
+     - at least 90%
+     - 97.4% (15,734 of 16,154)
+     - ``make eco-measure``
+   * - Standard-cell power, idle
+     - at most 15% of full load
+     - 10.5% (3.129 of 29.778 mW, TT)
+     - ``make eco-views-power``
+   * - Standard-cell power, loading
+     - at most 40% of full load
+     - 31.1% (9.257 of 29.778 mW, TT)
+     - ``make eco-views-power``
+   * - Coverage
+     - 90% of lines and branches
+     - 100% (1,809 lines, 789 branches) with the exclusions of release 1.0
+     - sign-off: coverage
+   * - Mutants
+     - sign-off bars
+     - 28 of 30 and 18 of 20
+     - sign-off: mutants
+   * - Equivalence
+     - final netlist equal to the patched RTL
+     - equivalent (4,750 points); release 1.0's final netlist against the patched RTL differs at ``res_data[10]``, a bit of the check field
+     - ``make eco-equivalence``, ``make eco-equivalence-stale``
+   * - Hand-off views
+     - Liberty arcs match flat timing; every SDC reads alone
+     - every arc class within 5 ps at SS and FF (largest 0.64 ps); the functional and the scan-shift SDC of each corner read alone without a warning
+     - ``make eco-check-views``, ``make eco-views``
+   * - DRC, LVS
+     - as release 1.0
+     - pass, with release 1.0's notes
+     - sign-off: drc, lvs

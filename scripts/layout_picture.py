@@ -753,9 +753,64 @@ def draw_eco(start, design, masters, path, width, title, zoom):
           f"{len(moved)} cells of the start moved")
 
 
+SPARE_NAME = re.compile(r"spare_([^_]+)_")
+SPARE_GATE = 0xD00000
+SPARE_FLOP = 0x0050D0
+
+
+def draw_spares(design, masters, path, width, title):
+    classes, _ = classify(design, masters)
+    clusters = collections.defaultdict(list)
+    for name in design["components"]:
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[match.group(1)].append(name)
+    if not clusters:
+        sys.exit(f"{design['path']}: no spare cells")
+    x1, y1, x2, y2 = design["die"]
+    scale = width / ((x2 - x1) * 1.06)
+    text_height = 13.0 / scale
+    canvas = Canvas()
+    canvas.box(canvas.layer(0xF8F8F8), x1, y1, x2, y2)
+    cell_layer = canvas.layer(ECO_START)
+    for name in design["components"]:
+        if SPARE_NAME.match(name) or classes.get(name) in ("fill", "macro"):
+            continue
+        canvas.box(cell_layer, *outline(design, masters, name))
+    draw_macros(canvas, design, masters, classes, MACRO_LINE, TEXT, text_height)
+    gate_layer = canvas.layer(SPARE_GATE)
+    flop_layer = canvas.layer(SPARE_FLOP)
+    ring = 5.0 / scale
+    stroke = max(1.2 / scale, 0.05)
+    cells = 0
+    for members in clusters.values():
+        boxes = [outline(design, masters, name) for name in members]
+        cells += len(members)
+        for name, box in zip(members, boxes):
+            canvas.box(flop_layer if name.endswith("_flop_0") else gate_layer, *box)
+        cx = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+        cy = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+        for box in ((cx - ring, cy - ring, cx + ring, cy - ring + stroke), (cx - ring, cy + ring - stroke, cx + ring, cy + ring),
+                    (cx - ring, cy - ring, cx - ring + stroke, cy + ring), (cx + ring - stroke, cy - ring, cx + ring, cy + ring)):
+            canvas.box(gate_layer, *box)
+    entries = [(ECO_START, "Logic cells", False),
+               (SPARE_GATE, f"Spare gates and tie cells, ringed by cluster ({len(clusters)} clusters)", False),
+               (SPARE_FLOP, "Spare flop", False),
+               (MACRO_LINE, "SRAM macro", True)]
+    bottom = legend(canvas, entries, x1, y1 - 1.2 * text_height, x2 - x1, text_height)
+    text_layer = canvas.layer(TEXT)
+    if title:
+        canvas.text(text_layer, title, x1, y2 + 0.8 * text_height, text_height)
+        y2 += 2.2 * text_height
+    margin = 1.0 * text_height
+    area = db.DBox(x1 - margin, bottom - 0.6 * text_height, x2 + margin, y2 + 0.5 * text_height)
+    canvas.save(path, area, width, "/".join(os.path.abspath(design["path"]).split(os.sep)[-3:]), "make pictures")
+    print(f"{path}: {len(clusters)} spare clusters, {cells} cells")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("view", choices=("units", "clock", "eco"))
+    parser.add_argument("view", choices=("units", "clock", "eco", "spares"))
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
@@ -773,6 +828,8 @@ def main():
             sys.exit("eco: name the start's DEF with --start")
         start = read_def(arguments.start, masters)
         draw_eco(start, design, masters, arguments.png, arguments.width, arguments.title, arguments.zoom)
+    elif arguments.view == "spares":
+        draw_spares(design, masters, arguments.png, arguments.width, arguments.title)
     elif arguments.view == "units":
         draw_units(design, masters, arguments.png, arguments.width, arguments.title, arguments.compact)
     else:

@@ -98,13 +98,16 @@ background measure-checks make measure-test MEASURE_DIR="$outside/measure"
 background signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
 collect
 
-# Clock tree, routing, the timing ECO, the final report and the GDS
+# Clock tree, routing, the timing ECO, the final report and the GDS, then the floorplan
+# check with the spares on the final layout and on a copy without one cluster
 step route make gds
 stages=$build/khojak_pcg
 step route-drc python3 scripts/check_route_drc.py "$stages/route/logs/asap7/khojak_pcg/base/5_2_route.log" \
     "$stages/route/reports/asap7/khojak_pcg/base/5_route_drc.rpt" signoff/pending
 step eco-slack python3 scripts/check_stage_slack.py eco "$stages/eco/logs/asap7/khojak_pcg/base/5_4_eco.log" signoff/pending --hold
 step final-slack python3 scripts/check_stage_slack.py final "$stages/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
+step floorplan-final make check-floorplan CHECK_DEF="$stages/final/khojak_pcg.def"
+step floorplan-fails make check-floorplan-fails
 step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/final/khojak_pcg.scan" "$outside/scan"
 step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
