@@ -144,9 +144,9 @@ run_views = $(call write_views,$(FINAL_DIR))
 # Spare cell table of the final database in $(1) (flow/spare_table.tcl)
 define write_spare_table
 	SPARE_ODB=$(1)/$(DESIGN).odb SPARE_TABLE=$@ \
-		$(LAYPNR) -exit -no_init flow/spare_table.tcl > $(@D)/spare_table.log 2>&1 \
-		|| { rm -f $@; tail -n 20 $(@D)/spare_table.log; exit 1; }
-	grep '^Spare table' $(@D)/spare_table.log
+		$(LAYPNR) -exit -no_init flow/spare_table.tcl > $(@D)/logs/spare_table.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(@D)/logs/spare_table.log; exit 1; }
+	grep '^Spare table' $(@D)/logs/spare_table.log
 endef
 
 # Read-back of the views in $(1), work files in $(2): the GDS against the netlist, then at
