@@ -481,9 +481,10 @@ flops are not, because the clock tree builder stops on a dont_touch flop.
 
 A spare is worth as much as the wire that reaches it. At SS an x1 LVT gate
 slows by about 5 ps for each fF of load, and an M3 wire adds 0.15 fF per um,
-so a spare 22 um away (at most 31 um of Manhattan wire) adds roughly 25 ps to
-the path it enters, a little less than the setup slack that the release keeps
-at sign-off. Every logic cell outside the keep-out zones must therefore lie
+so a spare 22 um away (at most 31 um of Manhattan wire) adds roughly 25 ps,
+3% of the period, to the path it enters. That is about the setup slack that
+the release keeps at sign-off on its worst path, so nearly every path can take
+it. Every logic cell outside the keep-out zones must therefore lie
 within 22 um of a cluster's centre. The flow places one cluster in each 25 um
 tile that holds at least 100 logic cells, at the logic cell nearest the tile's
 centre, so no point of a tile lies more than about 18 um from it. A tile of

@@ -11,19 +11,19 @@ khojak_pcg,bench_solve_end_ns,59512.6
 khojak_pcg,bench_solve_start_ns,2601.08
 khojak_pcg,bench_uneven_iteration_cycles,7470
 khojak_pcg,bench_workload_iteration_cycles,7396
-khojak_pcg,cell_area_um2,13346.4
+khojak_pcg,cell_area_um2,13348.1
 khojak_pcg,core_area_um2,79160.4
 khojak_pcg,die_area_um2,81660
 khojak_pcg,excepted_endpoints,0
 khojak_pcg,exceptions,2
-khojak_pcg,hold_slack_ns,0.007957
+khojak_pcg,hold_slack_ns,0.007207
 khojak_pcg,iteration_cycle_margin,530
 khojak_pcg,period_ns,0.851
-khojak_pcg,power_mw,124.976
-khojak_pcg,setup_slack_ns,0.031741
-khojak_pcg,synth_cells,71977
-khojak_pcg,timed_endpoints,73038
-khojak_pcg,wire_length_um,1.24684e+06
+khojak_pcg,power_mw,125.338
+khojak_pcg,setup_slack_ns,0.022575
+khojak_pcg,synth_cells,72014
+khojak_pcg,timed_endpoints,73078
+khojak_pcg,wire_length_um,1.27537e+06
 khojak_pcg_eco,bench_alternating_iteration_cycles,4180
 khojak_pcg_eco,bench_cycles,66876
 khojak_pcg_eco,bench_idle_end_ns,61338.8
