@@ -11,9 +11,9 @@ in the middle of the south edge. Signals inside the block use M1 to M7, and the
 main supply straps run on M8 and M9. The ports and packets are defined in the
 interface document.
 
-The figures below belong to the release layout, which the flow builds from
-commit cf3ed90 and which was signed off. The last column of each table names
-the run that gave the figure:
+The figures below belong to the layout of release 2.0, which the flow builds
+from commit d62f8c4 and which was signed off. The last column of each table
+names the run that gave the figure:
 
 .. list-table::
    :header-rows: 1
@@ -22,120 +22,50 @@ the run that gave the figure:
    * - Run
      - What was run
    * - layout
-     - the final DEF of the release layout (cf3ed90), built with ``make views``
-       at 8 threads in an empty build folder of a clean checkout of 038f45d,
-       whose flow inputs are those of cf3ed90
+     - the final DEF of release 2.0 (SHA-256 89d99e18...), built by ``make
+       signoff`` at 8 threads in an empty build folder of a clean clone of
+       d62f8c4
    * - views
-     - the hand-off views of that ``make views``, and ``make check-views`` on
-       the same files in the CI run of 038f45d
+     - the hand-off views of that run, and ``make check-views`` on them
    * - sign-off
-     - the sign-off command's full run on the release layout, as
-       ``make signoff`` runs it, with SIGNOFF PASS (figures in
-       ``runs/signoff.csv``)
+     - the sign-off command's full run on that layout, as ``make signoff`` runs
+       it, with SIGNOFF PASS (figures in ``runs/signoff.csv``)
    * - insertion
-     - ``make measure-insertion MEASURE_BREAKDOWN=1 MEASURE_THREADS=2`` on the
-       release layout (cf3ed90), with the slow and fast extracted wires of the
-       hand-off views
+     - ``make measure-insertion MEASURE_BREAKDOWN=1 MEASURE_THREADS=2`` on a
+       build of 50cf0f2 with the same final DEF, with the slow and fast
+       extracted wires of its hand-off views; the release run's own insertion
+       figures are the same
    * - power windows
-     - ``make measure-power MEASURE_THREADS=3`` on the release layout (cf3ed90)
+     - ``make measure-power``, as ``make signoff`` runs it in the release run
    * - scan list
      - ``scripts/scan_chains.py check`` on the final netlist and chain list of
-       the release layout (cf3ed90)
+       the same layout, as ``tools/scan_shift.sh`` runs it
 
 A rebuilt layout changes the tables and the worked example under Port budgets.
 The budgets and rules in the text are the specification's.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0's layout with one functional ECO: the status beat
-of a ``CONFIG_ERROR`` names each failed check of the start packet in bits
-12:4 (interface document, section "Check field"). Every cell of release 1.0
-keeps its place, size and connections to the clock tree; the ECO added 122
-cells in free sites and routed 239 nets again. For the chip this means:
+Release 2.0 is a new base layout. Release 1.1's check field is now part of the
+RTL, and the block was laid out again from it, with spare cells for later
+metal-only changes. For the chip this means:
 
-* The outline, the pins, the abstract LEF, the supply straps and the port
-  budgets are those of release 1.0. The GDS, the netlist, the SPEF and the
-  Liberty models are new, and the chip takes all of them from
-  ``build/khojak_pcg_eco/views/`` (``make eco-views``) together.
-* Scan: the ten new flops joined chains 4 and 5, which now hold 1,018 and
-  1,010 flops (16,154 in all); the other fourteen chains keep their 1,009.
-  Both chains now have an even length, so they deliver their stream at
-  ``scan_out[4]`` and ``scan_out[5]`` as it went in, not inverted like the
-  others. Filling every chain takes 1,018 shift cycles (10.18 us at 100 MHz).
-* The views add a stand-alone scan-shift SDC per corner,
-  ``khojak_pcg_shift_slow.sdc`` and ``khojak_pcg_shift_fast.sdc``: the 100 MHz
-  shift clock with ``scan_en`` held at 1 and every port at its 3 ns budget as
-  plain port delays relative to the ``clk`` port (3,306.154 ps ``-max`` and
-  264.757 ps ``-min`` for inputs at SS), written like the functional file and
-  read back alone on the netlist without a warning.
-
-Figures that moved, with the run that gave each (release 1.0's figures are in
-the tables below):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-     - Run
-   * - setup slack at SS, sign-off
-     - +31.7 ps
-     - +31.9 ps
-     - ECO sign-off
-   * - hold slack at FF, sign-off
-     - +8.0 ps
-     - +6.5 ps
-     - ECO sign-off
-   * - flops, all on the chains
-     - 16,144
-     - 16,154
-     - ECO scan list
-   * - insertion delay at SS (derated)
-     - 238.8 to 311.2 ps (326.7 ps)
-     - 238.9 to 311.2 ps (326.8 ps)
-     - ECO insertion
-   * - routed utilization
-     - 61.9% (48,964 um2)
-     - 61.9% (48,978 um2)
-     - ECO floorplan check
-   * - IR drop, VDD and VSS
-     - 1.10%, 1.12%
-     - 1.10%, 1.12%
-     - ECO sign-off
-   * - standard-cell power at TT: full, loading, idle
-     - 29.775, 9.237, 3.127 mW
-     - 29.778, 9.257, 3.129 mW
-     - ECO power windows
-
-The ECO's runs, on commit f0650fd's build of release 1.1 (the later commits
-change only the ECO's report text and the documents):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Run
-     - What was run
-   * - ECO sign-off
-     - ``signoff run signoff/khojak_pcg_eco.toml`` in full, SIGNOFF PASS
-       khojak_pcg_eco with 29 checks passed (figures in ``runs/signoff.csv``)
-   * - ECO scan list
-     - the chain list that the ECO wrote, checked by ``tools/scan_shift.sh``,
-       which shifted a marker and a pattern through all 16 chains
-   * - ECO insertion
-     - ``make eco-measure``, with the extracted wires of the ECO's views
-   * - ECO floorplan check
-     - ``make eco-check-floorplan`` on the ECO's final DEF
-   * - ECO power windows
-     - ``make eco-views-power``: the workload of release 1.0's bench on the
-       ECO's final netlist and wires
-
-The port registers' skew at SS is 6.4 ps in both releases, and their mean
-clock arrival at SS is 294.9 ps against release 1.0's 294.8 ps (ECO sign-off),
-so the worked example under Port budgets holds for release 1.1 within 0.1 ps.
+* Nothing changes at the block's edge. The outline, all 555 pins of the
+  abstract (name, direction, layer, shape and place) and the places and
+  orientations of the 18 memories equal release 1.0's, as
+  ``scripts/compare_abstract.py`` found on the two releases' LEF and final
+  DEF (0 differences). The supply straps and the port budgets are unchanged.
+* Every other view is new, and the chip takes the GDS, the netlist, the SPEF
+  and the Liberty models of ``build/khojak_pcg/views/`` together.
+* The status beat carries the check field after a ``CONFIG_ERROR`` (interface
+  document, section "Check field"), as in release 1.1.
+* The views add the spare table, ``khojak_pcg_spares.tsv``: every spare cell
+  with its master, origin, orientation and cluster (see Spare cells below), and
+  the stand-alone scan-shift SDC per corner that release 1.1 introduced.
+* Scan: the chains were stitched again, and ten of them now have an even
+  length, so they deliver their stream at ``scan_out`` as it went in (see
+  Scan).
 
 Pins
 ----
@@ -217,33 +147,33 @@ those of both neighbours.
      - FF
      - Run
    * - flops, minimum to maximum
-     - 287.1 to 311.2 ps
-     - 168.6 to 187.4 ps
+     - 288.3 to 319.1 ps
+     - 171.3 to 193.6 ps
      - insertion
    * - flops, mean
-     - 297.1 ps
-     - 177.7 ps
+     - 304.4 ps
+     - 182.9 ps
      - insertion
    * - memory branches, minimum to maximum
-     - 238.8 to 270.1 ps
-     - 143.8 to 163.3 ps
+     - 254.3 to 289.7 ps
+     - 153.5 to 175.7 ps
      - insertion
    * - latest sink with the constraints' 5% late OCV derate
-     - 326.7 ps
+     - 335.1 ps
      - not measured
      - insertion
    * - mean arrival at the registers, the reference of the port budgets
-     - 294.8 ps
-     - 183.7 ps
+     - 302.9 ps
+     - 189.8 ps
      - sign-off
    * - skew of the 559 port registers (limit 42.6 ps)
-     - 6.4 ps
-     - 5.4 ps
+     - 17.2 ps
+     - 11.9 ps
      - sign-off
    * - ``clk`` in the Liberty models, earliest and latest clock tree path at
        the least input slew
-     - 227.4 to 304.7 ps
-     - 141.0 to 189.9 ps
+     - 242.3 to 312.0 ps
+     - 150.5 to 196.1 ps
      - views
 
 The chip's tree should reach the neighbours' port registers at the block's
@@ -253,8 +183,8 @@ The Liberty models give the insertion delay as tables over the slew at the
 ``clk`` pin, without an outside driver and without the OCV derates, so their
 first entry, at a slew of zero, lies below the measured figures. Those drive
 the pin with the constraints' BUFx4 cell, which gives it a slew and adds its
-own delay, so the latest flop at SS measures 311.2 ps against the model's
-304.7 ps. When the chip is timed with the model, its timer reads the
+own delay, so the latest flop at SS measures 319.1 ps against the model's
+312.0 ps. When the chip is timed with the model, its timer reads the
 tables at the slew of the chip's own clock net, and nothing needs correcting.
 When the chip's tree is balanced to a fixed latency, use the measured figures,
 because the specification's 380 ps limit is counted the same way, and the mean
@@ -294,9 +224,9 @@ A budget is the neighbour's share of the cycle. The block takes the rest.
 The budgets count from the mean clock arrival at the block's registers, not
 from the ``clk`` pin. The constraints take as their reference the register
 whose arrival lies nearest that mean at every corner, so the budgets follow the
-built tree. Take the load stream at SS, where the mean arrival is 294.8 ps.
+built tree. Take the load stream at SS, where the mean arrival is 302.9 ps.
 Data launched by an edge at the ``clk`` pin must reach the ``ld`` pins within
-294.8 + 340 = 634.8 ps of that edge, and the block has the remaining 511 ps of
+302.9 + 340 = 642.9 ps of that edge, and the block has the remaining 511 ps of
 the 851 ps cycle, less the 25 ps uncertainty and its own skew, from the pin to
 its register. In the other direction ``ld_ready`` must be at its pin within
 511 ps of the mean arrival, again less the uncertainty, which leaves the
@@ -369,12 +299,13 @@ leave it free, as the flow does, so they carry its setup and hold arcs against
 the functional budget of 340 ps. The sign-off holds it low in function, which
 only takes those arcs away.
 
-Release 1.0 delivers the functional hand-off SDC only. The block's shift
-constraints (``constraints/shift.sdc``) count the 3 ns budgets from the mean
-clock arrival through a helper of the sign-off installation, so with release
-1.0 the chip applies the shift budgets of the table under Port budgets in its
-own constraints. Release 1.1 delivers a stand-alone shift SDC per corner (see
-Release 1.1 above).
+The views deliver a stand-alone scan-shift SDC per corner,
+``khojak_pcg_shift_slow.sdc`` and ``khojak_pcg_shift_fast.sdc``: the 100 MHz
+shift clock with ``scan_en`` held at 1 and every port at its 3 ns budget as
+plain port delays relative to the ``clk`` port (3,312.126 ps ``-max`` and
+271.396 ps ``-min`` for inputs at SS). Each is written like the functional file
+and read back alone on the netlist without a warning. Release 1.0's views hold
+the functional SDC only.
 
 .. list-table::
    :header-rows: 1
@@ -387,24 +318,45 @@ Release 1.1 above).
      - 16, chain k from ``scan_in[k]`` to ``scan_out[k]``
      - scan list
    * - lengths
-     - 1,009 flops on every chain
+     - 1,010 flops on chains 0 to 9, 1,009 on chains 10 to 15
      - scan list
    * - flops on the chains
-     - 16,144, every flop of the block
+     - 16,154, every functional flop of the block; the 68 spare flops are on
+       no chain
      - scan list
    * - shift cycles to fill every chain
-     - 1,009 (10.09 us at 100 MHz)
+     - 1,010 (10.10 us at 100 MHz)
      - scan list
    * - setup slack in scan shift at SS
      - +6.6 ns
      - sign-off
 
 Each flop passes its inverted output to the next, so a bit is inverted at every
-flop it passes. Every chain has an odd length, so each delivers its stream
-inverted at ``scan_out``. The flops are cut by position into 16 strips from
+flop it passes. Chains 0 to 9 have an even length and deliver their stream at
+``scan_out`` as it went in, and chains 10 to 15 have an odd length and deliver
+it inverted. In release 1.0 every chain was odd and inverted. The flops are
+cut by position into 16 strips from
 west to east, chain 0 westmost. The 18 memories are not on the chains. The
 scan shift bench of ``make signoff`` shifts a marker and a pattern through all
 16 chains of the final netlist bit for bit.
+
+Spare cells
+-----------
+
+The layout carries 68 clusters of spare cells for later metal-only changes
+(specification, section "Spare cells"). Each cluster holds two NAND2, a NOR2,
+two inverters, a buffer, an AOI21 and an OAI21 (all LVT), an SDFH scan flop and
+a tie-low cell that ties every input of the cluster. The spares have no pins
+at the block's edge and no function, so the chip sees them only in the views:
+the netlist and the GDS hold them, and ``khojak_pcg_spares.tsv`` lists each
+with its master, origin, orientation, cluster and dont_touch flag. The spare
+flops' clock pins are tied low, so they neither load the clock tree nor
+toggle, and they are on no scan chain.
+
+A later metal-only change keeps the base layers of this layout. It changes the
+GDS, the netlist, the SPEF and the Liberty models, and the chip takes them
+together as it does now. The abstract stays unless the change moves a pin,
+which a spare change is not meant to do.
 
 Power grid
 ----------
@@ -463,15 +415,16 @@ The rest is left to the chip's grid and bumps.
      - Limit
      - Run
    * - VDD
-     - 1.096% (7.67 mV)
-     - 226.1, 66.3 um, at the observation-list memory
-     - 1.90% (13.3 mV)
+     - 1.150% (8.05 mV)
+     - 209.5, 72.1 um, at a clock leaf buffer in the channel between the
+       landmark stacks
+     - 1.85% (12.95 mV)
      - 3%
      - sign-off
    * - VSS
-     - 1.124% (7.87 mV)
+     - 1.144% (8.01 mV)
      - 226.1, 66.0 um, at the observation-list memory
-     - 1.88% (13.1 mV)
+     - 1.86% (12.99 mV)
      - 3%
      - sign-off
 
@@ -495,33 +448,33 @@ total covers the whole block over the whole workload run.
      - Window
      - Run
    * - full load
-     - 29.775 mW, standard cells
+     - 30.083 mW, standard cells
      - 100%
      - the solve of the workload window, from its start packet to its first
        solution beat, 66,876 cycles
      - power windows
    * - loading
-     - 9.237 mW, standard cells
-     - 31.0% (limit 40%)
+     - 9.378 mW, standard cells
+     - 31.2% (limit 40%)
      - the load of that window, 3,046 cycles
      - power windows
    * - idle
-     - 3.127 mW, standard cells
-     - 10.5% (limit 15%)
+     - 3.226 mW, standard cells
+     - 10.7% (limit 15%)
      - 2,000 cycles after the status beat, clock running, no window
      - power windows
    * - whole block
-     - 125.0 mW, of which 27.5 mW standard cells and 97.5 mW memories
+     - 125.3 mW, of which 27.9 mW standard cells and 97.4 mW memories
      -
      - the whole workload run of the testbench, 83.4 us
      - sign-off
 
 Most of the idle figure is the clock tree, which keeps running. In the same
-power windows it draws 6.290 mW at full load, 3.242 mW while loading and
-2.346 mW when idle, where the other standard cells draw 0.782 mW.
+power windows it draws 6.374 mW at full load, 3.225 mW while loading and
+2.434 mW when idle, where the other standard cells draw 0.794 mW.
 
 The sign-off's total splits as follows, at TT over the whole workload run
-(10.42 uJ in 83.4 us):
+(10.45 uJ in 83.4 us):
 
 .. list-table::
    :header-rows: 1
@@ -531,25 +484,25 @@ The sign-off's total splits as follows, at TT over the whole workload run
      - Power at TT
      - Run
    * - clock tree
-     - 5.91 mW
+     - 6.00 mW
      - sign-off
    * - registers
-     - 10.45 mW
+     - 10.42 mW
      - sign-off
    * - combinational logic
-     - 11.15 mW
+     - 11.51 mW
      - sign-off
    * - memories
-     - 97.47 mW
+     - 97.41 mW
      - sign-off
    * - whole block
-     - 124.98 mW
+     - 125.34 mW
      - sign-off
 
-By kind, the standard cells and the memories' typical views give 72.74 mW of
-internal power, 11.92 mW of switching power and 2.51 mW of leakage, and the
+By kind, the standard cells and the memories' typical views give 72.90 mW of
+internal power, 12.13 mW of switching power and 2.51 mW of leakage, and the
 sign-off adds the stated 3 mW or 1.2 mW a memory (37.8 mW in all). The
-memories' 97.47 mW are therefore 59.7 mW from their typical views and 37.8 mW
+memories' 97.41 mW are therefore 59.6 mW from their typical views and 37.8 mW
 stated. Over the full-load window their typical views give 59.3 mW.
 
 ``make views-power`` puts the three load cases beside the views, in
@@ -573,7 +526,7 @@ figure that includes them is an estimate:
 * the memory branches of the clock tree, whose last stage drives the pin
   capacitance of the typical views;
 * the static IR drop, which counts the stated memory power;
-* the sign-off's total power and its 97.5 mW of memories, and the memory power
+* the sign-off's total power and its 97.4 mW of memories, and the memory power
   left out of the three window figures.
 
 The insertion delays to the flops, the port budgets, the pins, the grid and
@@ -611,7 +564,11 @@ delivered.
      - extracted wires, one file a session. The kit has a single set of
        extraction rules, so both files hold the same wires.
    * - ``khojak_pcg_slow.sdc``, ``khojak_pcg_fast.sdc``
-     - hand-off constraints of each corner
+     - functional hand-off constraints of each corner
+   * - ``khojak_pcg_shift_slow.sdc``, ``khojak_pcg_shift_fast.sdc``
+     - scan-shift hand-off constraints of each corner (see Scan)
+   * - ``khojak_pcg_spares.tsv``
+     - the spare table (see Spare cells)
    * - ``power/``
      - the three load cases, after ``make views-power`` (see Power)
    * - ``logs/``
@@ -643,28 +600,28 @@ are no longer delivered.
      - Run
    * - input, 340 ps budget (``ld_valid``, ``ld_data``, ``ld_last``,
        ``rst_n``, ``scan_en``, ``scan_in``)
-     - 643.946 ps
-     - 266.702 ps
-     - 529.782 ps
-     - 166.018 ps
+     - 652.126 ps
+     - 271.396 ps
+     - 534.907 ps
+     - 171.076 ps
      - views
    * - input, 425 ps budget (``res_ready``)
-     - 728.946 ps
-     - 266.702 ps
-     - 614.782 ps
-     - 166.018 ps
+     - 737.126 ps
+     - 271.396 ps
+     - 619.907 ps
+     - 171.076 ps
      - views
    * - output, 340 ps budget (``ld_ready``)
-     - 73.298 ps
-     - -303.946 ps
-     - 173.982 ps
-     - -189.782 ps
+     - 68.604 ps
+     - -312.126 ps
+     - 168.924 ps
+     - -194.907 ps
      - views
    * - output, 425 ps budget (``res_*``, ``scan_out``)
-     - 158.298 ps
-     - -303.946 ps
-     - 258.982 ps
-     - -189.782 ps
+     - 153.604 ps
+     - -312.126 ps
+     - 253.924 ps
+     - -194.907 ps
      - views
 
 ``make check-views`` reads the views back as the chip level will. It checks
@@ -672,7 +629,7 @@ that the GDS holds every cell and memory of the netlist, checks the abstract's
 pins and obstructions, times each Liberty model under a small top with the
 hand-off SDC, and compares every port's setup, hold and clock-to-output arcs
 with flat timing of the netlist and SPEF at SS and FF. An arc may differ by
-5 ps, which is below the smallest hold margin at sign-off (+8.0 ps). The
+5 ps, which is below the smallest hold margin at sign-off (+7.2 ps). The
 differences are written to ``build/khojak_pcg/check_views/differences.txt``.
 The comparison is made against the flat timing of the router's timer, which
 wrote the models, and repeated against OpenSTA for information only, because
@@ -690,10 +647,10 @@ timers gave one AO32x1 cell different delays), is now within 0.33 ps.
      - FF
      - Run
    * - against the router's timer (limit 5 ps)
-     - 0.64 ps
-     - 0.60 ps
+     - 0.66 ps
+     - 0.61 ps
      - views
    * - against OpenSTA, for information
-     - 0.66 ps
-     - 0.68 ps
+     - 0.62 ps
+     - 0.61 ps
      - views

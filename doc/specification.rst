@@ -489,8 +489,9 @@ within 22 um of a cluster's centre. The flow places one cluster in each 25 um
 tile that holds at least 100 logic cells, at the logic cell nearest the tile's
 centre, so no point of a tile lies more than about 18 um from it. A tile of
 more than 2,000 logic cells, about twice the median tile, gets a cluster in
-each half. Such tiles lie in the lane array, the sequencer and the vector
-unit. Repair and hold buffers later fill places where global placement left no
+each half. On the release layout such tiles lie in the lane array, the
+sequencer and the vector unit, with one in the dot and divide unit and one
+beside the load port. Repair and hold buffers later fill places where global placement left no
 logic, so the flow then adds clusters wherever a point of the rows is still
 farther than 20 um from one.
 

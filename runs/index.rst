@@ -6,8 +6,9 @@ One row for each run that decided something. Slacks are at the slow corner
 corner. Placement runs use ideal clocks and estimated wires, routed runs
 extracted wires. A record of each run follows the table. ``signoff.csv`` holds
 the figures of the last full sign-off run of each configuration and is
-written by ``signoff run signoff/khojak_pcg.toml --record`` (release 1.0) and
-``signoff run signoff/khojak_pcg_eco.toml --record`` (release 1.1).
+written by ``signoff run signoff/khojak_pcg.toml --record`` (release 2.0, which
+replaced release 1.0's rows) and ``signoff run signoff/khojak_pcg_eco.toml
+--record`` (release 1.1, whose configuration stays at commit d1cafb0).
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,26 @@ written by ``signoff run signoff/khojak_pcg.toml --record`` (release 1.0) and
      - 0
      - 13,361 at sign-off, 61.9% utilization; 122 cells added, none moved
      - Release 1.1
+   * - spare cells, first trial: eleven-cell clusters at the tile centres
+     - working tree before 91207c3
+     - GDS (8 threads)
+     - +36.3 (flow, final report)
+     -
+     - +8.6 (flow)
+     - not read
+     - 0
+     - 62.0% utilization (49,061 um2) with 73 clusters; a logic cell 38.9 um from a cluster
+     - Release 2.0 (Trials)
+   * - release 2.0, make signoff from a clean clone, signed off
+     - d62f8c4
+     - GDS, views and full sign-off (SIGNOFF PASS)
+     - +22.6 (sign-off); placed -17.1
+     - 0
+     - +7.2 (sign-off, FF)
+     - 59 tracks over the adjusted capacity after the first global route, none short
+     - 0
+     - 13,348 at sign-off, 61.9% utilization; 68 spare clusters
+     - Release 2.0
 
 Records
 -------
@@ -154,3 +175,6 @@ Records
   figures compare with the layout signed off at RTL freeze.
 * Release 1.1: the functional ECO that adds the check field, its sign-off,
   the faults found on the way, and its figures against release 1.0's.
+* Release 2.0: the check field folded into the sources, the spare cells and
+  their trials, the sign-off, the abstract against release 1.0's, and the
+  figures against release 1.1's.
