@@ -1,7 +1,7 @@
 // Unit testbench of the load port, the result port and the memory wrappers.
 // The directed tests run by default. With +load=FILE +expect=FILE the
-// testbench streams a case's load beats instead and checks start_ok at every
-// start against the status that the case expects.
+// testbench streams a case's load beats instead and checks start_ok and the
+// check field at every start against the status that the case expects.
 module ports_tb;
 
     // Clock and edge count
@@ -69,6 +69,7 @@ module ports_tb;
     wire [31:0]   cfg_tol;
     wire          start_valid;
     wire          start_ok;
+    wire [8:0]    start_checks;
     wire          window_done;
     wire          beat_ready;
     wire          res_valid;
@@ -120,6 +121,7 @@ module ports_tb;
         .cfg_tol          (cfg_tol),
         .start_valid      (start_valid),
         .start_ok         (start_ok),
+        .start_checks     (start_checks),
         .window_done      (window_done)
     );
 
@@ -228,6 +230,8 @@ module ports_tb;
         logic [255:0] write_data;
         logic         start;
         logic         start_ok;
+        logic         checks_known;
+        logic [8:0]   start_checks;
     } load_beat_t;
 
     typedef struct packed {
@@ -239,6 +243,8 @@ module ports_tb;
 
     typedef struct packed {
         logic         ok;
+        logic         checks_known;
+        logic [8:0]   checks;
         logic [31:0]  accepted;
     } start_t;
 
@@ -377,7 +383,8 @@ module ports_tb;
                 if (current_beat.writes)
                     write_queue.push_back('{current_beat.memory, current_beat.address, current_beat.write_data, 32'(edge_index)});
                 if (current_beat.start) begin
-                    start_queue.push_back('{current_beat.start_ok, 32'(edge_index)});
+                    start_queue.push_back('{current_beat.start_ok, current_beat.checks_known,
+                                           current_beat.start_checks, 32'(edge_index)});
                     last_start_accept = edge_index;
                 end
             end
@@ -419,6 +426,13 @@ module ports_tb;
                                        start.accepted, edge_index));
                     if (start_ok !== start.ok)
                         fail($sformatf("start_ok is %b, expected %b", start_ok, start.ok));
+
+                    // The directed tests know only whether a start passes, so they check
+                    // that the field is clear exactly then; the cases give every bit.
+                    if (start.checks_known && start_checks !== start.checks)
+                        fail($sformatf("start_checks is %h, expected %h", start_checks, start.checks));
+                    if (!start.checks_known && (start_checks === 9'd0) !== start.ok)
+                        fail($sformatf("start_checks is %h with start_ok expected %b", start_checks, start.ok));
                 end
                 core_queue.push_back(start_ok);
             end
@@ -494,7 +508,7 @@ module ports_tb;
         endfunction
 
         function void push_beat(logic last, logic [255:0] data);
-            beats.push_back('{last, data, 1'b0, 5'd0, 8'd0, 256'd0, 1'b0, 1'b0});
+            beats.push_back('{last, data, 1'b0, 5'd0, 8'd0, 256'd0, 1'b0, 1'b0, 1'b0, 9'd0});
         endfunction
 
         function logic [255:0] header(logic [7:0] packet_type);
@@ -574,13 +588,15 @@ module ports_tb;
                     end
                 endcase
                 beats.push_back('{beat == count - 1, data, configured && beat < length,
-                                  memory, address, write_data, 1'b0, 1'b0});
+                                  memory, address, write_data, 1'b0, 1'b0, 1'b0, 9'd0});
             end
         endfunction
 
-        function void mark_start(logic ok);
+        function void mark_start(logic ok, logic checks_known = 1'b0, logic [8:0] checks = 9'd0);
             beats[beats.size() - 1].start = 1'b1;
             beats[beats.size() - 1].start_ok = ok;
+            beats[beats.size() - 1].checks_known = checks_known;
+            beats[beats.size() - 1].start_checks = checks;
         endfunction
 
         function void push_start(logic ok, int extra = 0);
@@ -1287,6 +1303,7 @@ module ports_tb;
 
     task automatic run_case(string load_file, string expect_file);
         logic         expected_ok[$];
+        logic [8:0]   expected_checks[$];
         int           load_count;
         int           windows;
         logic         at_header;
@@ -1298,8 +1315,10 @@ module ports_tb;
         $readmemh(load_file, load_lines);
         $readmemh(expect_file, expect_lines);
         for (int line = 0; line < 256 && !expect_lines[line][259]; line++)
-            if (expect_lines[line][255:248] == 8'h02)
+            if (expect_lines[line][255:248] == 8'h02) begin
                 expected_ok.push_back(expect_lines[line][3:0] != 4'd2);
+                expected_checks.push_back(expect_lines[line][12:4]);
+            end
         windows = expected_ok.size();
         load_count = 0;
         while (load_count < 8192 && !load_lines[load_count][259])
@@ -1323,7 +1342,7 @@ module ports_tb;
                 if (expected_ok.size() == 0) begin
                     fail("the load stream has more starts than the expected results");
                 end else begin
-                    packets.mark_start(expected_ok.pop_front());
+                    packets.mark_start(expected_ok.pop_front(), 1'b1, expected_checks.pop_front());
                 end
             end
             at_header = last;
