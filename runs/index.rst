@@ -153,6 +153,26 @@ replaced release 1.0's rows) and ``signoff run signoff/khojak_pcg_eco.toml
      - 0
      - 13,348 at sign-off, 61.9% utilization; 68 spare clusters
      - Release 2.0
+   * - CI on a clean clone after the release documents
+     - 07ed244
+     - GDS and views; 30 of 31 steps, unit-ports failed (bench without the check field)
+     - flow slack met (route, ECO and final stages)
+     - 0
+     - met
+     - 59 tracks after the first global route (26 in the column at x = 159 um)
+     - 0
+     - same final DEF as the release
+     - Release 2.0
+   * - release 2.0, make signoff repeated on a clean clone, signed off
+     - 23a9234
+     - GDS, views and full sign-off (SIGNOFF PASS)
+     - +22.6 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 59 tracks, as above
+     - 0
+     - 13,348, 61.9% utilization
+     - Release 2.0
 
 Records
 -------

@@ -220,3 +220,44 @@ The nets that crowd it were not traced. The DRC deck ran on 168 of the 840
 windows, LVS traced metal to the cells' pins, and every figure that includes
 the memories rests on their typical views and stated power. No metal-only
 change has yet used the spares.
+
+After the release
+-----------------
+
+CI on a clean clone of 07ed244, the head after the release documents, passed
+30 of its 31 steps in 18 minutes and failed ``unit-ports``: the load port's unit
+bench still instantiated the port without the check field's output, and
+Verilator stops on the missing pin. The release run did not show it, since
+``make signoff`` runs no unit bench, so CI of the release commit d62f8c4 fails
+the same way. The bench now connects ``start_checks`` and checks it at every
+start: against bits 12:4 of the expected status beat when it streams a case,
+and for a clear field exactly when the start passes in the directed tests. A
+copy of the port with two field bits swapped failed the cases (``bad_length``:
+``start_checks is 005, expected 006``), and one that drops the packet-error bit
+failed the directed run.
+
+The overflow column of the first global route was traced with ``make
+congestion-nets REGION="158.4 112 159.7 143"`` on the CI build of 07ed244,
+whose final DEF has the release's checksum. Its 21 edges (26 tracks over)
+carry 316 nets, among them 82 from coupling field registers (66 in couplings
+0 to 3, west of the column), 55 from the camera-block macros (east), 12 from
+the operand stage's data registers, the clock and scan_en. They cross the
+band between the macro rows. The column itself is the M5 strap pair at x =
+159.0 to 159.3 um, whose via stacks down to the M2 rails on every row take M4
+tracks in the gcells on both sides of the boundary at 159.03 um. The pair at
+164.4 um lies inside one gcell and has no overflowed edge, and the pair at
+153.6 um, which reaches 0.01 um over a boundary, has three. The row stays in
+``signoff/pending`` with this cause, since moving the straps would change the
+released grid and detailed routing already ends clean.
+
+``make signoff`` was then repeated on a clean clone of 23a9234 on the replaced
+machine (8 threads, 51 minutes, exit 0): the same final DEF (SHA-256
+89d99e18...), ``SIGNOFF PASS khojak_pcg: 28 passed`` with ``signoff`` 1.6d (setup +22.6 ps at SS, hold +7.2 ps at FF),
+and every project script passed again::
+
+    PASS  slack        36 of 36 items passed, 271 s
+    PASS  drc          3 of 3 items passed, 1634 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS khojak_pcg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS spares: 68 clusters, 680 spare cells beside 91462 logic cells (0.74%); largest gap 19.2 um, 94.5 um in keep-out zones; every cluster complete and tied, none in a keep-out zone
+    the floorplan check fails on the layout without a spare cluster, at its spares item

@@ -27,8 +27,11 @@ decided something are in `runs/`, after the table of runs.
 | 1.1 | d1cafb0 | the check field of the status beat, as a functional ECO on release 1.0's final database | check out d1cafb0, then `make eco-signoff` |
 | 2.0 | d62f8c4 | release 1.1's function in the RTL, spare cells for metal-only changes, the outline, pins and macro places of release 1.0 | `make signoff` on this checkout |
 
-The commits after d62f8c4 change only documents, pictures and the text of the
-pending rows, and no input of the flow or of the checks. Each build takes
+The commits after d62f8c4 change documents, pictures, the text of the pending
+rows, the load port's unit bench (which had not been updated for the check
+field) and a script that traces congested nets, and no input of the flow or of
+the sign-off. `make signoff` on a clean clone of 23a9234 gave the same final
+layout (same DEF checksum) and SIGNOFF PASS again (run record Release 2.0). Each build takes
 about an hour at 8 threads (the release run of 2.0 took 56 minutes) and leaves the hand-off views in
 `build/khojak_pcg/views/` (`build/khojak_pcg_eco/views/` for release 1.1).
 The run records Release 1.0, Release 1.1 and Release 2.0 hold each release's
@@ -119,8 +122,10 @@ Open, each in `signoff/pending` with its figure and cause in this layout:
   first global route (14 in release 1.0), 34 after the global-route stage's
   repairs, all with free tracks; 26 of them in one gcell column across the
   band. The same build without spare cells gave 66 tracks and the same
-  column, so the spares are not its cause; the crowding nets were not traced.
-  Detailed routing ends with no violation.
+  column, so the spares are not its cause. `make congestion-nets` traced the
+  column to east-west read data (coupling field registers and camera-block
+  macros) crossing an M5 strap pair whose via stacks take M4 tracks on both
+  sides of a gcell boundary. Detailed routing ends with no violation.
 
 Not checked in full, or weak:
 
@@ -137,6 +142,10 @@ Not checked in full, or weak:
 - The logic cells deep in the macros' pin channels, about a sixth of the
   total, lie up to 95 um from a spare cluster, since no spare stands in a
   channel; a change there needs the cluster's buffer for the long wire.
+- CI of the release commit d62f8c4 fails its load-port unit bench, which the
+  fold of the check field left without the new port (Verilator stops on the
+  missing pin); `make signoff` runs no unit bench, so the release run did not
+  show it. The bench was fixed in 23a9234 and now checks the field.
 - No metal-only change has been made yet, so the spare cells and the spare
   table have not been used in a change.
 - At LANES 6, the largest legal value, the block synthesizes to about 72,000
