@@ -71,3 +71,71 @@ define equivalence_eco_stale
 	[ $$status -ne 0 ] || { echo "eqcheck stale: the start's netlist passed against the patched RTL"; exit 1; }
 	python3 tools/equivalence_stale.py $(ECO_STAGE_DIR)/equivalence/stale/report.json '$(ECO_STALE_OUTPUTS)'
 endef
+
+# Metal-only change (the Makefile's metal-* targets). The routing session reads the start's
+# DEF with the router, connects the spare gates and routes the changed nets alone.
+METAL_ECO_LEFS = $(call orfs_setting,TECH_LEF) $(call orfs_setting,SC_LEF) $(call orfs_setting,ADDITIONAL_LEFS)
+define run_metal_route
+	rm -rf $(@D)/logs $(@D)/routed.def $(@D)/nets.txt
+	mkdir -p $(@D)/logs
+	METAL_ECO_LEFS="$(METAL_ECO_LEFS)" METAL_ECO_START=$(FINAL_DIR)/$(DESIGN).def \
+	METAL_ECO_MAPPING=$(METAL_ECO_MAPPING) SPARE_CLUSTER="$(call orfs_setting,SPARE_CLUSTER)" \
+	METAL_ECO_NETS=$(@D)/nets.txt METAL_ECO_LAYERS="$(METAL_ECO_LAYERS)" \
+	METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS) METAL_ECO_ROUTED=$(@D)/routed.def \
+		$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/metal_eco.tcl > $(@D)/logs/metal_eco.log 2>&1 \
+		|| { tail -n 20 $(@D)/logs/metal_eco.log; exit 1; }
+	grep -E '^(spare mapping|metal ECO)|DRT-0199|^Total wire length =' $(@D)/logs/metal_eco.log
+endef
+
+# The spliced DEF becomes the database that the flow's final report reads (6_1_fill), with
+# dont_touch back on the free spare gates; the fill cells are already in the DEF
+define run_metal_final
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/$(DESIGN).gds
+	mkdir -p $(call orfs_results,$(@D)) $(@D)/logs
+	METAL_ECO_LEFS="$(METAL_ECO_LEFS)" METAL_ECO_DEF=$(METAL_LAYOUT_DIR)/$(DESIGN).def \
+	METAL_ECO_ODB=$(call orfs_results,$(@D))/6_1_fill.odb \
+		$(LAYPNR) -exit -no_init flow/metal_eco_db.tcl > $(@D)/logs/database.log 2>&1 \
+		|| { tail -n 20 $(@D)/logs/database.log; exit 1; }
+	grep '^metal ECO database' $(@D)/logs/database.log
+	cp $(FINAL_DIR)/$(DESIGN).sdc $(call orfs_results,$(@D))/6_1_fill.sdc
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) do-6_report
+	for kind in odb v; do cp $(call orfs_results,$(@D))/6_final.$$kind $(@D)/$(DESIGN).$$kind; done
+	cp $(call orfs_results,$(@D))/6_1_fill.sdc $(@D)/$(DESIGN).sdc
+	cp $(FINAL_DIR)/$(DESIGN).scan $(@D)/$(DESIGN).scan
+	cp $(call orfs_results,$(@D))/6_final.def $(@D)/$(DESIGN).def
+endef
+
+define run_metal_gds
+	rm -f $@
+	$(ORFS) WORK_HOME=$(abspath $(@D)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) do-gds
+	cp $(call orfs_results,$(@D))/6_final.gds $@
+endef
+
+# Equivalence of the changed layout's netlist with the patched RTL
+define equivalence_metal
+	DESIGN=$(DESIGN) RTL_LIST=$(ECO_RTL_LIST) \
+	LIBERTY_FILES="$(call orfs_setting,SLOW_LIB_FILES)" \
+	TOP_PARAMS="$(call orfs_setting,VERILOG_TOP_PARAMS)" \
+	PHYSICAL_CELLS="$(call orfs_setting,TAP_CELL_NAME) $(call orfs_setting,FILL_CELLS)" \
+	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" THREADS=$(EQCHECK_THREADS) WALL_S=$(EQCHECK_WALL_S) \
+	tools/equivalence.sh $(METAL_STAGE_DIR)/equivalence/$(1) $(2) $(ECO_SYNTH_DIR)/stages $(3)
+endef
+
+# A bad mapping: the mapping session on the DEF in $(1) with the mapping $(2) must stop with
+# an error that says $(3), before routing
+define check_mapping_fails
+	@mkdir -p $(METAL_STAGE_DIR)/mapping_fails
+	@status=0; \
+	METAL_ECO_LEFS="$(METAL_ECO_LEFS)" METAL_ECO_START=$(1) METAL_ECO_MAPPING=$(2) \
+	SPARE_CLUSTER="$(call orfs_setting,SPARE_CLUSTER)" METAL_ECO_NETS=$(METAL_STAGE_DIR)/mapping_fails/nets.txt \
+	METAL_ECO_LAYERS="$(METAL_ECO_LAYERS)" METAL_ECO_ROUTE_ITERATIONS=1 \
+	METAL_ECO_ROUTED=$(METAL_STAGE_DIR)/mapping_fails/routed.def \
+		$(LAYPNR) -exit -no_init flow/metal_eco.tcl > $(METAL_STAGE_DIR)/mapping_fails/log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "metal ECO: the mapping $(2) on $(1) was taken"; exit 1; fi; \
+	grep -E '^(Error|\[ERROR).*spare mapping.*$(3)|spare mapping.*$(3)' $(METAL_STAGE_DIR)/mapping_fails/log | head -1 \
+		|| { echo "metal ECO: the mapping $(2) on $(1) stopped, but not because it says '$(3)':"; \
+		     tail -n 5 $(METAL_STAGE_DIR)/mapping_fails/log; exit 1; }; \
+	[ ! -e $(METAL_STAGE_DIR)/mapping_fails/routed.def ] \
+		|| { echo "metal ECO: the bad mapping went on to routing"; exit 1; }; \
+	echo "metal ECO: the mapping $(2) on $(1) was refused ($(3))"
+endef
