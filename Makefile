@@ -249,12 +249,13 @@ include tools/equivalence.mk
 # Functional ECO on the final database. The frozen sources stay as they are; the change to
 # the RTL, the model, the bench and the cases is a patch in eco/ (ECO_PATCH), applied to a
 # copy in $(ECO_TREE), with the registers whose next state it changes (ECO_REGISTERS) and
-# its own sign-off configuration (ECO_CONFIG). No change is pending in this release, so
-# the targets below stop until ECO_PATCH names one. Release 1.1 was built this way from
-# release 1.0 (see the README).
+# its own sign-off configuration (ECO_CONFIG). Release 1.1 was built this way from
+# release 1.0 (see the README). The patch named here is release 2.1's, which is built as a
+# metal-only change on spare gates (the metal-* targets further down); a change that needs
+# new cells would name its registers and use the eco-* targets.
 include tools/eco.mk
 
-ECO_PATCH ?=
+ECO_PATCH ?= eco/precision_limit.patch
 ECO_REGISTERS ?= eco/changed_registers.txt
 ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
 ECO_TITLE ?= cells added by the functional ECO
@@ -336,7 +337,7 @@ eco-equivalence: $(ECO_FINAL_DIR)/$(DESIGN).v
 
 # The same check has to fail on the start's netlist, which lacks the change. The outputs
 # where the change shows (ECO_STALE_OUTPUTS, a regular expression) must be among the differences.
-ECO_STALE_OUTPUTS ?=
+ECO_STALE_OUTPUTS ?= res_data\[1\]
 eco-equivalence-stale: $(FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_NETLIST)
 	$(call equivalence_eco_stale)
 
@@ -384,4 +385,127 @@ eco-signoff: $(ECO_VIEWS_DIR)/done
 	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	$(MAKE) --no-print-directory eco-measure || status=1; \
 	$(MAKE) --no-print-directory eco-views-power || status=1; \
+	exit $$status
+
+# Metal-only change on release 2.0's masks (release 2.1). The start is release 2.0's final
+# layout rebuilt from the checkout, and it must be exactly the one released. Spare gates are
+# connected from a mapping in eco/ (flow/spare_mapping.tcl), only the nets whose pins change
+# are routed again, on METAL_ECO_LAYERS, and every other wire and layer is held. The patched
+# sources and their synthesis come from the ECO targets above.
+METAL_ECO_MAPPING ?= eco/precision_limit.spares
+METAL_ECO_START_SHA256 = 89d99e1852860d768363a4e3b9e5d74e7713c080189c5d3e0c1f0eeac317e8ff
+METAL_ECO_LAYERS ?= M2 M3
+METAL_ECO_ROUTE_ITERATIONS ?= 64
+METAL_ECO_CONFIG ?= signoff/$(DESIGN)_metal.toml
+METAL_ECO_TITLE ?= spare gates used by release 2.1
+METAL_STAGE_DIR = $(BUILD_DIR)/$(DESIGN)_metal
+METAL_LAYOUT_DIR = $(METAL_STAGE_DIR)/layout
+METAL_FINAL_DIR = $(METAL_STAGE_DIR)/final
+METAL_VIEWS_DIR = $(METAL_STAGE_DIR)/views
+
+.PHONY: metal-start metal-layout metal-final metal-gds metal-views metal-check-views metal-check-floorplan \
+	metal-equivalence metal-equivalence-stale metal-measure metal-views-power metal-mapping-fails \
+	metal-pictures metal-signoff
+
+metal-start: $(FINAL_DIR)/$(DESIGN).def
+	$(call check_metal_start,$<)
+metal-layout: $(METAL_LAYOUT_DIR)/$(DESIGN).def
+metal-final: $(METAL_FINAL_DIR)/$(DESIGN).def
+metal-gds: $(METAL_FINAL_DIR)/$(DESIGN).gds
+metal-views: $(METAL_VIEWS_DIR)/done $(METAL_VIEWS_DIR)/$(DESIGN)_spares.tsv
+
+define check_metal_start
+	@echo "$(METAL_ECO_START_SHA256)  $(1)" | sha256sum --check --quiet \
+		|| { echo "metal ECO: $(1) is not release 2.0's final layout (SHA-256 $(METAL_ECO_START_SHA256))"; exit 1; }
+	@echo "metal ECO: the start is release 2.0's final layout (SHA-256 $(METAL_ECO_START_SHA256))"
+endef
+
+METAL_LAYOUT_INPUTS = $(FINAL_DIR)/$(DESIGN).def $(METAL_ECO_MAPPING) flow/metal_eco.tcl flow/spare_mapping.tcl \
+	scripts/splice_def.py flow/config.mk tools/eco.mk
+$(eval $(call input_hash,$(METAL_LAYOUT_DIR)/hash,$(METAL_LAYOUT_INPUTS),LAYERS=$(METAL_ECO_LAYERS) ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS) NUM_CORES=$(NUM_CORES)))
+
+$(METAL_LAYOUT_DIR)/nets.txt: $(METAL_LAYOUT_DIR)/$(DESIGN).def
+$(METAL_LAYOUT_DIR)/$(DESIGN).def: $(METAL_LAYOUT_DIR)/hash/inputs.sha256
+	$(call check_metal_start,$(FINAL_DIR)/$(DESIGN).def)
+	$(run_metal_route)
+	python3 scripts/splice_def.py $(FINAL_DIR)/$(DESIGN).def $(@D)/routed.def $(@D)/nets.txt $@.new
+	rm $(@D)/routed.def
+	mv $@.new $@
+
+$(eval $(call input_hash,$(METAL_FINAL_DIR),$(METAL_LAYOUT_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).sdc $(LATE_SETTINGS) tools/eco.mk flow/metal_eco_db.tcl flow/spare_mapping.tcl flow/final.tcl,NUM_CORES=$(NUM_CORES)))
+
+$(METAL_FINAL_DIR)/$(DESIGN).odb $(METAL_FINAL_DIR)/$(DESIGN).v $(METAL_FINAL_DIR)/$(DESIGN).scan: $(METAL_FINAL_DIR)/$(DESIGN).def
+$(METAL_FINAL_DIR)/$(DESIGN).def: $(METAL_FINAL_DIR)/inputs.sha256
+	$(run_metal_final)
+
+$(METAL_FINAL_DIR)/$(DESIGN).gds: $(METAL_FINAL_DIR)/$(DESIGN).def
+	$(run_metal_gds)
+
+$(METAL_VIEWS_DIR)/done: $(METAL_FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
+		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+	$(call write_views,$(METAL_FINAL_DIR))
+
+$(METAL_VIEWS_DIR)/$(DESIGN)_spares.tsv: $(METAL_VIEWS_DIR)/done flow/spare_table.tcl
+	$(call write_spare_table,$(METAL_FINAL_DIR))
+
+metal-check-views: $(METAL_VIEWS_DIR)/done scripts/check_views_gds.py
+	$(call check_views,$(METAL_VIEWS_DIR),$(METAL_STAGE_DIR)/check_views)
+
+metal-check-floorplan: $(METAL_FINAL_DIR)/$(DESIGN).def
+	$(call check_floorplan,$(METAL_FINAL_DIR)/$(DESIGN).def)
+
+metal-equivalence: $(METAL_FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_NETLIST)
+	$(call equivalence_metal,final,$<,layout)
+
+metal-equivalence-stale: eco-equivalence-stale
+
+# The mapping script has to stop on a bad mapping before it edits anything: a spare that
+# the change already uses (the same mapping on the changed layout) and a gate whose function
+# doesn't match its spare
+metal-mapping-fails: $(METAL_FINAL_DIR)/$(DESIGN).def
+	$(call check_mapping_fails,$(METAL_FINAL_DIR)/$(DESIGN).def,$(METAL_ECO_MAPPING),already used)
+	sed -e 's/^\(spare_[a-z0-9]*_nor2_0 *\)nor2/\1nand2/' $(METAL_ECO_MAPPING) > $(METAL_STAGE_DIR)/function.spares
+	$(call check_mapping_fails,$(FINAL_DIR)/$(DESIGN).def,$(METAL_STAGE_DIR)/function.spares,not a nand2)
+
+# The project's measurements on the changed layout, with the extracted wires of its views
+METAL_MEASURE_DIR = $(if $(MEASURE_INSIDE),$(or $(TMPDIR),/tmp)/$(DESIGN)-metal-measure,$(METAL_STAGE_DIR)/measure)
+METAL_MEASURE = MEASURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def MEASURE_SPEF=$(METAL_VIEWS_DIR)/$(DESIGN)_slow.spef \
+	MEASURE_FAST_SPEF=$(METAL_VIEWS_DIR)/$(DESIGN)_fast.spef MEASURE_DIR=$(METAL_MEASURE_DIR)
+metal-measure: $(METAL_VIEWS_DIR)/done
+	$(MAKE) --no-print-directory -k measure-gating measure-vt measure-insertion $(METAL_MEASURE)
+
+METAL_POWER_VIEWS_DIR = $(METAL_VIEWS_DIR)/power
+metal-views-power: $(METAL_VIEWS_DIR)/done
+	$(MAKE) --no-print-directory measure-power $(METAL_MEASURE)
+	rm -rf $(METAL_POWER_VIEWS_DIR)
+	mkdir -p $(METAL_POWER_VIEWS_DIR)
+	for window in $(POWER_WINDOWS); do \
+		cp $(METAL_MEASURE_DIR)/power/power_$$window.json $(METAL_MEASURE_DIR)/power/saif/$$window.activity \
+			$(METAL_POWER_VIEWS_DIR)/; \
+	done
+	scripts/power_conditions.sh $(METAL_MEASURE_DIR)/power "$(call orfs_setting,TC_NLDM_LIB_FILES)" \
+		> $(METAL_POWER_VIEWS_DIR)/conditions.txt
+	cat $(METAL_POWER_VIEWS_DIR)/conditions.txt
+
+metal-pictures: $(METAL_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
+	$(LAYOUT_PICTURE) eco $(METAL_FINAL_DIR)/$(DESIGN).def runs/metal_eco.png --start $(FINAL_DIR)/$(DESIGN).def \
+		--title "$(METAL_ECO_TITLE)"
+	$(LAYOUT_PICTURE) eco $(METAL_FINAL_DIR)/$(DESIGN).def runs/metal_eco_zoom.png --start $(FINAL_DIR)/$(DESIGN).def \
+		--zoom --title "$(METAL_ECO_TITLE), close up"
+
+# Release 2.1's whole sign-off from the checkout: release 2.0 rebuilt and checked, the change
+# to its views, the sign-off command on the change's configuration, and the project's own
+# checks on the changed layout. Every step runs, and the target fails if any of them failed.
+metal-signoff: metal-views
+	@status=0; \
+	signoff run $(METAL_ECO_CONFIG) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/metal || status=1; \
+	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory metal-mapping-fails || status=1; \
+	bash tools/scan_shift.sh $(METAL_FINAL_DIR)/$(DESIGN).v $(METAL_FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-metal-scan-shift || status=1; \
+	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-metal-four-state $(ECO_TREE)/rtl || status=1; \
+	$(MAKE) --no-print-directory metal-equivalence || status=1; \
+	$(MAKE) --no-print-directory metal-equivalence-stale || status=1; \
+	$(MAKE) --no-print-directory metal-check-views || status=1; \
+	$(MAKE) --no-print-directory metal-measure || status=1; \
+	$(MAKE) --no-print-directory metal-views-power || status=1; \
 	exit $$status

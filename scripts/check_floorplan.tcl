@@ -405,16 +405,13 @@ check spares {
 
     set centres {}
     set in_zones 0
+    set used_clusters {}
     dict for {cluster members} $clusters {
         set tie ""
         set found {}
-        set sum_x 0
-        set sum_y 0
         foreach inst $members {
             set master [[$inst getMaster] getName]
             set box [$inst getBBox]
-            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
             if {[zoned $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
                 incr in_zones
                 if {$in_zones <= 3} {
@@ -432,7 +429,6 @@ check spares {
             }
             dict incr found $type
         }
-        dict set centres $cluster [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
         dict for {type spec} $expected {
             set have [expr {[dict exists $found $type] ? [dict get $found $type] : 0}]
             if {$have != [lindex $spec 1]} {
@@ -443,25 +439,69 @@ check spares {
             lappend problems "cluster $cluster has no $tie_master"
             continue
         }
+        # A free gate has every input on the tie and its output open. A metal-only change
+        # uses a gate whole: every input off the tie and the output driving a load.
         set tied [[$tie findITerm L] getNet]
+        set free_members {}
+        set used {}
         foreach inst $members {
             if {$inst eq $tie} {
                 continue
             }
+            set tied_inputs 0
+            set other_inputs 0
+            set loaded 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} {
                     continue
                 }
                 set net [$iterm getNet]
-                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-                if {[$iterm getIoType] eq "INPUT" && ($tied eq "NULL" || $net ne $tied)} {
-                    lappend problems "$pin is not tied by [$tie getName]"
-                } elseif {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"
-                    && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                    lappend problems "$pin drives [$net getName]"
+                if {[$iterm getIoType] eq "INPUT"} {
+                    if {$tied ne "NULL" && $net eq $tied} {
+                        incr tied_inputs
+                    } else {
+                        incr other_inputs
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    set loaded 1
                 }
             }
+            if {!$other_inputs && !$loaded} {
+                lappend free_members $inst
+            } elseif {!$tied_inputs && $loaded} {
+                lappend used [$inst getName]
+            } else {
+                lappend problems "[$inst getName] is partly connected ($tied_inputs inputs tied, $other_inputs not, output [expr {$loaded ? "loaded" : "open"}])"
+            }
         }
+
+        # Only free gates count towards the clusters and their reach
+        set free_gates [lsearch -all -inline -not -regexp [lmap inst $free_members {$inst getName}] {_flop_\d+$}]
+        if {[llength $used]} {
+            set left {}
+            foreach type [dict keys $expected] {
+                set count [llength [lsearch -all -regexp $free_gates "^spare_${cluster}_${type}_\\d+\$"]]
+                if {$type eq "flop"} {
+                    set count [llength [lsearch -all -regexp [lmap inst $free_members {$inst getName}] {_flop_\d+$}]]
+                }
+                lappend left "$type $count"
+            }
+            lappend used_clusters "$cluster uses [join [lmap name $used {regsub "^spare_${cluster}_" $name ""}] {, }] and has left [join $left {, }]"
+        }
+        if {![llength $free_gates]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach inst $free_members {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        dict set centres $cluster [list [expr {$sum_x / [llength $free_members]}] [expr {$sum_y / [llength $free_members]}]]
+    }
+    foreach line $used_clusters {
+        puts "NOTE spares: cluster $line"
     }
 
     # Gaps from every logic cell to the nearest cluster centre
@@ -505,17 +545,17 @@ check spares {
             $worst_zone [microns $largest_zone] [setting SPARE_ZONE_GAP_LIMIT]]
     }
     set least [setting SPARE_LEAST_CLUSTERS]
-    if {[dict size $clusters] < $least} {
-        lappend problems "[dict size $clusters] clusters, under $least"
+    if {[dict size $centres] < $least} {
+        lappend problems "[dict size $centres] clusters with free gates, under $least"
     }
 
-    set text [format "%d clusters, %d spare cells beside %d logic cells (%.2f%%); largest gap %.1f um, %.1f um in keep-out zones" \
-        [dict size $clusters] [llength $spares] $logic [expr {$logic ? 100.0 * [llength $spares] / $logic : 0}] \
-        [microns $largest] [microns $largest_zone]]
-    if {![dict size $clusters] || [llength $problems]} {
+    set text [format "%d clusters with free gates (%d in all, %d used by a change), %d spare cells beside %d logic cells (%.2f%%); largest gap to free gates %.1f um, %.1f um in keep-out zones" \
+        [dict size $centres] [dict size $clusters] [llength $used_clusters] [llength $spares] $logic \
+        [expr {$logic ? 100.0 * [llength $spares] / $logic : 0}] [microns $largest] [microns $largest_zone]]
+    if {![dict size $centres] || [llength $problems]} {
         fail spares "$text: [join [lrange $problems 0 9] {; }]"
     } else {
-        pass spares "$text; every cluster complete and tied, none in a keep-out zone"
+        pass spares "$text; every cluster complete, every gate free and tied or used whole, none in a keep-out zone"
     }
 }
 
