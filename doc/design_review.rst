@@ -122,13 +122,15 @@ named for it exists and passes. The last column says where that stands.
      - The outcome stands and is specified. A flushed p . q and the zero of a
        singular system are the same +0, so the block can't tell them apart, and
        a zero threshold asks for no stop before the cap. The solution is x of
-       the last completed update. The interface document tells the
-       state-update engine to treat such a result as converged after at least
-       one iteration when the last delta lies far below delta_0.
-     - Cases ``tol_zero_unit_scale`` (``ZERO_CURVATURE`` after 43 iterations,
-       x unchanged since iteration 23) and ``tol_flushed_small`` (tol = 2^-64,
-       whose square flushes, ``ZERO_CURVATURE`` after 35 iterations) in bench
-       run ``stop_rules``, bit-exact with the model. The case generator checks
+       the last completed update. From release 2.1 a zero p . q after at
+       least one completed iteration returns ``PRECISION_LIMIT``, which the
+       state-update engine can take as converged, and ``ZERO_CURVATURE`` is
+       left for a zero p . q in the first iteration.
+     - Cases ``tol_zero_unit_scale`` (43 iterations, x unchanged since
+       iteration 23) and ``tol_flushed_small`` (tol = 2^-64, whose square
+       flushes, 35 iterations) in bench run ``stop_rules``, bit-exact with the
+       model. Both end with ``PRECISION_LIMIT`` in release 2.1 and with
+       ``ZERO_CURVATURE`` before it. The case generator checks
        that both return the x and delta of a solve capped at that iteration,
        with delta below 2^-100 x delta_0.
      - closed: both cases pass, and an expected ``CONVERGED`` fails in the

@@ -229,28 +229,32 @@ camera index of 20 with C = 16 returns 0x1002.
 Status codes
 ~~~~~~~~~~~~
 
-====  ==================  ====================================================
-Code  Name                Meaning
-====  ==================  ====================================================
-0     ``CONVERGED``       delta fell to (tol x tol) x delta_0 or below
-1     ``ITERATION_CAP``   the iteration cap was reached
-2     ``CONFIG_ERROR``    the window failed a check at the start packet
-3     ``NOT_FINITE``      a delta, p . q, alpha or beta was a NaN or infinite
-4     ``ZERO_CURVATURE``  p . q was zero (singular system or underflow)
-5     ``BREAKDOWN``       a delta or p . q was below zero
-====  ==================  ====================================================
+====  ===================  ====================================================
+Code  Name                 Meaning
+====  ===================  ====================================================
+0     ``CONVERGED``        delta fell to (tol x tol) x delta_0 or below
+1     ``ITERATION_CAP``    the iteration cap was reached
+2     ``CONFIG_ERROR``     the window failed a check at the start packet
+3     ``NOT_FINITE``       a delta, p . q, alpha or beta was a NaN or infinite
+4     ``ZERO_CURVATURE``   p . q was zero in the first iteration
+5     ``BREAKDOWN``        a delta or p . q was below zero
+6     ``PRECISION_LIMIT``  p . q was zero after at least one completed
+                           iteration (release 2.1)
+====  ===================  ====================================================
 
 The order of the tests and what the solution holds when each one ends the
 solve are given in the specification, section "Stop rule".
 
-``ZERO_CURVATURE`` also ends a solve that has converged as far as binary32
-allows. With tol = 0, or any tol below 2^-63, no threshold stops the solve, so
-a well-conditioned window iterates until p . q underflows to zero, which the
-block can't tell from a singular system. The solution then holds x of the last
-completed iteration. The state-update engine should therefore treat such a
-result as converged when at least one iteration completed and the last delta
-over delta_0 is at or below the ratio it would accept, and as failed after
-zero iterations, where x is zero.
+``PRECISION_LIMIT`` ends a solve that has converged as far as binary32 allows.
+With tol = 0, or any tol below 2^-63, no threshold stops the solve, so a
+well-conditioned window iterates until p . q underflows to zero. The solution
+then holds x of the last completed iteration, and the status beat carries that
+iteration's count and delta. A system that turns singular in a later direction
+ends the same way, so the state-update engine should take the result as
+converged when the last delta over delta_0 is at or below the ratio it would
+accept. ``ZERO_CURVATURE`` comes only after zero iterations, where x is zero
+and the window has failed. Release 2.0 and earlier return ``ZERO_CURVATURE`` in
+both cases.
 
 Reset
 -----

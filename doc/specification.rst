@@ -139,10 +139,11 @@ tested in this order:
    delta_0).
 
 pq is tested before the divide: a NaN or infinity gives ``NOT_FINITE``, a zero
-of either sign ``ZERO_CURVATURE``, and a value below zero ``BREAKDOWN``. An
-alpha or beta that is a NaN or infinite gives ``NOT_FINITE``. The solution
-packet returns x as it stands when the solve ends, and the status packet
-reports n, delta_0 and the last delta computed.
+of either sign ``ZERO_CURVATURE`` in iteration 1 and ``PRECISION_LIMIT`` in any
+later iteration, and a value below zero ``BREAKDOWN``. An alpha or beta that is
+a NaN or infinite gives ``NOT_FINITE``. The solution packet returns x as it
+stands when the solve ends, and the status packet reports n, delta_0 and the
+last delta computed.
 
 Because delta_0 is tested before the first divide, b = 0 gives delta_0 = 0,
 which is at or below the threshold, and the solve converges after zero
@@ -157,12 +158,14 @@ tol x tol flushes) and when (tol x tol) x delta_0 flushes. Such a solve runs
 to the cap unless a dot product underflows first. If delta' flushes to zero,
 the solve ends with ``CONVERGED``. If every product of p . q flushes, p . q is
 the same +0 that a singular system gives, and the datapath can't tell the two
-apart, so the solve ends with ``ZERO_CURVATURE``. x is then that of the last
-completed update, which is as far as binary32 takes the solve, and the status
-carries that update's delta'. For example, a well-conditioned window at unit
-scale with tol = 0 loses about a decade of delta an iteration, so after some
-40 iterations p . q underflows while delta' lies near 10^-38 of delta_0, and x
-has stopped changing long before.
+apart, so the block decides by the iteration count. After at least one
+completed update the solve ends with ``PRECISION_LIMIT`` (release 2.1). x is
+then that of the last completed update, which is as far as binary32 takes the
+solve, and the status carries that update's n and delta'. For example, a
+well-conditioned window at unit scale with tol = 0 loses about a decade of
+delta an iteration, so after some 40 iterations p . q underflows while delta'
+lies near 10^-38 of delta_0, and x has stopped changing long before. A zero
+p . q in the first iteration ends with ``ZERO_CURVATURE`` and x = 0.
 
 Memories
 --------

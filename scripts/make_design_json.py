@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes design.json from rtl/files.f and the bench's run list."""
+"""Writes design.json from rtl/files.f and the bench's run list, and eco/design.json for the
+patched copy of the sources that make builds in build/eco/tree (release 2.1)."""
 
 import json
 import pathlib
@@ -21,6 +22,10 @@ RUNS = [
     "+test=random_traffic +seed=2",
     "+test=window_checks",
 ]
+
+# The patched copy's bench reads the patched cases
+ECO_TREE = "build/eco/tree"
+ECO_RUNS = [f"{run} +cases={ECO_TREE}/tests/cases" for run in RUNS]
 
 MACROS = ["fakeram7_256x256", "fakeram_256x64", "fakeram7_64x256", "fakeram7_256x32"]
 
@@ -66,6 +71,7 @@ def design(prefix="", runs=RUNS):
 def main():
     targets = {
         ROOT / "design.json": design(),
+        ROOT / "eco" / "design.json": design(ECO_TREE + "/", ECO_RUNS),
     }
     check = len(sys.argv) > 1 and sys.argv[1] == "--check"
     stale = 0
