@@ -95,7 +95,6 @@ command on the ECO configuration and each project script on the ECO layout.
 It took 59 minutes. The sign-off part ended::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 52 s
     PASS  placement    4 of 4 items passed, 58 s
@@ -128,9 +127,11 @@ It took 59 minutes. The sign-off part ended::
     PASS  record       27 of 27 items passed, 0 s
     SIGNOFF PASS khojak_pcg_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The lock check had nothing to compare in a clone outside the project's
-working folder; in the project's checkout the same configuration's lock check
-passed in the recorded run named next. The record check compared the figures with those that
+The verdict line lists lock among the checks that did not apply: in that
+clone the command found no locked limits to compare with (its own line is left
+out above because it names a folder outside the repository). In the project's
+checkout the same configuration's lock check passed in the recorded run named
+next. The record check compared the figures with those that
 ``signoff run signoff/khojak_pcg_eco.toml -j 8 --record`` wrote on the build
 of commit f0650fd, the first full run that passed (SIGNOFF PASS
 khojak_pcg_eco: 29 passed, lock 1 of 1 passed, 29 minutes); the ECO stage of

@@ -66,7 +66,7 @@ power and IR figure that includes them is an estimate.
 | Setup at SS, 851 ps, 5% OCV, 25 ps uncertainty | slack >= 0 | +22.6 ps (func), +6.62 ns (shift) | sign-off: slack |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | sign-off: slack |
 | Scan shift at 100 MHz, full scan | every functional flop on a chain | 16 chains of 1,009 to 1,010 flops (16,154), pattern through every chain; the 68 spare flops on none | `tools/scan_shift.sh`, floorplan check |
-| Port budgets | 340 ps load stream, 425 ps result stream | met; port register skew 17.2 ps at SS (limit 42.6 ps) | sign-off: clocks |
+| Port budgets | 340 ps load stream, 425 ps result stream | met; port register skew 17.2 ps at SS (limit 42.6 ps), the largest distance of a port register's clock arrival from the mean over the 559 registers that the sign-off finds at the ports; the insertion script's 23.4 ps is another measure, the spread from the earliest to the latest of the 527 registers it finds on `ld_*` and `res_*` | sign-off: clocks; `make measure-insertion` |
 | Clock insertion delay | at most 380 ps | 254.3 to 319.1 ps at SS, 335.1 ps with the late derates; 153.5 to 193.6 ps at FF | `make measure-insertion` |
 | Outline, pins, macros | release 1.0's; die at most 82,000 um2 | core 344.5 x 229.8 um, die 81,660 um2; abstract and macro places equal release 1.0's (0 differences) | sign-off: goals; floorplan check; `scripts/compare_abstract.py` |
 | Utilization | 62% routed | 61.9% (48,965 of 79,160 um2, spares included) | floorplan check |
@@ -136,9 +136,14 @@ Not checked in full, or weak:
 - The RTL equivalence in the sign-off run rests partly on random simulation;
   the project's own equivalence of the final netlist is a full proof with
   scan held off.
-- Four mutants survive (run record Mutant survivors). Mutants 109 and 110
-  break rules of the specification that RTL assertions check, but the
-  sign-off's mutant check simulates the RTL without its assertions.
+- Four mutants survive (run record Mutant survivors). Two of them, `~sum_zero`
+  stuck at 1 in `alpha_start` of `pcg_dot_divide` and `inverse_single` stuck
+  at 0 in `pcg_landmark_buffer`, break rules of the specification that RTL
+  assertions check, but the sign-off's mutant check simulates the RTL without
+  its assertions. The other two, the divider's sticky bit stuck at 1 in
+  `fp32_div` and bit 7 of `left_high` stuck at 0 in `pcg_load_port`, are argued
+  equivalent. The command numbers its mutants afresh on each RTL, so the
+  numbers of one run don't name the same mutants in another.
 - The logic cells deep in the macros' pin channels, about a sixth of the
   total, lie up to 95 um from a spare cluster, since no spare stands in a
   channel; a change there needs the cluster's buffer for the long wire.
