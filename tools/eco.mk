@@ -76,12 +76,13 @@ endef
 # DEF with the router, connects the spare gates and routes the changed nets alone.
 METAL_ECO_LEFS = $(call orfs_setting,TECH_LEF) $(call orfs_setting,SC_LEF) $(call orfs_setting,ADDITIONAL_LEFS)
 define run_metal_route
-	rm -rf $(@D)/logs $(@D)/routed.def $(@D)/nets.txt
+	rm -rf $(@D)/logs $(@D)/routed.def $(@D)/nets.txt $(@D)/route_drc.rpt
 	mkdir -p $(@D)/logs
 	METAL_ECO_LEFS="$(METAL_ECO_LEFS)" METAL_ECO_START=$(FINAL_DIR)/$(DESIGN).def \
 	METAL_ECO_MAPPING=$(METAL_ECO_MAPPING) SPARE_CLUSTER="$(call orfs_setting,SPARE_CLUSTER)" \
 	METAL_ECO_NETS=$(@D)/nets.txt METAL_ECO_LAYERS="$(METAL_ECO_LAYERS)" \
 	METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS) METAL_ECO_ROUTED=$(@D)/routed.def \
+	METAL_ECO_DRC=$(@D)/route_drc.rpt \
 		$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/metal_eco.tcl > $(@D)/logs/metal_eco.log 2>&1 \
 		|| { tail -n 20 $(@D)/logs/metal_eco.log; exit 1; }
 	grep -E '^(spare mapping|metal ECO)|DRT-0199|^Total wire length =' $(@D)/logs/metal_eco.log
@@ -129,7 +130,7 @@ define check_mapping_fails
 	METAL_ECO_LEFS="$(METAL_ECO_LEFS)" METAL_ECO_START=$(1) METAL_ECO_MAPPING=$(2) \
 	SPARE_CLUSTER="$(call orfs_setting,SPARE_CLUSTER)" METAL_ECO_NETS=$(METAL_STAGE_DIR)/mapping_fails/nets.txt \
 	METAL_ECO_LAYERS="$(METAL_ECO_LAYERS)" METAL_ECO_ROUTE_ITERATIONS=1 \
-	METAL_ECO_ROUTED=$(METAL_STAGE_DIR)/mapping_fails/routed.def \
+	METAL_ECO_ROUTED=$(METAL_STAGE_DIR)/mapping_fails/routed.def METAL_ECO_DRC=$(METAL_STAGE_DIR)/mapping_fails/drc.rpt \
 		$(LAYPNR) -exit -no_init flow/metal_eco.tcl > $(METAL_STAGE_DIR)/mapping_fails/log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "metal ECO: the mapping $(2) on $(1) was taken"; exit 1; fi; \
 	grep -E '^(Error|\[ERROR).*spare mapping.*$(3)|spare mapping.*$(3)' $(METAL_STAGE_DIR)/mapping_fails/log | head -1 \
