@@ -487,11 +487,10 @@ metal-views-power: $(METAL_VIEWS_DIR)/done
 		> $(METAL_POWER_VIEWS_DIR)/conditions.txt
 	cat $(METAL_POWER_VIEWS_DIR)/conditions.txt
 
+# The changed nets with their old and new wiring and the spare gates they use
 metal-pictures: $(METAL_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
-	$(LAYOUT_PICTURE) eco $(METAL_FINAL_DIR)/$(DESIGN).def runs/metal_eco.png --start $(FINAL_DIR)/$(DESIGN).def \
+	$(LAYOUT_PICTURE) metal $(METAL_FINAL_DIR)/$(DESIGN).def runs/metal_eco.png --start $(FINAL_DIR)/$(DESIGN).def \
 		--title "$(METAL_ECO_TITLE)"
-	$(LAYOUT_PICTURE) eco $(METAL_FINAL_DIR)/$(DESIGN).def runs/metal_eco_zoom.png --start $(FINAL_DIR)/$(DESIGN).def \
-		--zoom --title "$(METAL_ECO_TITLE), close up"
 
 # Release 2.1's whole sign-off from the checkout: release 2.0 rebuilt and checked, the change
 # to its views, the sign-off command on the change's configuration, and the project's own

@@ -64,7 +64,7 @@ lassign $::env(METAL_ECO_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top
 global_route -verbose
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
-    -droute_end_iter $::env(METAL_ECO_ROUTE_ITERATIONS)
+    -droute_end_iter $::env(METAL_ECO_ROUTE_ITERATIONS) -output_drc $::env(METAL_ECO_DRC)
 
 set unrouted {}
 foreach name $changed {

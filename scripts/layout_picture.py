@@ -1,6 +1,7 @@
 # PNG of a placed or routed DEF drawn with KLayout's Python module: cells coloured by unit, or the clock tree
 # usage: $PYTHON_EXE scripts/layout_picture.py {units,clock} DEF PNG [--width PX] [--arrivals TSV]
 #        $PYTHON_EXE scripts/layout_picture.py eco ECO_DEF PNG --start START_DEF [--zoom]
+#        $PYTHON_EXE scripts/layout_picture.py metal CHANGED_DEF PNG --start START_DEF
 
 import argparse
 import collections
@@ -808,16 +809,165 @@ def draw_spares(design, masters, path, width, title):
     print(f"{path}: {len(clusters)} spare clusters, {cells} cells")
 
 
+# Metal-only change: the nets whose DEF entry differs from the start's, their old and new
+# wiring, the spare gates they use and the cells they reach
+METAL_OLD = 0xF2A0A0
+METAL_LAYERS = {"M1": 0x808080, "M2": 0x0060C0, "M3": 0x00A050, "M4": 0xC07000, "M5": 0x9040C0}
+METAL_VIA = 0x000000
+METAL_USED = 0xD00000
+METAL_FREE = 0xF4C0C0
+METAL_REACHED = 0xE69F00
+
+
+def read_net_entries(path):
+    entries = {}
+    inside = False
+    lines = []
+    with open(path) as source:
+        for line in source:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                lines = [stripped]
+            else:
+                lines.append(stripped)
+            if stripped.endswith(";"):
+                entries[lines[0].split()[1]] = " ".join(lines)
+    return entries
+
+
+# Wire segments and vias of one entry, in um: (layer, points) and (via, x, y)
+def wiring(text, units):
+    segments = []
+    vias = []
+    parts = re.split(r"\+ ROUTED | NEW ", text.rstrip(" ;"))[1:]
+    for part in parts:
+        words = part.split()
+        layer = words[0]
+        points = []
+        last = (0.0, 0.0)
+        i = 1
+        while i < len(words):
+            if words[i] == "(":
+                end = words.index(")", i)
+                values = words[i + 1:end]
+                x = last[0] if values[0] == "*" else float(values[0]) / units
+                y = last[1] if values[1] == "*" else float(values[1]) / units
+                last = (x, y)
+                points.append(last)
+                i = end + 1
+            elif words[i] == "RECT":
+                end = words.index(")", i)
+                i = end + 1
+            elif words[i].startswith("+"):
+                break
+            else:
+                vias.append((words[i], last[0], last[1]))
+                i += 1
+        if len(points) > 1:
+            segments.append((layer, points))
+    return segments, vias
+
+
+def draw_metal(start, design, masters, path, width, title):
+    classes, _ = classify(design, masters)
+    old_entries = read_net_entries(start["path"])
+    new_entries = read_net_entries(design["path"])
+    changed = sorted(name for name, text in new_entries.items() if old_entries.get(name) != text)
+    if not changed:
+        sys.exit(f"{design['path']}: no net differs from {start['path']}")
+    units = design["units"]
+    old_wiring = [wiring(old_entries[name], units) for name in changed if name in old_entries]
+    new_wiring = [wiring(new_entries[name], units) for name in changed]
+    reached = set()
+    for name in changed:
+        if re.match(r"spare_[^_]+_tied$", name):
+            continue
+        for instance, _ in re.findall(r"\( (\S+) (\S+) \)", new_entries[name].split("+")[0]):
+            if instance != "PIN":
+                reached.add(instance)
+    spare_gates = {name for name in reached if SPARE_NAME.match(name)}
+    clusters = {SPARE_NAME.match(name).group(1) for name in spare_gates}
+    spares = {name for name in design["components"]
+              if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(1) in clusters}
+
+    xs = [x for group in old_wiring + new_wiring for _, points in group[0] for x, _ in points]
+    ys = [y for group in old_wiring + new_wiring for _, points in group[0] for _, y in points]
+    margin = 3.0
+    x1, y1, x2, y2 = min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin
+    scale = width / ((x2 - x1) * 1.06)
+    text_height = 13.0 / scale
+    canvas = Canvas()
+    canvas.box(canvas.layer(0xF8F8F8), x1, y1, x2, y2)
+    cell_layer = canvas.layer(ECO_START)
+    reached_layer = canvas.layer(METAL_REACHED)
+    used_layer = canvas.layer(METAL_USED)
+    free_layer = canvas.layer(METAL_FREE)
+    for name in design["components"]:
+        if classes.get(name) in ("fill", "macro"):
+            continue
+        bx1, by1, bx2, by2 = outline(design, masters, name)
+        if bx2 < x1 or bx1 > x2 or by2 < y1 or by1 > y2:
+            continue
+        if name in spare_gates:
+            layer = used_layer
+        elif name in spares:
+            layer = free_layer
+        elif name in reached:
+            layer = reached_layer
+        else:
+            layer = cell_layer
+        canvas.box(layer, max(bx1, x1), max(by1, y1), min(bx2, x2), min(by2, y2))
+    stroke = max(1.5 / scale, 0.024)
+    old_layer = canvas.layer(METAL_OLD)
+    for segments, _ in old_wiring:
+        for _, points in segments:
+            canvas.line(old_layer, points, 3 * stroke)
+    via_layer = canvas.layer(METAL_VIA)
+    layers_used = collections.Counter()
+    for segments, vias in new_wiring:
+        for layer, points in segments:
+            layers_used[layer] += 1
+            canvas.line(canvas.layer(METAL_LAYERS.get(layer, 0x404040)), points, stroke)
+        for _, vx, vy in vias:
+            canvas.box(via_layer, vx - stroke, vy - stroke, vx + stroke, vy + stroke)
+    entries = [(ECO_START, "Cells of release 2.0", False),
+               (METAL_USED, f"Spare gates used ({len(spare_gates)})", False),
+               (METAL_FREE, "Free cells of the same cluster", False),
+               (METAL_REACHED, "Cells on the changed nets", False),
+               (METAL_OLD, "Wiring of the changed nets in release 2.0", False)]
+    for layer in sorted(layers_used):
+        entries.append((METAL_LAYERS.get(layer, 0x404040), f"New wiring on {layer}", False))
+    entries.append((METAL_VIA, "Via", False))
+    bottom = legend(canvas, entries, x1, y1 - 1.2 * text_height, x2 - x1, text_height)
+    text_layer = canvas.layer(TEXT)
+    if title:
+        canvas.text(text_layer, title, x1, y2 + 0.8 * text_height, text_height)
+        y2 += 2.2 * text_height
+    area = db.DBox(x1 - text_height, bottom - 0.6 * text_height, x2 + text_height, y2 + 0.5 * text_height)
+    def long_name(layout):
+        return "/".join(os.path.abspath(layout["path"]).split(os.sep)[-3:])
+    canvas.save(path, area, width, f"{long_name(design)} against {long_name(start)}", "make metal-pictures")
+    print(f"{path}: {len(changed)} nets changed, {len(spare_gates)} spare gates used, "
+          f"new wiring on {', '.join(sorted(layers_used))}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("view", choices=("units", "clock", "eco", "spares"))
+    parser.add_argument("view", choices=("units", "clock", "eco", "spares", "metal"))
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--arrivals", help="clock arrival table from scripts/clock_arrivals.tcl")
     parser.add_argument("--title", default="")
     parser.add_argument("--compact", action="store_true", help="short legend for a small picture")
-    parser.add_argument("--start", help="eco: the DEF that the ECO started from")
+    parser.add_argument("--start", help="eco, metal: the DEF that the change started from")
     parser.add_argument("--zoom", action="store_true", help="eco: only the neighbourhood of the added cells")
     arguments = parser.parse_args()
 
@@ -828,6 +978,11 @@ def main():
             sys.exit("eco: name the start's DEF with --start")
         start = read_def(arguments.start, masters)
         draw_eco(start, design, masters, arguments.png, arguments.width, arguments.title, arguments.zoom)
+    elif arguments.view == "metal":
+        if not arguments.start:
+            sys.exit("metal: name the start's DEF with --start")
+        start = read_def(arguments.start, masters)
+        draw_metal(start, design, masters, arguments.png, arguments.width, arguments.title)
     elif arguments.view == "spares":
         draw_spares(design, masters, arguments.png, arguments.width, arguments.title)
     elif arguments.view == "units":
