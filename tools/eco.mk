@@ -64,7 +64,8 @@ endef
 
 # Negative test of the ECO's equivalence: the start's final netlist, which lacks the change,
 # against the patched RTL. tools/equivalence_stale.py passes it only when eqcheck ends on a
-# difference at an output that ECO_STALE_OUTPUTS names.
+# difference at a point that ECO_STALE_OUTPUTS names, or with no answer and every undecided
+# point a register bit that it names.
 define equivalence_eco_stale
 	@[ -n '$(ECO_STALE_OUTPUTS)' ] || { echo "eqcheck stale: ECO_STALE_OUTPUTS names no output where the change shows"; exit 1; }
 	status=0; $(call equivalence_eco,stale,$(FINAL_DIR)/$(DESIGN).v,layout) || status=$$?; \
