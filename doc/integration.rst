@@ -44,6 +44,39 @@ names the run that gave the figure:
 A rebuilt layout changes the tables and the worked example under Port budgets.
 The budgets and rules in the text are the specification's.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change on release 2.0's masks. A zero p . q after
+at least one completed iteration now ends the solve with status code 6,
+``PRECISION_LIMIT``, and ``ZERO_CURVATURE`` (4) is left for a zero p . q in the
+first iteration, where x is zero (interface document, section "Status
+codes"). No other code, field, test order, cycle figure or solution beat
+changes. The state-update engine that read code 4 with a nonzero iteration
+count as converged as far as binary32 allows now reads code 6 for it.
+
+The change uses three spare gates of the cluster at x = 264 um, y = 89 um (a
+NOR2 and two NAND2) and reroutes nine nets. Every cell, fill included, stands
+where release 2.0 put it, and no cell was added, removed or resized. For the
+chip this means:
+
+* The abstract is release 2.0's. ``scripts/compare_abstract.py`` finds 0
+  differences in outline, pins and macro places between the two releases'
+  LEF and final DEF, and the two LEF files differ only in the order in which
+  the VDD and VSS pin blocks are written.
+* The chip takes the GDS, the netlist, the SPEF and the Liberty models of
+  ``build/khojak_pcg_metal/views/`` together, with the hand-off SDC of each
+  corner and mode and the spare table, whose ``used`` column marks the three
+  gates.
+* Masks: the sign-off's frozen check, run with every layer listed, found
+  changes on M1 to M5 and V1 to V4 only. The new wiring lies on M2 and M3 with
+  its vias, and M4, M5, V3 and V4 change only where the old wires of two
+  rerouted nets were taken out. The base layers (wells, implants, active, gate,
+  V0) and V5 to V9, M6 to M9 and Pad are unchanged.
+* Timing at the pins, the port budgets, the clock insertion delay and the power
+  figures stay within the measurement noise of release 2.0's (run record
+  Release 2.1).
+
 Release 2.0
 -----------
 

@@ -516,7 +516,7 @@ the floorplan check holds the layout to.
 ==========================================================  ====================
 Figure                                                      Specification
 ==========================================================  ====================
-clusters, each complete and tied                            at least 60
+clusters, each complete and tied, with a free gate left     at least 60
 largest gap, logic cell outside the keep-out zones          22 um
 largest gap, logic cell in a keep-out zone                  100 um
 keep-out                                                    4 um round a macro,
@@ -525,8 +525,17 @@ keep-out                                                    4 um round a macro,
 ==========================================================  ====================
 
 The spare table of the final layout (cell, master, origin, orientation,
-cluster, dont_touch) is one of the hand-off views, since a metal-only change
-starts from it.
+cluster, dont_touch, used) is one of the hand-off views, since a metal-only
+change starts from it.
+
+A metal-only change uses a spare gate whole: every input comes off the tie and
+the output drives the change. The change lifts dont_touch from the gates it
+uses and from no other, and leaves every cell, the fill included, where it
+stands. After a change the clusters and gaps above count free gates only, so a
+cluster whose gates are all used no longer counts, and a partly used cluster
+counts from the centre of its free cells. A gate with some inputs tied and
+some not, or with inputs connected and its output open, fails the floorplan
+check.
 
 Targets
 -------

@@ -49,3 +49,28 @@ khojak_pcg_eco,setup_slack_ns,0.031856
 khojak_pcg_eco,synth_cells,72014
 khojak_pcg_eco,timed_endpoints,73078
 khojak_pcg_eco,wire_length_um,1.25058e+06
+khojak_pcg_metal,bench_alternating_iteration_cycles,4180
+khojak_pcg_metal,bench_cycles,66876
+khojak_pcg_metal,bench_idle_end_ns,61338.8
+khojak_pcg_metal,bench_idle_start_ns,59636.8
+khojak_pcg_metal,bench_iteration_cycles,7470
+khojak_pcg_metal,bench_lanes,6
+khojak_pcg_metal,bench_load_end_ns,2601.08
+khojak_pcg_metal,bench_load_start_ns,8.935
+khojak_pcg_metal,bench_solve_end_ns,59512.6
+khojak_pcg_metal,bench_solve_start_ns,2601.08
+khojak_pcg_metal,bench_uneven_iteration_cycles,7470
+khojak_pcg_metal,bench_workload_iteration_cycles,7396
+khojak_pcg_metal,cell_area_um2,13348.1
+khojak_pcg_metal,core_area_um2,79160.4
+khojak_pcg_metal,die_area_um2,81660
+khojak_pcg_metal,excepted_endpoints,0
+khojak_pcg_metal,exceptions,2
+khojak_pcg_metal,hold_slack_ns,0.007206
+khojak_pcg_metal,iteration_cycle_margin,530
+khojak_pcg_metal,period_ns,0.851
+khojak_pcg_metal,power_mw,125.338
+khojak_pcg_metal,setup_slack_ns,0.022575
+khojak_pcg_metal,synth_cells,72404
+khojak_pcg_metal,timed_endpoints,73078
+khojak_pcg_metal,wire_length_um,1.27545e+06

@@ -92,8 +92,10 @@ step eco-tree make eco-tree
 step eco-model python3 -m pytest -q "$build/eco/tree/model"
 step signoff-metal-function signoff run signoff/khojak_pcg_metal.toml --only lock,design,bench -j 8 --out "$build/signoff/metal-function"
 
-# The project's own flow checks on made-up reports
+# The project's own flow checks and the judge of the ECO's negative equivalence test, on
+# made-up reports
 step flow-checks bash tests/checks/run.sh
+step stale-judge bash tools/equivalence_stale_test.sh
 
 # Layout at full size through placement
 step tools make tool-check
@@ -131,19 +133,22 @@ collect
 # 2.0's, the spare gates connected and the changed nets routed, the final report and the GDS;
 # then the router's result, slack, the frozen figures against their goals, equivalence with
 # the patched RTL and its negative test, the floorplan check with the used spares, scan
-# shift, and the mapping script on two bad mappings
+# shift, and the mapping script on two bad mappings. The change's views, their read-back,
+# the abstract comparison, the changed paths and power run only in make metal-signoff, to
+# keep CI within its time.
 step metal-layout make metal-gds
 step eco-synth make eco-synth
 metal=$build/khojak_pcg_metal
 step metal-route-drc python3 scripts/check_route_drc.py "$metal/layout/logs/metal_eco.log" "$metal/layout/route_drc.rpt" signoff/pending
 step metal-final-slack python3 scripts/check_stage_slack.py final "$metal/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
+# Each make below checks the stages' inputs, so the makes run one after another beside the
+# two steps that build nothing
 background metal-frozen signoff run signoff/khojak_pcg_metal.toml --only bench,placement,frozen,goals -j 8 --out "$build/signoff/metal-frozen"
-background metal-equivalence make metal-equivalence
-background metal-stale make metal-equivalence-stale
-collect
-background metal-floorplan make metal-check-floorplan
 background metal-scan-shift bash tools/scan_shift.sh "$metal/final/khojak_pcg.v" "$metal/final/khojak_pcg.scan" "$outside/metal_scan"
-background metal-mapping-fails make metal-mapping-fails
+step metal-equivalence make metal-equivalence
+step metal-stale make metal-equivalence-stale
+step metal-floorplan make metal-check-floorplan
+step metal-mapping-fails make metal-mapping-fails
 collect
 
 echo "tests: $passed passed, $failed failed"
