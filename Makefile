@@ -528,7 +528,7 @@ metal-pictures: $(METAL_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
 # Release 2.1's whole sign-off from the checkout: release 2.0 rebuilt and checked, the change
 # to its views, the sign-off command on the change's configuration, and the project's own
 # checks on the changed layout. Every step runs, and the target fails if any of them failed.
-metal-signoff: metal-views
+metal-signoff: metal-views $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(METAL_ECO_CONFIG) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/metal || status=1; \
 	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
