@@ -12,7 +12,8 @@ main supply straps run on M8 and M9. The ports and packets are defined in the
 interface document.
 
 The figures below belong to the layout of release 2.0, which the flow builds
-from commit d62f8c4 and which was signed off. The last column of each table
+from commit d62f8c4 and which was signed off. They hold for release 2.1 as
+well, within the amounts that its section gives. The last column of each table
 names the run that gave the figure:
 
 .. list-table::
@@ -73,9 +74,11 @@ chip this means:
   its vias, and M4, M5, V3 and V4 change only where the old wires of two
   rerouted nets were taken out. The base layers (wells, implants, active, gate,
   V0) and V5 to V9, M6 to M9 and Pad are unchanged.
-* Timing at the pins, the port budgets, the clock insertion delay and the power
-  figures stay within the measurement noise of release 2.0's (run record
-  Release 2.1).
+* Timing at the pins moves very little. Every table entry of the Liberty
+  models lies within 0.62 ps of release 2.0's at SS and 0.28 ps at FF, and
+  the port delays of the hand-off SDC within 0.08 ps, because the new wires
+  couple to their neighbours. The port budgets, the clock insertion delay and
+  the worked example under Port budgets stand (run record Release 2.1).
 
 Release 2.0
 -----------
@@ -382,14 +385,17 @@ two inverters, a buffer, an AOI21 and an OAI21 (all LVT), an SDFH scan flop and
 a tie-low cell that ties every input of the cluster. The spares have no pins
 at the block's edge and no function, so the chip sees them only in the views:
 the netlist and the GDS hold them, and ``khojak_pcg_spares.tsv`` lists each
-with its master, origin, orientation, cluster and dont_touch flag. The spare
+with its master, origin, orientation, cluster and dont_touch flag, and whether
+a metal-only change used it. The spare
 flops' clock pins are tied low, so they neither load the clock tree nor
 toggle, and they are on no scan chain.
 
-A later metal-only change keeps the base layers of this layout. It changes the
-GDS, the netlist, the SPEF and the Liberty models, and the chip takes them
-together as it does now. The abstract stays unless the change moves a pin,
-which a spare change is not meant to do.
+A metal-only change keeps the base layers of this layout. It changes the GDS,
+the netlist, the SPEF and the Liberty models, and the chip takes them together
+as it does now. The abstract stays unless the change moves a pin, which a
+spare change is not meant to do. Release 2.1 is such a change: it uses three
+gates of cluster x10y03, which leaves 67 clusters untouched and that one with
+two inverters, a buffer, an AOI21, an OAI21 and its flop.
 
 Power grid
 ----------

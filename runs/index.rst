@@ -7,8 +7,9 @@ corner. Placement runs use ideal clocks and estimated wires, routed runs
 extracted wires. A record of each run follows the table. ``signoff.csv`` holds
 the figures of the last full sign-off run of each configuration and is
 written by ``signoff run signoff/khojak_pcg.toml --record`` (release 2.0, which
-replaced release 1.0's rows) and ``signoff run signoff/khojak_pcg_eco.toml
---record`` (release 1.1, whose configuration stays at commit d1cafb0).
+replaced release 1.0's rows), ``signoff run signoff/khojak_pcg_eco.toml
+--record`` (release 1.1, whose configuration stays at commit d1cafb0) and
+``signoff run signoff/khojak_pcg_metal.toml --record`` (release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +174,36 @@ replaced release 1.0's rows) and ``signoff run signoff/khojak_pcg_eco.toml
      - 0
      - 13,348, 61.9% utilization
      - Release 2.0
+   * - release 2.1, metal-only change, signoff --record in the checkout
+     - 923933d
+     - changed layout, GDS, views, full sign-off (SIGNOFF PASS)
+     - +22.6 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - not run (no new placement or global route)
+     - 0 (9 nets routed)
+     - 13,348, 61.9% utilization
+     - Release 2.1
+   * - release 2.1, make metal-signoff on a clean clone, signed off
+     - 858c052
+     - release 2.0 rebuilt, changed layout, views, full sign-off (SIGNOFF PASS)
+     - +22.6 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - not run
+     - 0 (9 nets routed)
+     - 13,348, 61.9% utilization
+     - Release 2.1
+   * - CI on a clean clone of the release commit
+     - 858c052
+     - release 2.0 to the GDS and views, release 2.1's change to the GDS
+     - 45 of 45 steps passed (26 min, beside the release run)
+     -
+     -
+     -
+     -
+     -
+     - Release 2.1
 
 Records
 -------
@@ -198,3 +229,6 @@ Records
 * Release 2.0: the check field folded into the sources, the spare cells and
   their trials, the sign-off, the abstract against release 1.0's, and the
   figures against release 1.1's.
+* Release 2.1: the new status code as a metal-only change on release 2.0's
+  masks, the mapping onto the spares, the routing with every other wire held,
+  the masks that change, the sign-off, and the figures against release 2.0's.

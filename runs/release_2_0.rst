@@ -151,6 +151,109 @@ The lock check had nothing to compare in a clone outside the project's
 working folder; in the project's checkout the recorded run's lock check
 passed.
 
+Targets
+-------
+
+The targets of release 2.0 against its release run (``make signoff`` on a clean clone of
+d62f8c4), as the README gave them until release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 45 15
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Function
+     - bit for bit against the model
+     - every case of the bench matches, the ``window_checks`` run among them, on the RTL and on the synthesized and final netlists
+     - sign-off: bench, gatesim
+   * - Iteration over a full window
+     - 45,000 / LANES + 500 = 8,000 at LANES 6
+     - 7,470 cycles (uneven window), 7,396 (workload window)
+     - sign-off: bench
+   * - Setup at SS, 851 ps, 5% OCV, 25 ps uncertainty
+     - slack >= 0
+     - +22.6 ps (func), +6.62 ns (shift)
+     - sign-off: slack
+   * - Hold at FF, 8 ps uncertainty
+     - slack >= 0
+     - +7.2 ps
+     - sign-off: slack
+   * - Scan shift at 100 MHz, full scan
+     - every functional flop on a chain
+     - 16 chains of 1,009 to 1,010 flops (16,154), pattern through every chain; the 68 spare flops on none
+     - ``tools/scan_shift.sh``, floorplan check
+   * - Port budgets
+     - 340 ps load stream, 425 ps result stream
+     - met; port register skew 17.2 ps at SS (limit 42.6 ps), the largest distance of a port register's clock arrival from the mean over the 559 registers that the sign-off finds at the ports; the insertion script's 23.4 ps is another measure, the spread from the earliest to the latest of the 527 registers it finds on ``ld_*`` and ``res_*``
+     - sign-off: clocks; ``make measure-insertion``
+   * - Clock insertion delay
+     - at most 380 ps
+     - 254.3 to 319.1 ps at SS, 335.1 ps with the late derates; 153.5 to 193.6 ps at FF
+     - ``make measure-insertion``
+   * - Outline, pins, macros
+     - release 1.0's; die at most 82,000 um2
+     - core 344.5 x 229.8 um, die 81,660 um2; abstract and macro places equal release 1.0's (0 differences)
+     - sign-off: goals; floorplan check; ``scripts/compare_abstract.py``
+   * - Utilization
+     - 62% routed
+     - 61.9% (48,965 of 79,160 um2, spares included)
+     - floorplan check
+   * - Spare cells
+     - at least 60 clusters; every logic cell within 22 um of one, 100 um in the pin channels
+     - 68 clusters (680 cells); largest gap 19.2 um, 94.5 um in the channels
+     - floorplan check, ``make check-floorplan-fails``
+   * - Layers
+     - signals M1 to M7, power M8 and M9
+     - as limited
+     - sign-off: routing; floorplan check
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.15% on VDD, 1.14% on VSS
+     - sign-off: ir
+   * - SLVT share
+     - at most 28% of cells
+     - 13.0% of logic cells
+     - ``make measure-vt``
+   * - Flops behind clock gates
+     - at least 90%
+     - 97.4% (15,734 of 16,154 functional flops)
+     - ``make measure-gating``
+   * - Standard-cell power, idle
+     - at most 15% of full load
+     - 10.7% (3.226 of 30.083 mW, TT)
+     - ``make measure-power``
+   * - Standard-cell power, loading
+     - at most 40% of full load
+     - 31.2% (9.378 of 30.083 mW, TT)
+     - ``make measure-power``
+   * - Size
+     - about 85,000 cells
+     - 72,014 synthesized cells at LANES 6, the largest legal lane count
+     - sign-off: size
+   * - Coverage
+     - 90% of lines and branches
+     - 100% (1,809 lines, 789 branches) with 10 points excluded for stated reasons
+     - sign-off: coverage
+   * - Mutants
+     - sign-off bars (85% and 70%)
+     - 28 of 30 and 18 of 20; four survivors
+     - sign-off: mutants
+   * - Equivalence
+     - final netlist equal to the RTL
+     - equivalent (4,750 points), spares in the netlist
+     - ``make equivalence-final``
+   * - Hand-off views
+     - Liberty arcs match flat timing; every SDC reads alone
+     - every arc class within 5 ps at SS and FF (largest 0.66 ps); the functional and scan-shift SDC of each corner read alone without a warning
+     - ``make check-views``, ``make views``
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass; DRC on 168 of 840 windows, LVS traced metal to the cells' pins
+     - sign-off: drc, lvs
+
 Abstract against release 1.0
 ----------------------------
 
@@ -169,30 +272,30 @@ script reported two differences and exited 1.
 Against release 1.1
 -------------------
 
-======================================  ======================  ======================
-Figure                                  Release 1.1             Release 2.0
-======================================  ======================  ======================
-setup at SS, sign-off                   +31.9 ps                +22.6 ps
-hold at FF, sign-off                    +6.5 ps                 +7.2 ps
-setup and hold, flow, routed repair     +23.8 ps, +7.3 ps       +11.9 ps, +7.1 ps
-synthesized cells (sign-off)            72,014                  72,014
-cell area (sign-off)                    13,360.8 um2            13,348.1 um2
-routed utilization                      61.9% (48,978 um2)      61.9% (48,965 um2)
-spare cells                             none                    680 in 68 clusters
-wire length                             1.25058 m               1.27537 m
-port register skew at SS (sign-off)     6.4 ps                  17.2 ps
-insertion at SS, derated                326.8 ps                335.1 ps
-SLVT share of logic cells               12.4%                   13.0%
-flops behind clock gates                97.4%                   97.4%
-idle and loading power                  10.5%, 31.1%            10.7%, 31.2%
-full-load cell power (TT)               29.778 mW               30.083 mW
-sign-off power (TT)                     124.98 mW               125.34 mW
-IR drop, VDD and VSS                    1.10%, 1.12%            1.15%, 1.14%
-placed slack before repair              -26.6 ps (release 1.0)  -17.1 ps
-overflow after the first global route   14 tracks (release 1.0) 59 tracks
-scan chains                             1,009 to 1,018 flops    1,009 to 1,010 flops
-die                                     81,660 um2              81,660 um2
-======================================  ======================  ======================
+=====================================  =======================  ====================
+Figure                                 Release 1.1              Release 2.0
+=====================================  =======================  ====================
+setup at SS, sign-off                  +31.9 ps                 +22.6 ps
+hold at FF, sign-off                   +6.5 ps                  +7.2 ps
+setup and hold, flow, routed repair    +23.8 ps, +7.3 ps        +11.9 ps, +7.1 ps
+synthesized cells (sign-off)           72,014                   72,014
+cell area (sign-off)                   13,360.8 um2             13,348.1 um2
+routed utilization                     61.9% (48,978 um2)       61.9% (48,965 um2)
+spare cells                            none                     680 in 68 clusters
+wire length                            1.25058 m                1.27537 m
+port register skew at SS (sign-off)    6.4 ps                   17.2 ps
+insertion at SS, derated               326.8 ps                 335.1 ps
+SLVT share of logic cells              12.4%                    13.0%
+flops behind clock gates               97.4%                    97.4%
+idle and loading power                 10.5%, 31.1%             10.7%, 31.2%
+full-load cell power (TT)              29.778 mW                30.083 mW
+sign-off power (TT)                    124.98 mW                125.34 mW
+IR drop, VDD and VSS                   1.10%, 1.12%             1.15%, 1.14%
+placed slack before repair             -26.6 ps (release 1.0)   -17.1 ps
+overflow after the first global route  14 tracks (release 1.0)  59 tracks
+scan chains                            1,009 to 1,018 flops     1,009 to 1,010 flops
+die                                    81,660 um2               81,660 um2
+=====================================  =======================  ====================
 
 Release 1.1 kept release 1.0's placement and tree and added its cells in free
 sites, while release 2.0 was placed, clocked and routed afresh. The setup

@@ -11,8 +11,10 @@ turn.
 <img src="runs/layout_small.png" alt="Release 2.0 layout: standard cells coloured by unit, the 18 macros labelled by group" width="600">
 
 The picture shows the cells of the release 2.0 layout by unit (`make
-pictures`). `runs/final_units.png` is the same at full size,
-`runs/spares.png` the spare clusters, `runs/clock_tree.png` the clock tree and
+pictures`), which release 2.1 keeps cell for cell. `runs/final_units.png` is
+the same at full size, `runs/spares.png` the spare clusters,
+`runs/metal_eco.png` the three spare gates and nine nets of release 2.1 (`make
+metal-pictures`), `runs/clock_tree.png` the clock tree and
 `runs/congestion.png` the congestion map of the global route.
 
 The documents are in `doc/`: the specification, the port-level interface,
@@ -25,71 +27,82 @@ decided something are in `runs/`, after the table of runs.
 |---|---|---|---|
 | 1.0 | 701d8cd | the block as signed off at RTL freeze | check out 701d8cd, then `make signoff` |
 | 1.1 | d1cafb0 | the check field of the status beat, as a functional ECO on release 1.0's final database | check out d1cafb0, then `make eco-signoff` |
-| 2.0 | d62f8c4 | release 1.1's function in the RTL, spare cells for metal-only changes, the outline, pins and macro places of release 1.0 | `make signoff` on this checkout |
+| 2.0 | d62f8c4 | release 1.1's function in the RTL, spare cells for metal-only changes, the outline, pins and macro places of release 1.0 | check out d62f8c4, then `make signoff`; `make signoff` on this checkout builds the same layout |
+| 2.1 | 858c052 | status code 6, `PRECISION_LIMIT`, as a metal-only change on release 2.0's masks: three spare gates, nine nets, M1 to M5 and V1 to V4 | `make metal-signoff` on this checkout |
 
-The commits after d62f8c4 change documents, pictures, the text of the pending
-rows, the load port's unit bench (which had not been updated for the check
-field) and a script that traces congested nets, and no input of the flow or of
-the sign-off. `make signoff` on a clean clone of 23a9234 gave the same final
-layout (same DEF checksum) and SIGNOFF PASS again (run record Release 2.0). Each build takes
-about an hour at 8 threads (the release run of 2.0 took 56 minutes) and leaves the hand-off views in
-`build/khojak_pcg/views/` (`build/khojak_pcg_eco/views/` for release 1.1).
-The run records Release 1.0, Release 1.1 and Release 2.0 hold each release's
-run and its full table of targets.
+Release 2.1's commit 858c052 passed both its release run (`make metal-signoff`
+on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI (`.ci/run` on a clean clone,
+45 of 45 steps). The commits after it change documents only. Each build takes
+about an hour at 8 threads and leaves the hand-off views in
+`build/khojak_pcg_metal/views/` (release 2.1), `build/khojak_pcg/views/`
+(release 2.0) or `build/khojak_pcg_eco/views/` (release 1.1). The run records
+Release 1.0 to Release 2.1 hold each release's run and its full table of
+targets.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the next base layout. The check field of release 1.1 (after a
-`CONFIG_ERROR`, bits 12:4 of the status beat name each failed check of the
-start packet) is now part of `rtl/`, the model, the bench and the cases, and
-the whole block was laid out again from the RTL. The layout carries 68
-clusters of spare cells, one on every 25 um of the standard-cell area and two
-in the densest tiles, so that a change of a few gates can later be made in the
-metal and via layers alone. Each cluster holds two NAND2, a NOR2, two
-inverters, a buffer, an AOI21, an OAI21 and a scan flop, tied low by its own
-tie cell (specification, section "Spare cells"). The chip sees no change at
-the block's edge: the abstract's outline and all 555 pins and the places and
-orientations of the 18 macros equal release 1.0's (`scripts/compare_abstract.py`,
-0 differences).
+Release 2.1 gives a zero p . q after at least one completed iteration a status
+code of its own, `PRECISION_LIMIT` (6): the solve went as far as binary32
+allows, and x is that of the last completed update. `ZERO_CURVATURE` (4) is
+left for a zero p . q in the first iteration, where x is zero. Nothing else
+changes at the ports (interface document, section "Status codes"). The change
+is a metal-only change on release 2.0's masks, as a block owner makes one on a
+handed-off block. `rtl/` stays release 2.0's; the change to the RTL, the model,
+the bench and the cases is `eco/precision_limit.patch`, and its smallest form
+is one term on the data input of `status_code[1]`. A NOR2 and two NAND2 of the
+spare cluster at (264, 89) um take it (`eco/precision_limit.spares`, picture
+`runs/metal_eco.png`), and only the nine nets whose pins changed were routed
+again, on M2 and M3, while every other wire was held. No cell was added,
+removed, moved or resized, and the fill stays. The abstract is release 2.0's.
 
-Every figure below comes from the release run of commit d62f8c4 (`make
-signoff` on a clean clone, run record Release 2.0): the full run of the
-`signoff` command (SIGNOFF PASS khojak_pcg, 28 passed, figures in
-`runs/signoff.csv`) and the project's scripts named in the last column. The
-memories have only typical timing views and stated power, so every timing,
-power and IR figure that includes them is an estimate.
+Every figure below comes from the release run of commit 858c052 (`make
+metal-signoff` on a clean clone, run record Release 2.1): the full run of the
+`signoff` command on `signoff/khojak_pcg_metal.toml` (SIGNOFF PASS
+khojak_pcg_metal, 29 passed, figures in `runs/signoff.csv`) and the project's
+scripts named in the last column. The memories have only typical timing views
+and stated power, so every timing, power and IR figure that includes them is
+an estimate. Release 2.0's own table is in its run record.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Function | bit for bit against the model | every case of the bench matches, the `window_checks` run among them, on the RTL and on the synthesized and final netlists | sign-off: bench, gatesim |
-| Iteration over a full window | 45,000 / LANES + 500 = 8,000 at LANES 6 | 7,470 cycles (uneven window), 7,396 (workload window) | sign-off: bench |
-| Setup at SS, 851 ps, 5% OCV, 25 ps uncertainty | slack >= 0 | +22.6 ps (func), +6.62 ns (shift) | sign-off: slack |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | sign-off: slack |
-| Scan shift at 100 MHz, full scan | every functional flop on a chain | 16 chains of 1,009 to 1,010 flops (16,154), pattern through every chain; the 68 spare flops on none | `tools/scan_shift.sh`, floorplan check |
-| Port budgets | 340 ps load stream, 425 ps result stream | met; port register skew 17.2 ps at SS (limit 42.6 ps), the largest distance of a port register's clock arrival from the mean over the 559 registers that the sign-off finds at the ports; the insertion script's 23.4 ps is another measure, the spread from the earliest to the latest of the 527 registers it finds on `ld_*` and `res_*` | sign-off: clocks; `make measure-insertion` |
-| Clock insertion delay | at most 380 ps | 254.3 to 319.1 ps at SS, 335.1 ps with the late derates; 153.5 to 193.6 ps at FF | `make measure-insertion` |
-| Outline, pins, macros | release 1.0's; die at most 82,000 um2 | core 344.5 x 229.8 um, die 81,660 um2; abstract and macro places equal release 1.0's (0 differences) | sign-off: goals; floorplan check; `scripts/compare_abstract.py` |
-| Utilization | 62% routed | 61.9% (48,965 of 79,160 um2, spares included) | floorplan check |
-| Spare cells | at least 60 clusters; every logic cell within 22 um of one, 100 um in the pin channels | 68 clusters (680 cells); largest gap 19.2 um, 94.5 um in the channels | floorplan check, `make check-floorplan-fails` |
-| Layers | signals M1 to M7, power M8 and M9 | as limited | sign-off: routing; floorplan check |
+| Function | bit for bit against the model | every case of the bench matches on the patched RTL and on the synthesized and final netlists, the two cases that now end with code 6 among them | sign-off: bench, gatesim |
+| Status codes | 4 after zero iterations, 6 after one or more | `zero_curvature` ends with 4 after 0 iterations, `tol_zero_unit_scale` and `tol_flushed_small` with 6 after 43 and 35; the bench fails a 4 after iterations and a 6 after none | sign-off: bench |
+| Iteration over a full window | 45,000 / LANES + 500 = 8,000 at LANES 6 | 7,470 cycles (uneven window), 7,396 (workload window), as in release 2.0 | sign-off: bench |
+| Metal-only | no cell added, removed, moved or resized; base layers kept; only the change's nets rerouted | 0, 0, 0 and 0 cells; 9 nets rerouted (goal at most 9); base layers, V5 to V9, M6 to M9 and Pad unchanged; ports, pins, pin order and outline kept | sign-off: frozen, goals |
+| Start | release 2.0's final layout | rebuilt from the checkout with SHA-256 89d99e18..., checked before the change | `make metal-start` (in `make metal-layout`) |
+| Abstract | release 2.0's | outline, 555 pins and 18 macro places: 0 differences | `make metal-compare-abstract` |
+| Setup at SS, 851 ps, 5% OCV, 25 ps uncertainty | slack >= 0 | +22.6 ps (func), +6.62 ns (shift); through the changed nets +356.9 ps | sign-off: slack; `make metal-changed-paths` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps; through the changed nets +39.9 ps | sign-off: slack; `make metal-changed-paths` |
+| Scan shift at 100 MHz, full scan | every functional flop on a chain | 16 chains of 1,009 to 1,010 flops, pattern through every chain | `tools/scan_shift.sh`, floorplan check |
+| Port budgets | 340 ps load stream, 425 ps result stream | met; port register skew 17.2 ps at SS (limit 42.6 ps), the largest distance of a port register's clock arrival from the mean over the 559 registers that the sign-off finds at the ports; the insertion script's 23.4 ps is the spread from the earliest to the latest of the 527 registers it finds on `ld_*` and `res_*` | sign-off: clocks; `make measure-insertion` |
+| Clock insertion delay | at most 380 ps | 254.3 to 319.1 ps at SS, 335.1 ps with the late derates; 153.5 to 193.6 ps at FF | `make metal-measure` |
+| Utilization | 62% routed | 61.9% (48,965 of 79,160 um2) | floorplan check |
+| Spare cells | at least 60 clusters with free gates; every logic cell within 22 um of free gates, 100 um in the pin channels | 68 clusters with free gates, one of them used (x10y03 keeps two inverters, a buffer, an AOI21, an OAI21 and its flop); largest gap 19.2 um, 94.5 um in the channels | floorplan check |
 | Static IR drop | at most 3% per rail | 1.15% on VDD, 1.14% on VSS | sign-off: ir |
-| SLVT share | at most 28% of cells | 13.0% of logic cells | `make measure-vt` |
-| Flops behind clock gates | at least 90% | 97.4% (15,734 of 16,154 functional flops) | `make measure-gating` |
-| Standard-cell power, idle | at most 15% of full load | 10.7% (3.226 of 30.083 mW, TT) | `make measure-power` |
-| Standard-cell power, loading | at most 40% of full load | 31.2% (9.378 of 30.083 mW, TT) | `make measure-power` |
-| Size | about 85,000 cells | 72,014 synthesized cells at LANES 6, the largest legal lane count | sign-off: size |
+| SLVT share | at most 28% of cells | 13.0% of logic cells | `make metal-measure` |
+| Flops behind clock gates | at least 90% | 97.4% (15,734 of 16,154 functional flops) | `make metal-measure` |
+| Standard-cell power, idle | at most 15% of full load | 10.7% (3.227 of 30.083 mW, TT) | `make metal-views-power` |
+| Standard-cell power, loading | at most 40% of full load | 31.2% (9.378 of 30.083 mW, TT) | `make metal-views-power` |
+| Size | about 85,000 cells | 72,404 synthesized cells of the patched RTL at LANES 6, the largest legal lane count | sign-off: size |
 | Coverage | 90% of lines and branches | 100% (1,809 lines, 789 branches) with 10 points excluded for stated reasons | sign-off: coverage |
-| Mutants | sign-off bars (85% and 70%) | 28 of 30 and 18 of 20; four survivors | sign-off: mutants |
-| Equivalence | final netlist equal to the RTL | equivalent (4,750 points), spares in the netlist | `make equivalence-final` |
-| Hand-off views | Liberty arcs match flat timing; every SDC reads alone | every arc class within 5 ps at SS and FF (largest 0.66 ps); the functional and scan-shift SDC of each corner read alone without a warning | `make check-views`, `make views` |
+| Mutants | sign-off bars (85% and 70%) | 28 of 30 and 18 of 20; the same four survivors as release 2.0 | sign-off: mutants |
+| Equivalence | final netlist equal to the patched RTL | equivalent (4,750 points); release 2.0's netlist fails the same check, with status_code[1] the only point left undecided | `make metal-equivalence`, `make metal-equivalence-stale` |
+| Hand-off views | Liberty arcs match flat timing; every SDC reads alone | every arc class within 5 ps at SS and FF (largest 0.66 ps); the functional and scan-shift SDC of each corner read alone without a warning | `make metal-check-views`, `make metal-views` |
 | DRC, LVS | no class of error beyond a stock block's | pass; DRC on 168 of 840 windows, LVS traced metal to the cells' pins | sign-off: drc, lvs |
 
 ## Status
 
-Release 2.0 is signed off (above), and releases 1.0 and 1.1 stay buildable
-from their commits.
+Release 2.1 is signed off (above), and releases 1.0, 1.1 and 2.0 stay
+buildable from their commits.
 
 Closed:
+
+- Release 2.1: the new status code in the specification, the interface, the
+  model, the cases and the bench as a patch; the metal-only flow (the start
+  checked against release 2.0's final DEF, the mapping and its checks, the
+  held wiring, the splice), its sign-off configuration with the frozen layers
+  and goals, the spare table's `used` column and the floorplan check that
+  counts free gates only, its hand-off views, and CI on it.
 
 - The specification, interface and review table, with review findings R1 to
   R15 and S1 to S5 closed; the reference model and its cases; the RTL at full
@@ -151,17 +164,28 @@ Not checked in full, or weak:
   fold of the check field left without the new port (Verilator stops on the
   missing pin); `make signoff` runs no unit bench, so the release run did not
   show it. The bench was fixed in 23a9234 and now checks the field.
-- No metal-only change has been made yet, so the spare cells and the spare
-  table have not been used in a change.
+- The negative test of release 2.1's equivalence does not end on a
+  difference: eqcheck's search doesn't reach a solve that shows the change at
+  `res_data[1]`, so on release 2.0's netlist it ends without an answer and
+  leaves one point undecided, bit 1 of `status_code`. The test accepts exactly
+  that (tools note). The equivalence of release 2.1's own netlist is a full
+  proof.
+- Release 2.1 changes nine masks (M1 to M5, V1 to V4). The new wires lie on
+  M2 and M3, but two rerouted nets had old wires on M4 and M5, which went.
+- Release 2.1's CI leaves out the change's views, their read-back, the
+  abstract comparison, the changed paths and power, which `make
+  metal-signoff` runs, to stay within its time.
 - At LANES 6, the largest legal value, the block synthesizes to about 72,000
   cells, below the planned 85,000; no logic was added to reach a size.
 
 ## Hand-off views
 
-`make views` writes the views of the final layout into
+`make metal-views` writes the views of release 2.1's layout into
+`build/khojak_pcg_metal/views/`, and `make views` those of release 2.0's into
 `build/khojak_pcg/views/`, each corner and mode in a session of its own;
-`make views-power` adds the power of the three load cases, and `make
-check-views` reads the views back as the chip level will. The integration
+`make metal-views-power` and `make views-power` add the power of the three
+load cases, and `make metal-check-views` and `make check-views` read the views
+back as the chip level will. The integration
 notes describe each file and what the chip sees.
 
 | File | Contents |
@@ -173,7 +197,7 @@ notes describe each file and what the chip sees.
 | `khojak_pcg_slow.spef`, `khojak_pcg_fast.spef` | extracted wires |
 | `khojak_pcg_slow.sdc`, `khojak_pcg_fast.sdc` | functional constraints, the port budgets as plain port delays relative to `clk` |
 | `khojak_pcg_shift_slow.sdc`, `khojak_pcg_shift_fast.sdc` | scan-shift constraints: 100 MHz, `scan_en` held at 1, every port at its 3 ns budget |
-| `khojak_pcg_spares.tsv` | spare table: cell, master, origin in um, orientation, cluster, dont_touch |
+| `khojak_pcg_spares.tsv` | spare table: cell, master, origin in um, orientation, cluster, dont_touch, and whether a metal-only change used it |
 | `power/` | power of the three load cases with their activity (`make views-power`) |
 
 ## Using the repository
@@ -186,14 +210,17 @@ versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model self-test, unit benches, the lanes, four-state, landmark-pass and assertion runs, the sign-off command on the RTL (lock, design, bench, coverage, mutants), the flow at full size to the GDS and the views with its slack, router DRC, floorplan and spare checks, scan, equivalence, view read-back and measurement checks |
+| `make test` | the test command that CI runs: model self-test, unit benches, the lanes, four-state, landmark-pass and assertion runs, the sign-off command on the RTL (lock, design, bench, coverage, mutants) and on release 2.1's patched copy (lock, design, bench), the flow at full size to the GDS and the views with its slack, router DRC, floorplan and spare checks, scan, equivalence, view read-back and measurement checks, then release 2.1's metal-only change with its router DRC, slack, frozen figures and goals, equivalence and its negative test, floorplan check, scan and bad mappings |
 | `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on every group, and every project check, power included |
 | `make synth` ... `make gds` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`), each rebuilt only when its inputs change |
 | `make views`, `make views-power`, `make check-views` | the hand-off views, their power, and their read-back against flat timing |
 | `make measure` | insertion delay, SLVT share, clock gating and the power of the three load cases on the final layout |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan, scan and spare targets on the placed design (`CHECK_DEF=` for another layout), and the same check on the final layout without one spare cluster, which must fail |
 | `make pictures` | the layout pictures and the congestion map in `runs/` |
-| `make eco-signoff` and the other `eco-` targets | a functional ECO on the final database, once `ECO_PATCH` names a patch in `eco/` (release 1.1 was built so) |
+| `make metal-signoff` | release 2.1's whole sign-off: release 2.0 rebuilt and checked against its final DEF, the metal-only change to its views, the `signoff` command on `signoff/khojak_pcg_metal.toml`, and every project check on the changed layout |
+| `make metal-layout`, `metal-final`, `metal-gds`, `metal-views` | the stages of the metal-only change: the mapping and routing, the final report, the GDS, the views |
+| `make metal-equivalence`, `metal-equivalence-stale`, `metal-mapping-fails`, `metal-check-floorplan`, `metal-compare-abstract`, `metal-changed-paths`, `metal-pictures` | equivalence with the patched RTL and its negative test, the mapping script on two bad mappings, the floorplan check with the used spares, the abstract against release 2.0's, the slack through the changed nets, and `runs/metal_eco.png` |
+| `make eco-signoff` and the other `eco-` targets | a functional ECO on the final database, with `ECO_REGISTERS` and `ECO_CONFIG` for a change that needs new cells (release 1.1 was built so); `eco-tree` and `eco-synth` also serve release 2.1 |
 | `tb/run_bench.sh` | the top-level bench on the RTL, all runs |
 | `python3 tests/gen_cases.py` | regenerates the case files from the reference model |
 
