@@ -36,3 +36,6 @@ equivalence-final: $(FINAL_DIR)/$(DESIGN).v
 # The synthesized netlist with one gate on a memory's write data changed must fail
 equivalence-mutant: $(SYNTH_NETLIST)
 	$(call equivalence,mutant,$<,synth,--mutant)
+
+# The ECO's negative test runs with its own budget (ECO_STALE_WALL_S in the Makefile)
+eco-equivalence-stale: EQCHECK_WALL_S = $(ECO_STALE_WALL_S)
