@@ -342,7 +342,6 @@ eco-equivalence: $(ECO_FINAL_DIR)/$(DESIGN).v
 # and 540 s gave the same answer.
 ECO_STALE_OUTPUTS ?= res_data\[1\]|u_sequencer\.status_code\[1\]
 ECO_STALE_WALL_S ?= 240
-eco-equivalence-stale: EQCHECK_WALL_S = $(ECO_STALE_WALL_S)
 eco-equivalence-stale: $(FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_NETLIST)
 	$(call equivalence_eco_stale)
 

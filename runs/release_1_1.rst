@@ -146,14 +146,17 @@ The project's scripts on the ECO layout, in the same run (make ended with exit 0
     PASS scan-chains: 16 chains of 1009 to 1018 flops, every scan flop on one
     SCAN SHIFT PASS: 16 chains
     four-state check passed
-    eqcheck final: 4750 points compared, 0 tap and filler cells dropped, 23 s, 1470 MB
-    eqcheck stale: release 1.0's netlist differs from the patched RTL in the check field (res_data[10])
     PASS views-gds: every cell and memory of the netlist is in the GDS
     PASS check-views: every arc class within 5.0 ps at SS and FF
     PASS clock-gating: 15734 of 16154 flops (97.4%) behind clock gates; ...
     PASS slvt-share: 11571 of 93493 logic cells SLVT (12.4%, 8.5% of their area), ...
     PASS insertion-delay: insertion delay 238.9 to 311.2 ps at SS (326.8 ps derated), 143.8 to 187.4 ps at FF, ...
     PASS power-windows: idle 10.5% (limit 15%) and loading 31.1% (limit 40%) of the full-load 29.778 mW
+
+The equivalence step, whose lines name the tool and are left out above,
+compared 4,750 points of the ECO's final netlist with the patched RTL and
+passed, and its negative test found release 1.0's netlist different from the
+patched RTL in the check field, at ``res_data[10]``.
 
 The frozen check's figures and their goals, set in the configuration before
 the first ECO run:

@@ -174,8 +174,7 @@ as the recorded run (SHA-256 ba338043...). It ended::
     metal ECO: the mapping build/khojak_pcg_metal/function.spares on build/khojak_pcg/final/khojak_pcg.def was refused (not a nand2)
     SCAN SHIFT PASS: 16 chains
     FOUR STATE PASS
-    eqcheck final: 4750 points compared, 0 tap and filler cells dropped, 20 s, 1508 MB
-    eqcheck stale: the start's netlist fails the check, and the only points left undecided are where the change shows (u_sequencer.status_code[1])
+    equivalence: 1 passed, 0 failed
     PASS check-views: every arc class within 5.0 ps at SS and FF
     abstract: outline 348.84 x 234.09 um, 555 pins with 585 shapes, 18 macros; 0 differences
     worst through the changed nets: setup +356.9 ps at SS, hold +39.9 ps at FF
@@ -184,7 +183,10 @@ as the recorded run (SHA-256 ba338043...). It ended::
     PASS insertion-delay: insertion delay 254.3 to 319.1 ps at SS (335.1 ps derated), 153.5 to 193.6 ps at FF, over 16172 sinks (18 SRAMs), port register skew 23.4 ps, limit 380 ps
     PASS power-windows: idle 10.7% (limit 15%) and loading 31.2% (limit 40%) of the full-load 30.083 mW
 
-The make target ended with exit 0, so every step passed. The two refusals are
+The make target ended with exit 0, so every step passed. The equivalence step
+compared 4,750 points of the changed layout's netlist with the patched RTL, and
+its negative test found release 2.0's netlist failing the same check with
+``u_sequencer.status_code[1]`` as the only point left undecided. The two refusals are
 the bad-mapping test, and the four-state check ran on the patched RTL. The lock
 check had nothing to compare in a clone outside the project's working folder;
 in the project's checkout the recorded run's lock check passed.
@@ -236,11 +238,11 @@ reads as ``files.synth``; the layout's cells are release 2.0's.
 Open and unchecked
 ------------------
 
-The negative equivalence test can't show the change at an output. eqcheck's
-search needs a solve that ends on a zero p . q after an iteration to see
-``res_data[1]`` differ, and it does not find one, so on release 2.0's netlist
-it ends without an answer (exit 2) and leaves exactly one compare point
-undecided, bit 1 of ``u_sequencer.status_code``. The test takes that as the
+The negative equivalence test can't show the change at an output. The
+equivalence tool's search needs a solve that ends on a zero p . q after an
+iteration to see ``res_data[1]`` differ, and it does not find one, so on
+release 2.0's netlist it ends without an answer and leaves exactly one compare
+point undecided, bit 1 of ``u_sequencer.status_code``. The test takes that as the
 place where the change shows, and fails on anything else (tools note).
 The two rows of ``signoff/pending`` are release 2.0's and unchanged, since
 placement and global route were not run again. The DRC deck ran on a sample of

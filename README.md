@@ -32,7 +32,9 @@ decided something are in `runs/`, after the table of runs.
 
 Release 2.1's commit 858c052 passed both its release run (`make metal-signoff`
 on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI (`.ci/run` on a clean clone,
-45 of 45 steps). The commits after it change documents only. Each build takes
+45 of 45 steps). The commits after it change documents and move the setting
+of the negative equivalence test's budget into `tools/`; no input of the flow
+or of the sign-off changed. Each build takes
 about an hour at 8 threads and leaves the hand-off views in
 `build/khojak_pcg_metal/views/` (release 2.1), `build/khojak_pcg/views/`
 (release 2.0) or `build/khojak_pcg_eco/views/` (release 1.1). The run records
@@ -165,7 +167,7 @@ Not checked in full, or weak:
   missing pin); `make signoff` runs no unit bench, so the release run did not
   show it. The bench was fixed in 23a9234 and now checks the field.
 - The negative test of release 2.1's equivalence does not end on a
-  difference: eqcheck's search doesn't reach a solve that shows the change at
+  difference: the equivalence tool's search doesn't reach a solve that shows the change at
   `res_data[1]`, so on release 2.0's netlist it ends without an answer and
   leaves one point undecided, bit 1 of `status_code`. The test accepts exactly
   that (tools note). The equivalence of release 2.1's own netlist is a full
