@@ -574,8 +574,9 @@ the three standard-cell power figures do not rest on the memory views.
 Views
 -----
 
-``make views`` writes the hand-off set of the final layout into
-``build/khojak_pcg/views/``, which the README lists under "Using the
+``make metal-views`` writes the hand-off set of release 2.1's layout into
+``build/khojak_pcg_metal/views/``, and ``make views`` that of release 2.0 into
+``build/khojak_pcg/views/``. The README lists both under "Using the
 repository". Each corner is written in a session of its own from
 ``constraints/views.sdc``, which leaves the outside drivers out (a Liberty
 model would count the clock port's driver into every arc) and ``scan_en``
