@@ -204,6 +204,16 @@ replaced release 1.0's rows), ``signoff run signoff/khojak_pcg_eco.toml
      -
      -
      - Release 2.1
+   * - CI on a clean clone after the release documents
+     - d9d58c5
+     - as above
+     - 45 of 45 steps passed (24 min, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     - Release 2.1
 
 Records
 -------

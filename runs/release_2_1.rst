@@ -192,7 +192,9 @@ check had nothing to compare in a clone outside the project's working folder;
 in the project's checkout the recorded run's lock check passed.
 
 CI on a clean clone of 858c052, beside the release run, passed 45 of 45 steps
-in 26 minutes and wrote the same two final DEFs.
+in 26 minutes and wrote the same two final DEFs. CI on a clean clone of
+d9d58c5, after the release documents and with the machine otherwise idle,
+passed 45 of 45 steps in 24 minutes.
 
 Against release 2.0
 -------------------

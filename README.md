@@ -34,7 +34,8 @@ Release 2.1's commit 858c052 passed both its release run (`make metal-signoff`
 on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI (`.ci/run` on a clean clone,
 45 of 45 steps). The commits after it change documents and move the setting
 of the negative equivalence test's budget into `tools/`; no input of the flow
-or of the sign-off changed. Each build takes
+or of the sign-off changed. CI on a clean clone of d9d58c5, alone on the
+machine, passed 45 of 45 steps in 24 minutes. Each build takes
 about an hour at 8 threads and leaves the hand-off views in
 `build/khojak_pcg_metal/views/` (release 2.1), `build/khojak_pcg/views/`
 (release 2.0) or `build/khojak_pcg_eco/views/` (release 1.1). The run records
