@@ -408,7 +408,7 @@ METAL_FINAL_DIR = $(METAL_STAGE_DIR)/final
 METAL_VIEWS_DIR = $(METAL_STAGE_DIR)/views
 
 .PHONY: metal-start metal-layout metal-final metal-gds metal-views metal-check-views metal-check-floorplan \
-	metal-equivalence metal-equivalence-stale metal-compare-abstract metal-changed-paths metal-measure metal-views-power metal-mapping-fails \
+	metal-equivalence metal-equivalence-stale metal-compare-abstract metal-changed-paths metal-check-floorplan-fails metal-measure metal-views-power metal-mapping-fails \
 	metal-pictures metal-signoff
 
 metal-start: $(FINAL_DIR)/$(DESIGN).def
@@ -499,6 +499,26 @@ metal-mapping-fails: $(METAL_FINAL_DIR)/$(DESIGN).def
 	sed -e 's/^\(spare_[a-z0-9]*_nor2_0 *\)nor2/\1nand2/' $(METAL_ECO_MAPPING) > $(METAL_STAGE_DIR)/function.spares
 	$(call check_mapping_fails,$(FINAL_DIR)/$(DESIGN).def,$(METAL_STAGE_DIR)/function.spares,not a nand2)
 
+# The floorplan check has to fail on the changed layout with a used spare gate partly
+# connected: one input put back on its cluster's tie
+METAL_BAD_DEF_DIR = $(METAL_STAGE_DIR)/partly_connected
+metal-check-floorplan-fails: $(METAL_FINAL_DIR)/$(DESIGN).def scripts/partly_connect_spare.tcl
+	rm -rf $(METAL_BAD_DEF_DIR)
+	mkdir -p $(METAL_BAD_DEF_DIR)
+	TECH_LEF="$(call orfs_setting,TECH_LEF)" SC_LEF="$(call orfs_setting,SC_LEF)" \
+	ADDITIONAL_LEFS="$(call orfs_setting,ADDITIONAL_LEFS)" IN_DEF=$< OUT_DEF=$(METAL_BAD_DEF_DIR)/$(DESIGN).def \
+		openroad -exit -no_init -no_splash scripts/partly_connect_spare.tcl > $(METAL_BAD_DEF_DIR)/edit.log 2>&1 \
+		|| { tail -n 20 $(METAL_BAD_DEF_DIR)/edit.log; exit 1; }
+	grep '^Tied ' $(METAL_BAD_DEF_DIR)/edit.log
+	status=0; $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(METAL_BAD_DEF_DIR)/$(DESIGN).def \
+		> $(METAL_BAD_DEF_DIR)/check.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) spares' $(METAL_BAD_DEF_DIR)/check.log | cut -c1-300; \
+	[ $$status -ne 0 ] || { echo "the floorplan check passed a partly connected spare gate"; exit 1; }; \
+	grep -q '^FAIL spares: .* is partly connected' $(METAL_BAD_DEF_DIR)/check.log \
+		|| { echo "the spares item did not fail on the partly connected gate"; exit 1; }; \
+	[ "$$(grep -c '^FAIL ' $(METAL_BAD_DEF_DIR)/check.log)" -eq 1 ] || { echo "items other than spares failed"; exit 1; }; \
+	echo "the floorplan check fails on the changed layout with a partly connected spare gate, at its spares item"
+
 # The project's measurements on the changed layout, with the extracted wires of its views
 METAL_MEASURE_DIR = $(if $(MEASURE_INSIDE),$(or $(TMPDIR),/tmp)/$(DESIGN)-metal-measure,$(METAL_STAGE_DIR)/measure)
 METAL_MEASURE = MEASURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def MEASURE_SPEF=$(METAL_VIEWS_DIR)/$(DESIGN)_slow.spef \
@@ -531,6 +551,7 @@ metal-signoff: metal-views $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(METAL_ECO_CONFIG) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/metal || status=1; \
 	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory metal-check-floorplan-fails || status=1; \
 	$(MAKE) --no-print-directory metal-mapping-fails || status=1; \
 	bash tools/scan_shift.sh $(METAL_FINAL_DIR)/$(DESIGN).v $(METAL_FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-metal-scan-shift || status=1; \
 	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-metal-four-state $(ECO_TREE)/rtl || status=1; \

@@ -132,10 +132,10 @@ collect
 # Release 2.1 as a metal-only change on that final layout: the start checked against release
 # 2.0's, the spare gates connected and the changed nets routed, the final report and the GDS;
 # then the router's result, slack, the frozen figures against their goals, equivalence with
-# the patched RTL and its negative test, the floorplan check with the used spares, scan
-# shift, and the mapping script on two bad mappings. The change's views, their read-back,
-# the abstract comparison, the changed paths and power run only in make metal-signoff, to
-# keep CI within its time.
+# the patched RTL and its negative test, the floorplan check with the used spares and on a
+# partly connected spare gate, scan shift, and the mapping script on two bad mappings. The
+# change's views, their read-back, the abstract comparison, the changed paths and power run
+# only in make metal-signoff, to keep CI within its time.
 step metal-layout make metal-gds
 step eco-synth make eco-synth
 metal=$build/khojak_pcg_metal
@@ -148,6 +148,7 @@ background metal-scan-shift bash tools/scan_shift.sh "$metal/final/khojak_pcg.v"
 step metal-equivalence make metal-equivalence
 step metal-stale make metal-equivalence-stale
 step metal-floorplan make metal-check-floorplan
+step metal-floorplan-fails make metal-check-floorplan-fails
 step metal-mapping-fails make metal-mapping-fails
 collect
 

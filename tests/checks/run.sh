@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The flow's slack and DRC checks on small made-up reports: each must pass a clean one
-# and fail a bad one
+# The flow's slack and DRC checks, the splice of a metal-only change and the table of its
+# changed paths, on small made-up inputs: each must pass a good one and fail a bad one
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -52,5 +52,53 @@ expect fail "violations, not listed" python3 "$drc" "$work/dirty.log" "$work/dir
 expect pass "violations, listed" python3 "$drc" "$work/dirty.log" "$work/dirty_drc.rpt" "$work/pending_listed"
 expect fail "report and log disagree" python3 "$drc" "$work/dirty.log" "$work/clean_drc.rpt" "$work/pending_listed"
 expect fail "no count in the log" python3 "$drc" "$work/no_count.log" "$work/clean_drc.rpt" "$work/pending_empty"
+
+# splice of a metal-only change's nets into the start's DEF
+cat > "$work/start.def" <<'DEF'
+VERSION 5.8 ;
+DESIGN top ;
+NETS 2 ;
+    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 100 200 ) ( 300 * ) ;
+    - b ( u2 Y ) ( u3 A ) + USE SIGNAL
+      + ROUTED M2 ( 100 400 ) ( 300 * ) ;
+END NETS
+END DESIGN
+DEF
+cat > "$work/routed.def" <<'DEF'
+VERSION 5.8 ;
+DESIGN top ;
+NETS 3 ;
+    - a ( u1 Y ) ( u2 A ) ( s1 A ) + USE SIGNAL
+      + ROUTED M3 ( 100 200 ) ( * 500 ) ;
+    - b ( u2 Y ) ( u3 A ) + USE SIGNAL ;
+    - n ( s1 Y ) ( u3 B ) + USE SIGNAL ;
+END NETS
+END DESIGN
+DEF
+splice=$root/scripts/splice_def.py
+printf 'a\n' > "$work/nets_a"
+printf 'a\nn\n' > "$work/nets_an"
+printf 'a\nmissing\n' > "$work/nets_missing"
+: > "$work/nets_empty"
+expect pass "splice: a rerouted net" python3 "$splice" "$work/start.def" "$work/routed.def" "$work/nets_a" "$work/out.def"
+expect fail "splice: a new net without wiring" python3 "$splice" "$work/start.def" "$work/routed.def" "$work/nets_an" "$work/out.def"
+expect fail "splice: a net the session lacks" python3 "$splice" "$work/start.def" "$work/routed.def" "$work/nets_missing" "$work/out.def"
+expect fail "splice: no changed net" python3 "$splice" "$work/start.def" "$work/routed.def" "$work/nets_empty" "$work/out.def"
+
+# table of the slack through the changed nets
+mkdir -p "$work/paths_good" "$work/paths_late" "$work/paths_short"
+for layout in start change; do
+    for check in slow_max fast_min; do
+        printf 'net\tendpoint\tslack_ps\na\tr/D\t12.0\nn\tr/D\t8.0\n' > "$work/paths_good/${layout}_$check.tsv"
+        printf 'net\tendpoint\tslack_ps\na\tr/D\t12.0\nn\tr/D\t-1.5\n' > "$work/paths_late/${layout}_$check.tsv"
+        printf 'net\tendpoint\tslack_ps\na\tr/D\t12.0\nn\tr/D\t8.0\n' > "$work/paths_short/${layout}_$check.tsv"
+    done
+done
+printf 'net\tendpoint\tslack_ps\na\tr/D\t12.0\n' > "$work/paths_short/start_fast_min.tsv"
+table=$root/scripts/changed_paths_table.py
+expect pass "changed paths: all met" python3 "$table" "$work/paths_good"
+expect fail "changed paths: a miss" python3 "$table" "$work/paths_late"
+expect fail "changed paths: a net missing" python3 "$table" "$work/paths_short"
 
 exit $failed
