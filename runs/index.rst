@@ -214,6 +214,16 @@ replaced release 1.0's rows), ``signoff run signoff/khojak_pcg_eco.toml
      -
      -
      - Release 2.1
+   * - CI on a clean clone after the added negative checks
+     - dcc64ae
+     - as above, with the partly connected spare gate
+     - 46 of 46 steps passed (26 min, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     - Release 2.1
 
 Records
 -------

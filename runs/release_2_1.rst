@@ -237,6 +237,31 @@ both, hold +7.207 and +7.206 ps).
 The synthesized cell count is that of the patched RTL, which the sign-off
 reads as ``files.synth``; the layout's cells are release 2.0's.
 
+Faults found on the way
+-----------------------
+
+* The first full sign-off of the change failed drc and lvs with no GDS: the
+  change's stages were rebuilt in the same build folder while the run read
+  them, since a tools file they depend on had changed. The recorded run above
+  ran on a build that nothing touched.
+* The first CI with the change failed two steps: parallel make calls rewrote
+  the same stage input hashes. The change's makes now run one after another.
+* The first negative equivalence test failed on its own judge, which wanted a
+  difference at ``res_data[1]`` and got no answer (next section).
+
+After the release
+-----------------
+
+The commits after 858c052 change documents, move the negative test's budget
+setting into ``tools/``, and add three checks of the project's own scripts on
+bad inputs: the splice and the changed-paths table on made-up files (CI step
+flow-checks), and the floorplan check on a copy of the changed layout whose
+``spare_x10y03_nand2_0`` has one input back on the tie, which fails at its
+spares item with ``spare_x10y03_nand2_0 is partly connected (1 inputs tied,
+1 not, output loaded)`` (``make metal-check-floorplan-fails``, in ``make
+metal-signoff`` and CI). CI on a clean clone of dcc64ae, which adds them, passed 46 of
+46 steps in 26 minutes.
+
 Open and unchecked
 ------------------
 

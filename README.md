@@ -32,10 +32,15 @@ decided something are in `runs/`, after the table of runs.
 
 Release 2.1's commit 858c052 passed both its release run (`make metal-signoff`
 on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI (`.ci/run` on a clean clone,
-45 of 45 steps). The commits after it change documents and move the setting
-of the negative equivalence test's budget into `tools/`; no input of the flow
-or of the sign-off changed. CI on a clean clone of d9d58c5, alone on the
-machine, passed 45 of 45 steps in 24 minutes. Each build takes
+45 of 45 steps). The commits after it change documents, move the setting of
+the negative equivalence test's budget into `tools/`, and show three of the
+project's own scripts failing on bad inputs: the splice and the changed-paths
+table on made-up files, and the floorplan check on the changed layout with a
+partly connected spare gate (`make metal-check-floorplan-fails`, now also in
+`make metal-signoff` and CI). No input of the flow or of the sign-off changed.
+CI on a clean clone of d9d58c5, alone on the machine, passed 45 of 45 steps in
+24 minutes; CI on a clean clone of dcc64ae, with the added check, passed 46 of 46 steps
+in 26 minutes. Each build takes
 about an hour at 8 threads and leaves the hand-off views in
 `build/khojak_pcg_metal/views/` (release 2.1), `build/khojak_pcg/views/`
 (release 2.0) or `build/khojak_pcg_eco/views/` (release 1.1). The run records
@@ -222,7 +227,7 @@ versions and the steps they run.
 | `make pictures` | the layout pictures and the congestion map in `runs/` |
 | `make metal-signoff` | release 2.1's whole sign-off: release 2.0 rebuilt and checked against its final DEF, the metal-only change to its views, the `signoff` command on `signoff/khojak_pcg_metal.toml`, and every project check on the changed layout |
 | `make metal-layout`, `metal-final`, `metal-gds`, `metal-views` | the stages of the metal-only change: the mapping and routing, the final report, the GDS, the views |
-| `make metal-equivalence`, `metal-equivalence-stale`, `metal-mapping-fails`, `metal-check-floorplan`, `metal-compare-abstract`, `metal-changed-paths`, `metal-pictures` | equivalence with the patched RTL and its negative test, the mapping script on two bad mappings, the floorplan check with the used spares, the abstract against release 2.0's, the slack through the changed nets, and `runs/metal_eco.png` |
+| `make metal-equivalence`, `metal-equivalence-stale`, `metal-mapping-fails`, `metal-check-floorplan`, `metal-check-floorplan-fails`, `metal-compare-abstract`, `metal-changed-paths`, `metal-pictures` | equivalence with the patched RTL and its negative test, the mapping script on two bad mappings, the floorplan check with the used spares and on a copy with a partly connected spare gate, the abstract against release 2.0's, the slack through the changed nets, and `runs/metal_eco.png` |
 | `make eco-signoff` and the other `eco-` targets | a functional ECO on the final database, with `ECO_REGISTERS` and `ECO_CONFIG` for a change that needs new cells (release 1.1 was built so); `eco-tree` and `eco-synth` also serve release 2.1 |
 | `tb/run_bench.sh` | the top-level bench on the RTL, all runs |
 | `python3 tests/gen_cases.py` | regenerates the case files from the reference model |
