@@ -31,17 +31,17 @@ decided something are in `runs/`, after the table of runs.
 | 2.1 | 858c052 | status code 6, `PRECISION_LIMIT`, as a metal-only change on release 2.0's masks: three spare gates, nine nets, M1 to M5 and V1 to V4 | `make metal-signoff` on this checkout |
 
 Release 2.1's commit 858c052 passed both its release run (`make metal-signoff`
-on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI (`.ci/run` on a clean clone,
-45 of 45 steps). The commits after it change documents, move the setting of
-the negative equivalence test's budget into `tools/`, and show three of the
-project's own scripts failing on bad inputs: the splice and the changed-paths
-table on made-up files, and the floorplan check on the changed layout with a
-partly connected spare gate (`make metal-check-floorplan-fails`, now also in
-`make metal-signoff` and CI). No input of the flow or of the sign-off changed.
-CI on a clean clone of d9d58c5, alone on the machine, passed 45 of 45 steps in
-24 minutes; CI on a clean clone of dcc64ae, with the added check, passed 46 of 46 steps
-in 26 minutes. Each build takes
-about an hour at 8 threads and leaves the hand-off views in
+on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI
+(`.ci/run` on a clean clone, 45 of 45 steps). The commits after it change
+documents, move the setting of the negative equivalence test's budget into
+`tools/`, and show three of the project's own scripts failing on bad inputs:
+the splice and the changed-paths table on made-up files, and the floorplan
+check on the changed layout with a partly connected spare gate (`make metal-
+check-floorplan-fails`, now also in `make metal-signoff` and CI). No input of
+the flow or of the sign-off changed. CI on a clean clone of d9d58c5, alone on
+the machine, passed 45 of 45 steps in 24 minutes; CI on a clean clone of
+dcc64ae, with the added check, passed 46 of 46 steps in 26 minutes. Each build
+takes about an hour at 8 threads and leaves the hand-off views in
 `build/khojak_pcg_metal/views/` (release 2.1), `build/khojak_pcg/views/`
 (release 2.0) or `build/khojak_pcg_eco/views/` (release 1.1). The run records
 Release 1.0 to Release 2.1 hold each release's run and its full table of
