@@ -36,12 +36,12 @@ on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI
 documents, move the setting of the negative equivalence test's budget into
 `tools/`, and show three of the project's own scripts failing on bad inputs:
 the splice and the changed-paths table on made-up files, and the floorplan
-check on the changed layout with a partly connected spare gate (`make metal-
-check-floorplan-fails`, now also in `make metal-signoff` and CI). No input of
-the flow or of the sign-off changed. CI on a clean clone of d9d58c5, alone on
-the machine, passed 45 of 45 steps in 24 minutes; CI on a clean clone of
-dcc64ae, with the added check, passed 46 of 46 steps in 26 minutes. Each build
-takes about an hour at 8 threads and leaves the hand-off views in
+check on the changed layout with a partly connected spare gate (`make
+metal-check-floorplan-fails`, now also in `make metal-signoff` and CI). No
+input of the flow or of the sign-off changed. CI on a clean clone of d9d58c5,
+alone on the machine, passed 45 of 45 steps in 24 minutes; CI on a clean clone
+of dcc64ae, with the added check, passed 46 of 46 steps in 26 minutes. Each
+build takes about an hour at 8 threads and leaves the hand-off views in
 `build/khojak_pcg_metal/views/` (release 2.1), `build/khojak_pcg/views/`
 (release 2.0) or `build/khojak_pcg_eco/views/` (release 1.1). The run records
 Release 1.0 to Release 2.1 hold each release's run and its full table of
