@@ -14,6 +14,7 @@ CONFIG_ERROR = 2
 NOT_FINITE = 3
 ZERO_CURVATURE = 4
 BREAKDOWN = 5
+PRECISION_LIMIT = 6
 
 STATUS_NAMES = {
     CONVERGED: "CONVERGED",
@@ -22,6 +23,7 @@ STATUS_NAMES = {
     NOT_FINITE: "NOT_FINITE",
     ZERO_CURVATURE: "ZERO_CURVATURE",
     BREAKDOWN: "BREAKDOWN",
+    PRECISION_LIMIT: "PRECISION_LIMIT",
 }
 
 
@@ -302,11 +304,11 @@ def landmark_pass(window, p, q):
                 q_camera[r] = fsub(q_camera[r], w)
 
 
-def check_curvature(pq):
+def check_curvature(pq, n):
     if not is_finite(pq):
         return NOT_FINITE
     if is_zero(pq):
-        return ZERO_CURVATURE
+        return PRECISION_LIMIT if n > 0 else ZERO_CURVATURE
     if is_negative(pq):
         return BREAKDOWN
     return None
@@ -351,7 +353,7 @@ def solve(window):
 
         # curvature
         pq = dot(p, q)
-        status = check_curvature(pq)
+        status = check_curvature(pq, n)
         if status is not None:
             break
         alpha = fdiv(delta, pq)

@@ -333,10 +333,16 @@ def test_zero_tolerance_runs_to_cap():
 
 def test_zero_tolerance_ends_on_underflow():
     # at unit scale the recursive residual decays until p . q flushes to zero
-    result = m.solve(changed(make_window(), tol=m.POSITIVE_ZERO, cap=50))
-    assert result.status == m.ZERO_CURVATURE
-    assert result.iterations < 50
+    window = changed(make_window(), tol=m.POSITIVE_ZERO, cap=50)
+    result = m.solve(window)
+    assert result.status == m.PRECISION_LIMIT
+    assert 1 <= result.iterations < 50
     assert m.to_float(result.delta) < 1e-30
+
+    # x and delta are those of the last completed update
+    capped = m.solve(changed(window, cap=result.iterations))
+    assert capped.status == m.ITERATION_CAP
+    assert (capped.x, capped.delta) == (result.x, result.delta)
 
 
 def test_cap_zero_returns_zero_solution():
@@ -369,12 +375,35 @@ def test_curvature_checks():
     zero = changed(window, camera_blocks=[[m.POSITIVE_ZERO] * 21] * 2, couplings=no_coupling)
     result = m.solve(zero)
     assert (result.status, result.iterations) == (m.ZERO_CURVATURE, 0)
+    assert all(v == m.POSITIVE_ZERO for row in result.x for v in row)
 
     negative = changed(window, camera_blocks=[upper(-np.eye(6))] * 2, camera_inverses=[identity] * 2,
                        couplings=no_coupling)
     result = m.solve(negative)
     assert (result.status, result.iterations) == (m.BREAKDOWN, 0)
     assert not m.is_negative(result.delta)
+
+
+def test_zero_curvature_code_follows_iteration_count():
+    for pq in (m.POSITIVE_ZERO, m.NEGATIVE_ZERO, 0x00400000, 0x80000001):
+        assert m.check_curvature(pq, 0) == m.ZERO_CURVATURE
+        assert m.check_curvature(pq, 1) == m.PRECISION_LIMIT
+        assert m.check_curvature(pq, 700) == m.PRECISION_LIMIT
+    assert m.check_curvature(bits(-1.0), 5) == m.BREAKDOWN
+    assert m.check_curvature(m.CANONICAL_NAN, 5) == m.NOT_FINITE
+    assert m.check_curvature(bits(1.0), 5) is None
+    assert m.STATUS_NAMES[m.PRECISION_LIMIT] == "PRECISION_LIMIT"
+
+
+def test_flushed_curvature_after_first_iteration():
+    # one update leaves only r[1], just below 2^-60, so p . q of the second direction flushes
+    window = decoupled(np.diag([1.0, 2.0 ** -20, 1, 1, 1, 1]), np.eye(6), [1.0, 2.0 ** -60, 0, 0, 0, 0])
+    result = m.solve(changed(window, tol=m.POSITIVE_ZERO))
+    assert (result.status, result.iterations) == (m.PRECISION_LIMIT, 1)
+    assert result.x == m.solve(changed(window, tol=m.POSITIVE_ZERO, cap=1)).x
+    assert result.x[0][0] == bits(1.0)
+    status = m.result_beats(result)[-1][1]
+    assert field(status, 3, 0) == 6 and field(status, 31, 16) == 1
 
 
 def test_overflowing_delta_is_not_finite():

@@ -627,6 +627,14 @@ module pcg_sequencer #(
     reg [31:0] solve_cycles;
     reg        solve_counting;
 
+    // A zero p . q after at least one completed iteration ends the solve with
+    // PRECISION_LIMIT (6) in place of ZERO_CURVATURE (4). first_iteration is set with
+    // the go of iteration 0 and cleared with the go of every later one, so it tells the
+    // two apart when the stop comes. Codes 3 and 5 have bit 0 set and pass unchanged.
+    // The same form serves both stop arms, since a delta stop never carries code 4.
+    wire       precision_limit = stop_code[2] & ~stop_code[0] & ~first_iteration;
+    wire [3:0] stop_status = {stop_code[3:2], stop_code[1] | precision_limit, stop_code[0]};
+
     wire output_transfer = beat_valid & beat_ready;
 
     always @(*) begin
@@ -749,7 +757,7 @@ module pcg_sequencer #(
                 PH_WAIT_DELTA, PH_WAIT_BETA: begin
                     if (stop_valid) begin
                         phase <= PH_FINISH;
-                        status_code <= stop_code;
+                        status_code <= stop_status;
                     end else if (go_valid) begin
                         phase <= PH_DIRECTION;
                         first_iteration <= (phase == PH_WAIT_DELTA);
@@ -800,7 +808,7 @@ module pcg_sequencer #(
                 PH_WAIT_ALPHA: begin
                     if (stop_valid) begin
                         phase <= PH_FINISH;
-                        status_code <= stop_code;
+                        status_code <= stop_status;
                     end else if (go_valid) begin
                         phase <= PH_RESIDUAL;
                         camera <= 6'd0;

@@ -154,6 +154,7 @@ module khojak_pcg_tb;
             3: status_name = "NOT_FINITE";
             4: status_name = "ZERO_CURVATURE";
             5: status_name = "BREAKDOWN";
+            6: status_name = "PRECISION_LIMIT";
             default: status_name = "UNDEFINED";
         endcase
     endfunction
@@ -384,6 +385,11 @@ module khojak_pcg_tb;
                 if (res_data[3:0] !== 4'd2 && res_data[12:4] !== 9'd0)
                     fail($sformatf("status %0d of %s carries check field %03h", res_data[3:0], where_now(),
                                    res_data[12:4]));
+                if (res_data[3:0] === 4'd4 && res_data[31:16] !== 16'd0)
+                    fail($sformatf("ZERO_CURVATURE status of %s after %0d iterations", where_now(),
+                                   res_data[31:16]));
+                if (res_data[3:0] === 4'd6 && res_data[31:16] === 16'd0)
+                    fail($sformatf("PRECISION_LIMIT status of %s after zero iterations", where_now()));
             end
 
             mask = expected[255:248] == 8'h02 ? STATUS_MASK : {256{1'b1}};

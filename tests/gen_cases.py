@@ -309,7 +309,7 @@ def main():
 
     # Without the scaling, the recursive residual decays by about a decade per
     # iteration, p . q flushes to zero in iteration 44 and the solve ends with
-    # ZERO_CURVATURE. Scaling b by 2^32 keeps all 50 iterations clear of underflow.
+    # PRECISION_LIMIT. Scaling b by 2^32 keeps all 50 iterations clear of underflow.
     medium_rhs_large = scaled_rhs(medium, 2.0 ** 32)
     unit_scale = with_changes(medium, tol=0, cap=50)
 
@@ -454,8 +454,8 @@ def main():
         "negative_delta": [("BREAKDOWN", [0])],
         "zero_curvature": [("ZERO_CURVATURE", [0])],
         "negative_curvature": [("BREAKDOWN", [0])],
-        "tol_zero_unit_scale": [("ZERO_CURVATURE", [43])],
-        "tol_flushed_small": [("ZERO_CURVATURE", [35])],
+        "tol_zero_unit_scale": [("PRECISION_LIMIT", [43])],
+        "tol_flushed_small": [("PRECISION_LIMIT", [35])],
         "not_finite_data": [("NOT_FINITE", [0])] * 5,
         "not_finite_step": [("NOT_FINITE", [0]), ("NOT_FINITE", [1])],
         "x_range": [("CONVERGED", [1])] * 2,
