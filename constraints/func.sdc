@@ -1,4 +1,4 @@
-# Functional mode, 1.175 GHz
+# Functional mode, at the speed grade's period (a grade file is read first)
 
 set constraints [file dirname [info script]]
 source [file join $constraints func_clock.sdc]

@@ -1,6 +1,10 @@
-# Core clock in functional mode (ps and fF, the units of the kit's libraries)
+# Core clock in functional mode (ps and fF, the units of the kit's libraries). The period
+# is the speed grade's, from grade_1175.sdc or grade_1250.sdc, read first.
 
-create_clock -name clk -period 851 [get_ports clk]
+if {![info exists ::clock_period_ps]} {
+    error "no speed grade: read constraints/grade_1175.sdc or constraints/grade_1250.sdc first"
+}
+create_clock -name clk -period $::clock_period_ps [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

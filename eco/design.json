@@ -77,6 +77,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_1175.sdc",
       "constraints/func.sdc"
     ]
   },

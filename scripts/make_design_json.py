@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Writes design.json from rtl/files.f and the bench's run list, and eco/design.json for the
-patched copy of the sources that make builds in build/eco/tree (release 2.1)."""
+"""Writes the design files from rtl/files.f and the bench's run list: design.json for the
+1.175 GHz grade (851 ps), design_1250.json for the 1.25 GHz grade (800 ps), each with the
+grade's clock and functional SDC, and eco/design.json for a patched copy of the sources that
+make builds in build/eco/tree for a functional change (the 1.175 GHz grade's clock)."""
 
 import json
 import pathlib
@@ -27,6 +29,12 @@ RUNS = [
 ECO_TREE = "build/eco/tree"
 ECO_RUNS = [f"{run} +cases={ECO_TREE}/tests/cases" for run in RUNS]
 
+# The speed grades: clock period (ns) and the SDC file that sets it
+GRADES = {
+    "1175": (0.851, "constraints/grade_1175.sdc"),
+    "1250": (0.800, "constraints/grade_1250.sdc"),
+}
+
 MACROS = ["fakeram7_256x256", "fakeram_256x64", "fakeram7_64x256", "fakeram7_256x32"]
 
 
@@ -36,12 +44,13 @@ def rtl_files():
     return [name for name in files if name]
 
 
-def design(prefix="", runs=RUNS):
+def design(prefix="", runs=RUNS, grade="1175"):
+    period, grade_sdc = GRADES[grade]
     return {
         "top": "khojak_pcg",
         "files": [prefix + name for name in rtl_files()],
         "inc": [],
-        "clocks": [{"port": "clk", "period_ns": 0.851, "target_ns": 0.851}],
+        "clocks": [{"port": "clk", "period_ns": period, "target_ns": period}],
         "reset": {"port": "rst_n", "active": "low", "sync": True},
         "bench": {
             "top": "khojak_pcg_tb",
@@ -56,7 +65,7 @@ def design(prefix="", runs=RUNS):
         "model": prefix + "model/pcg_model.py",
         "macros": MACROS,
         "platform": "asap7",
-        "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+        "flow": {"config": "flow/config.mk", "sdc": [grade_sdc, "constraints/func.sdc"]},
         "goal": {"figure": "iteration_cycle_margin", "claimed": None},
         "lineage": {
             "kind": "own",
@@ -71,6 +80,7 @@ def design(prefix="", runs=RUNS):
 def main():
     targets = {
         ROOT / "design.json": design(),
+        ROOT / "design_1250.json": design(grade="1250"),
         ROOT / "eco" / "design.json": design(ECO_TREE + "/", ECO_RUNS),
     }
     check = len(sys.argv) > 1 and sys.argv[1] == "--check"

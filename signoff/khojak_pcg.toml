@@ -1,4 +1,4 @@
-# Sign-off configuration of the flat block khojak_pcg
+# Sign-off configuration of the flat block khojak_pcg, 1.175 GHz grade (851 ps)
 include = "signoff/khojak_pcg.limits.toml"
 design = "design.json"
 
@@ -10,7 +10,7 @@ gds = "build/khojak_pcg/final/khojak_pcg.gds"
 # Timing modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/grade_1175.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
