@@ -563,3 +563,21 @@ metal-signoff: metal-views $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory metal-measure || status=1; \
 	$(MAKE) --no-print-directory metal-views-power || status=1; \
 	exit $$status
+
+# Setup paths at SS grouped by endpoint class (scripts/timing_classes.tcl): TIMING_DESIGN a
+# DEF, TIMING_SPEF its extracted wires (else an estimate from placement), TIMING_GRADE the
+# speed grade whose period is read
+TIMING_GRADE ?= 1250
+TIMING_DESIGN ?= $(FINAL_DIR)/$(DESIGN).def
+TIMING_SPEF ?=
+TIMING_PROPAGATED ?= 1
+TIMING_DIR ?= $(STAGE_DIR)/timing
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(TIMING_DIR)
+	$(measure_env) TIMING_DESIGN=$(TIMING_DESIGN) TIMING_SPEF=$(TIMING_SPEF) TIMING_PROPAGATED=$(TIMING_PROPAGATED) \
+		TIMING_SDC="constraints/grade_$(TIMING_GRADE).sdc constraints/func.sdc" TIMING_PATHS=$(TIMING_PATHS) \
+		openroad -exit -no_init -threads $(MEASURE_THREADS) scripts/timing_classes.tcl \
+		> $(TIMING_DIR)/classes_$(TIMING_GRADE).log 2>&1 || { tail -n 20 $(TIMING_DIR)/classes_$(TIMING_GRADE).log; exit 1; }
+	sed -n '/^timing at/,$$p' $(TIMING_DIR)/classes_$(TIMING_GRADE).log | cut -c1-250
