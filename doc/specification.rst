@@ -5,8 +5,9 @@ Khojak-PCG solves the reduced camera system of one bundle-adjustment window
 with block-Jacobi preconditioned conjugate gradients (PCG) in IEEE binary32.
 The mapping accelerator carries two of these blocks and gives them windows in
 turn, so one block loads, solves and returns one window at a time. The block is
-hardened as one flat level, ``khojak_pcg``, in ASAP7 at 851 ps (1.175 GHz). Its
-only sizing parameter is the lane count ``LANES``, legal from 2 to 6.
+hardened as one flat level, ``khojak_pcg``, in ASAP7, and one layout serves two
+speed grades, 1.175 GHz (851 ps) and 1.25 GHz (800 ps). Its only sizing
+parameter is the lane count ``LANES``, legal from 2 to 6.
 
 The conjugate-gradient iteration follows the algorithm in "More FLOPS or More
 Precision? Accuracy Parameterizable Linear Equation Solvers for Model
@@ -159,9 +160,9 @@ to the cap unless a dot product underflows first. If delta' flushes to zero,
 the solve ends with ``CONVERGED``. If every product of p . q flushes, p . q is
 the same +0 that a singular system gives, and the datapath can't tell the two
 apart, so the block decides by the iteration count. After at least one
-completed update the solve ends with ``PRECISION_LIMIT`` (release 2.1). x is
-then that of the last completed update, which is as far as binary32 takes the
-solve, and the status carries that update's n and delta'. For example, a
+completed update the solve ends with ``PRECISION_LIMIT`` (from release 2.1).
+x is then that of the last completed update, which is as far as binary32 takes
+the solve, and the status carries that update's n and delta'. For example, a
 well-conditioned window at unit scale with tol = 0 loses about a decade of
 delta an iteration, so after some 40 iterations p . q underflows while delta'
 lies near 10^-38 of delta_0, and x has stopped changing long before. A zero
@@ -326,9 +327,10 @@ gather and scatter 6,144 cycles, over the 6,125 allowed at eight lanes.
 Clocking, reset, gating and scan
 --------------------------------
 
-There is one clock, ``clk``, and two modes, ``func`` at 851 ps and ``shift`` at
-10 ns. There are no asynchronous clocks and no asynchronous resets, because no
-ASAP7 scan flop has one.
+There is one clock, ``clk``, and two modes, ``func`` at the speed grade's
+period (851 ps or 800 ps, section "Speed grades") and ``shift`` at 10 ns.
+There are no asynchronous clocks and no asynchronous resets, because no ASAP7
+scan flop has one.
 
 ``rst_n`` is registered beside the load pins (the first reset stage) and then
 by one register in each unit (the second stage), so every unit leaves reset on
@@ -369,6 +371,141 @@ at both corners) and the kit's delay cells are allowed for hold repair.
 Full scan uses 16 mux-D chains of SDFH flops, swapped in after the floorplan
 and stitched by placement. The clock gates take ``scan_en`` as their test
 enable.
+
+Speed grades
+------------
+
+Release 3.0 has one layout, closed at 800 ps at SS (0.63 V, 100 C). It is
+signed off in two configurations of the one level, ``khojak_pcg`` at 851 ps
+(1.175 GHz) and ``khojak_pcg_1250`` at 800 ps (1.25 GHz). The rest of this
+specification holds at both grades. The function is the same bit for bit, and
+every bound counted in cycles stays as it is, so the faster grade only
+finishes sooner. At six lanes an iteration of 7,470 cycles takes 6.36 us at
+851 ps and 5.98 us at 800 ps.
+
+The period is set once for each grade. ``constraints/grade_1175.sdc`` sets
+851 ps and ``constraints/grade_1250.sdc`` sets 800 ps, and one of them is read
+ahead of the shared functional constraints (``func.sdc`` for sign-off,
+``views.sdc`` for the timing views). Nothing else in the constraints differs
+between the grades, and shift mode has one file for both. The layout flow
+reads the 800 ps file. Each configuration also has its own design file with
+its grade's clock (``design.json`` at 0.851 ns, ``design_1250.json`` at
+0.800 ns), so that the testbench, power and IR drop run at that grade's
+period.
+
+Margins
+~~~~~~~
+
+The uncertainty, the derates and the port budgets are fixed in ps, so the
+faster grade leaves less of each cycle for logic. The table gives the figures
+at SS. For a port, the logic left is the period less the budget and the 25 ps
+setup uncertainty, and the block's own skew at its port registers still comes
+off that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.175 GHz, 851 ps
+     - 1.25 GHz, 800 ps
+   * - setup uncertainty, 25 ps, as a share of the period
+     - 2.9%
+     - 3.1%
+   * - nominal delay of a register-to-register path that fits, after
+       uncertainty and the 5% late derate
+     - 786.7 ps
+     - 738.1 ps
+   * - load budget, 340 ps (``ld_`` inputs, ``rst_n``, ``ld_ready``, scan
+       inputs), as a share of the period
+     - 40.0%
+     - 42.5%
+   * - logic left behind the load pins
+     - 486 ps
+     - 435 ps
+   * - result budget, 425 ps (``res_ready``, ``res_`` outputs, ``scan_out``),
+       as a share of the period
+     - 49.9%
+     - 53.1%
+   * - logic left behind the result pins
+     - 401 ps
+     - 350 ps
+
+A register-to-register path fits when 1.05 times its nominal delay stays
+within the period less 25 ps. The derate takes 39.3 ps of such a path at
+851 ps and 36.9 ps at 800 ps, and the late and early derates on the unshared
+clock branches come on top at both grades alike. An internal path therefore
+loses 48.6 ps of nominal delay between the grades, and a port path 51 ps. Hold
+at FF, the 8 ps hold uncertainty and the 3 ns budgets of shift mode do not
+depend on the functional period.
+
+The port budgets count from the mean clock arrival at the port registers, and
+a new clock tree moves that point. Release 2.0 had 302.9 ps at SS and
+189.8 ps at FF. The chip balances the neighbours' registers to it, so release
+3.0 should stay within 10 ps of those figures. The integration notes give the
+arrival for both grades.
+
+scan_en in the layout flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` is static in functional mode, and sign-off holds it low there by
+case analysis. The flow leaves it free so that it gets a buffer tree and hold
+repair. Timed against the functional budget of 340 ps, that tree was release
+2.0's worst placed path (-17.1 ps at 851 ps) and would come to about -68 ps at
+800 ps, and repair would spend area on a path that no sign-off mode times.
+
+The flow therefore times ``scan_en`` for setup against the shift budget. Its
+input delay is 3,000 ps, and a multicycle setup of floor(10,000 / 800) = 12
+functional periods puts the check at 9,600 ps. The path then has
+9,600 - 3,000 = 6,600 ps, which is never looser than the 10,000 - 3,000 =
+7,000 ps that the shift mode signs off. The hold check stays at the launch
+edge (a multicycle hold of 11), so hold repair still sees every path from
+``scan_en``.
+
+Power
+~~~~~
+
+Idle power must stay at or below 15% and loading power at or below 40% of
+full-load standard-cell power at each grade, with each grade run at its own
+clock. The windows are counted in cycles of the workload run (the loading of a
+full window, its solve, and 2,000 idle cycles after it), so both grades
+measure the same work. A window fixed in ns would cover 6.4% more cycles at
+800 ps. Dynamic power scales with the clock in every window and leakage does
+not, so both ratios fall slightly at the faster clock, and the 851 ps grade is
+the one that binds. Release 2.0 measured 10.7% idle and 31.2% loading at
+851 ps (TT).
+
+Choice of grade
+~~~~~~~~~~~~~~~
+
+Timed at 800 ps, release 2.0's layout fails 292 register endpoints by up to
+39 ps. At 769 ps (1.3 GHz) it fails 784 endpoints by up to 70 ps. The first
+gap can be closed without new area, because SLVT was 13% of cells against the
+28% allowed and a swap costs no area. The second would need another pipeline
+stage.
+
+Area decides the grade. The core of 79,160 um2 allows 49,079 um2 at 62%, and
+release 2.0 uses 48,965 um2, which leaves about 114 um2. One more multiplier
+stage in the lanes needs about 56 flops a lane, 336 at six lanes. That is
+122 um2 of scan flops before routing and about 158 um2 after the routed growth
+of 1.29, which brings utilization to about 62.06%. No stage is added, and the
+speed comes from these, in this order:
+
+* threshold voltage, with swaps to SLVT within the 28% limit;
+* placement;
+* sizing, with area recovered on paths that have slack;
+* restaging of logic inside the existing stages, written in the RTL.
+
+Retiming in synthesis is not used, because equivalence matches the RTL's
+register points. The adder keeps its three stages and the reduction its
+interleave of four partial sums. A fourth adder stage would take the step
+sizes, at 38 of their 40 cycles today, past the bound, and another interleave
+would change the summation order that the reference model follows.
+
+The outline, pins, pin order and macro places stay those of release 2.0 (core
+344.52 by 229.77 um, die 348.84 by 234.09 um, 81,660 um2). Only if 62% did not
+hold on that outline would the 1.25 GHz grade take the outline that 62% gives
+on a 3:2 core, with a die of at most 86,000 um2, and be signed off on its own.
 
 Floorplan and power grid
 ------------------------
@@ -546,9 +683,9 @@ Targets
 
    * - Target
      - Measured by
-   * - 851 ps at SS (0.63 V, 100 C), hold at FF, 25 ps and 8 ps
-       uncertainty, 5% OCV, both modes
-     - the sign-off command (timing)
+   * - 851 ps (1.175 GHz) and 800 ps (1.25 GHz) at SS (0.63 V, 100 C),
+       hold at FF, 25 ps and 8 ps uncertainty, 5% OCV, both modes
+     - the sign-off command (timing), in each grade's configuration
    * - port budgets (ld 340 ps, res 425 ps, shift 3 ns)
      - the sign-off command (sdc, timing)
    * - iteration cycles, 45,000 / LANES + 500
@@ -565,8 +702,9 @@ Targets
    * - 90% of flops behind clock gates
      - project script
    * - idle at most 15% and loading at most 40% of full-load standard-cell
-       power
-     - project power script over windows of the workload run
+       power, at each grade's clock
+     - project power script over windows of the workload run, counted in
+       cycles
 
 Figures that rest on the macros' single, typical-only timing view are
 estimates, and the documents that quote them say so.
