@@ -14,7 +14,8 @@ Ports
 =============  ===  =====  =====================================================
 Port           Dir  Width  Function
 =============  ===  =====  =====================================================
-``clk``        in   1      core clock, 851 ps in function, 10 ns in scan shift
+``clk``        in   1      core clock, 851 ps (1.175 GHz grade) or 800 ps
+                           (1.25 GHz grade) in function, 10 ns in scan shift
 ``rst_n``      in   1      synchronous reset, active low
 ``ld_valid``   in   1      load stream: beat offered
 ``ld_ready``   out  1      load stream: beat accepted
@@ -30,6 +31,9 @@ Port           Dir  Width  Function
 =============  ===  =====  =====================================================
 
 All inputs are sampled and all outputs change on the rising edge of ``clk``.
+The block comes in two speed grades from one layout, which differ only in the
+functional clock period. Ports, packets, handshake and every count of cycles in
+this document are the same at both.
 ``scan_en`` must be low in functional operation. Before the scan chains are
 stitched, ``scan_out`` is tied low.
 
@@ -239,7 +243,7 @@ Code  Name                 Meaning
 4     ``ZERO_CURVATURE``   p . q was zero in the first iteration
 5     ``BREAKDOWN``        a delta or p . q was below zero
 6     ``PRECISION_LIMIT``  p . q was zero after at least one completed
-                           iteration (release 2.1)
+                           iteration (from release 2.1)
 ====  ===================  ====================================================
 
 The order of the tests and what the solution holds when each one ends the
