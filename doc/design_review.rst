@@ -241,3 +241,87 @@ named for it exists and passes. The last column says where that stands.
      - Case ``uneven_full`` in the workload run, which reports the longer of
        its two windows as ``FIGURE iteration_cycles``.
      - closed: 7,470 cycles against 8,000 at LANES 6
+
+A reading of the 1.25 GHz plan, which closes one layout at 800 ps and signs it
+off at both grades, found the cases G1 to G5 below. The specification, section
+"Speed grades", carries the fixes that concern the design. The cases stay open
+until the runs named for them have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - One more multiplier stage in each lane, about 56 flops a lane and 336
+       at six lanes. That is 122 um2 of scan flops, or about 158 um2 after the
+       routed growth of 1.29. The kept core of 79,160 um2 allows 49,079 um2 at
+       62%, release 2.0 already uses 48,965 um2, and utilization would reach
+       about 62.06%.
+     - high
+     - No stage is added. Speed comes from threshold voltage, placement,
+       sizing with area recovered on paths that have slack, and restaging
+       inside the existing stages. A trial at 800 ps through the clock tree
+       on the kept outline decides. If it does not fit, the 1.25 GHz grade
+       takes the outline that 62% gives (a die of at most 86,000 um2) and is
+       signed off on its own.
+     - Utilization and placed slack of the trial (run record "Speed grade
+       trial"). The floorplan check at 62% and the comparison of the
+       abstract with release 2.0's, on the final layout.
+     - open
+   * - G2
+     - The plan changes an RTL that the sign-off locks, and its function
+       lacks release 2.1's change, which lived only in that release's patch.
+       A layout from ``rtl/`` ends ``tol_zero_unit_scale`` with code 4 after
+       43 iterations, and release 2.1's bench fails it. Retiming in synthesis
+       would remove the register points that equivalence matches.
+     - high
+     - The RTL leaves the lock and release 2.1's bench enters it. Release
+       2.1's change is folded into the RTL, the model and the cases before
+       anything else. Restaging is written in the RTL.
+     - The lock check and the locked bench on the folded RTL. Equivalence of
+       the final netlist with the RTL.
+     - open
+   * - G3
+     - One layout at 800 ps replaces release 2.0's at the head. The head's
+       flow rebuilt release 2.0 and compared its final DEF by SHA-256 before
+       release 2.1's metal-only steps, which CI ran, so both releases would
+       break. The new clock tree also moves the mean clock arrival at the port
+       registers, to which the chip balances the neighbours.
+     - high
+     - Releases 2.0 and 2.1 are built from their own commits. The metal-only
+       steps leave the head's CI, and the scripts that map a change onto the
+       spares stay. The mean arrival should stay within 10 ps of release
+       2.0's, and the integration notes give it for both grades.
+     - ``make signoff`` on the head builds release 3.0. The commands in the
+       README, section "Releases", rebuild 2.0 and 2.1. The insertion script
+       reports the mean arrival.
+     - open
+   * - G4
+     - The flow times ``scan_en`` at the functional clock. Its tree had
+       -17.1 ps of placed slack at 851 ps and would have about -68 ps at
+       800 ps, against a placement aim of -40 ps. Repair would spend scarce
+       area on a path that no sign-off mode times.
+     - medium
+     - The flow times ``scan_en`` for setup against the shift budget, and its
+       constraints say why. Hold repair still sees it.
+     - Placed slack within 40 ps at 800 ps, with ``scan_en`` no longer the
+       worst path. The shift-mode sign-off of ``scan_en``.
+     - open
+   * - G5
+     - The 1.25 GHz configuration's bench, power and IR drop run at 851 ps,
+       because the design file gives ``clk`` 0.851 ns. The power check takes
+       the workload only at the constraints' period within 1%, so at 800 ps,
+       6.4% away, power and IR fail. Power windows given in ns would also
+       cover other cycles.
+     - medium
+     - Each configuration has its own design file with its grade's clock.
+       Power of the three load cases is delivered for each grade.
+     - The power and IR checks of both configurations. The power script's
+       three windows at each grade.
+     - open
