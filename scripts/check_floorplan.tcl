@@ -581,7 +581,8 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^INV} $master]} {
+        # Repair also uses the clock inverters (CKINVDC) as data inverters
+        if {[regexp {^(INV|CKINV)} $master]} {
             incr inversions
         } elseif {![regexp {^(BUF|HB)} $master]} {
             return [list $inst [[$driver getMTerm] getName] $inversions]
