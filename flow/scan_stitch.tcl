@@ -44,8 +44,38 @@ foreach iterm [$reset_net getITerms] {
     }
 }
 
+# Chain ends. Functional mode times each scan_out at the result budget, and the scan pins
+# sit together in the middle of the south edge, up to 200 um from a strip's south end. Each
+# chain therefore ends on the free flop nearest its scan_out pin, so that the long wire lies
+# on the chain's own shift path, which has the whole period.
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin [$block findBTerm "scan_out\[$chain\]"]
+    if {$pin eq "NULL"} {
+        error "scan stitch: scan_out\[$chain\] is missing"
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest -1
+    set shortest {}
+    set index 0
+    foreach flop $flops {
+        lassign $flop inst x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {($shortest eq "" || $distance < $shortest) && [$inst getName] ni $first_reset_stage} {
+            set nearest $index
+            set shortest $distance
+        }
+        incr index
+    }
+    lappend ends [lindex $flops $nearest 0]
+    set flops [lreplace $flops $nearest $nearest]
+}
+
 # Chain order
 set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -67,9 +97,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    if {[[lindex $order end] getName] in $first_reset_stage} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-    }
+    lappend order [lindex $ends $chain]
     lappend chains $order
 }
 
@@ -206,5 +234,5 @@ foreach inst [$block getInsts] {
 }
 
 set lengths [lmap order $chains {llength $order}]
-puts "Scan stitch: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to\
+puts "Scan stitch: [tcl::mathop::+ {*}$lengths] flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to\
     [tcl::mathfunc::max {*}$lengths], $removed tie and buffer cells taken off scan_out"
