@@ -250,12 +250,12 @@ include tools/equivalence.mk
 # the RTL, the model, the bench and the cases is a patch in eco/ (ECO_PATCH), applied to a
 # copy in $(ECO_TREE), with the registers whose next state it changes (ECO_REGISTERS) and
 # its own sign-off configuration (ECO_CONFIG). Release 1.1 was built this way from
-# release 1.0 (see the README). The patch named here is release 2.1's, which is built as a
-# metal-only change on spare gates (the metal-* targets further down); a change that needs
-# new cells would name its registers and use the eco-* targets.
+# release 1.0 (see the README). No change is pending, so ECO_PATCH is empty and the eco-*
+# targets stop until a patch is named. A metal-only change on spare gates (the metal-*
+# targets further down) takes its patched copy and its synthesis from here too.
 include tools/eco.mk
 
-ECO_PATCH ?= eco/precision_limit.patch
+ECO_PATCH ?=
 ECO_REGISTERS ?= eco/changed_registers.txt
 ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
 ECO_TITLE ?= cells added by the functional ECO
@@ -336,13 +336,12 @@ eco-equivalence: $(ECO_FINAL_DIR)/$(DESIGN).v
 	$(call equivalence_eco,final,$<,layout)
 
 # The same check has to fail on the start's netlist, which lacks the change, at a point where
-# the change shows (ECO_STALE_OUTPUTS, a regular expression over outputs and register bits).
-# For release 2.1 the search ends with no answer and leaves one point undecided, bit 1 of
-# status_code, since only a long solve shows the change at res_data[1]. Budgets of 180 s
-# and 540 s gave the same answer.
-ECO_STALE_OUTPUTS ?= res_data\[1\]|u_sequencer\.status_code\[1\]
+# the change shows. The change names those points in ECO_STALE_OUTPUTS, a regular expression
+# over outputs and register bits. A change that only a long solve shows at the outputs may
+# leave the search without an answer; release 2.1 got the same answer with 180 s and 540 s.
+ECO_STALE_OUTPUTS ?=
 ECO_STALE_WALL_S ?= 240
-eco-equivalence-stale: $(FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_NETLIST)
+eco-equivalence-stale: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v
 	$(call equivalence_eco_stale)
 
 # The project's measurements, on the ECO layout with the extracted wires of its views. The
@@ -391,17 +390,19 @@ eco-signoff: $(ECO_VIEWS_DIR)/done
 	$(MAKE) --no-print-directory eco-views-power || status=1; \
 	exit $$status
 
-# Metal-only change on release 2.0's masks (release 2.1). The start is release 2.0's final
-# layout rebuilt from the checkout, and it must be exactly the one released. Spare gates are
-# connected from a mapping in eco/ (flow/spare_mapping.tcl), only the nets whose pins change
-# are routed again, on METAL_ECO_LAYERS, and every other wire and layer is held. The patched
-# sources and their synthesis come from the ECO targets above.
-METAL_ECO_MAPPING ?= eco/precision_limit.spares
-METAL_ECO_START_SHA256 = 89d99e1852860d768363a4e3b9e5d74e7713c080189c5d3e0c1f0eeac317e8ff
+# Metal-only change on the final layout's masks. The start is the final layout rebuilt from
+# the checkout, and it must be exactly the one released, which the change names by its
+# SHA-256. Spare gates are connected from a mapping in eco/ (flow/spare_mapping.tcl), only
+# the nets whose pins change are routed again, on METAL_ECO_LAYERS, and every other wire
+# and layer is held. The patched sources and their synthesis come from the ECO targets
+# above. No metal-only change is pending: the next one names its mapping, its start and its
+# sign-off configuration.
+METAL_ECO_MAPPING ?=
+METAL_ECO_START_SHA256 ?=
+METAL_ECO_CONFIG ?=
 METAL_ECO_LAYERS ?= M2 M3
 METAL_ECO_ROUTE_ITERATIONS ?= 64
-METAL_ECO_CONFIG ?= signoff/$(DESIGN)_metal.toml
-METAL_ECO_TITLE ?= spare gates used by release 2.1
+METAL_ECO_TITLE ?= spare gates used by the metal-only change
 METAL_STAGE_DIR = $(BUILD_DIR)/$(DESIGN)_metal
 METAL_LAYOUT_DIR = $(METAL_STAGE_DIR)/layout
 METAL_FINAL_DIR = $(METAL_STAGE_DIR)/final
@@ -410,6 +411,25 @@ METAL_VIEWS_DIR = $(METAL_STAGE_DIR)/views
 .PHONY: metal-start metal-layout metal-final metal-gds metal-views metal-check-views metal-check-floorplan \
 	metal-equivalence metal-equivalence-stale metal-compare-abstract metal-changed-paths metal-check-floorplan-fails metal-measure metal-views-power metal-mapping-fails \
 	metal-pictures metal-signoff
+
+# The change's targets stop before make looks at the start when a setting is missing, since
+# the start alone takes an hour to build. The two checks on bad inputs need none of them.
+METAL_ECO_GOALS = metal-start metal-layout metal-final metal-gds metal-views metal-check-views \
+	metal-check-floorplan metal-equivalence metal-equivalence-stale metal-compare-abstract \
+	metal-changed-paths metal-measure metal-views-power metal-pictures metal-signoff
+ifneq ($(filter $(METAL_ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(strip $(METAL_ECO_MAPPING)),)
+$(error No metal-only change is pending: name its mapping with METAL_ECO_MAPPING=eco/NAME.spares)
+endif
+ifeq ($(strip $(METAL_ECO_START_SHA256)),)
+$(error The metal-only change names no start: give the released final DEF's SHA-256 as METAL_ECO_START_SHA256)
+endif
+endif
+ifneq ($(filter metal-signoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(METAL_ECO_CONFIG)),)
+$(error The metal-only change names no sign-off configuration: name it with METAL_ECO_CONFIG=signoff/NAME.toml)
+endif
+endif
 
 metal-start: $(FINAL_DIR)/$(DESIGN).def
 	$(call check_metal_start,$<)
@@ -420,8 +440,8 @@ metal-views: $(METAL_VIEWS_DIR)/done $(METAL_VIEWS_DIR)/$(DESIGN)_spares.tsv
 
 define check_metal_start
 	@echo "$(METAL_ECO_START_SHA256)  $(1)" | sha256sum --check --quiet \
-		|| { echo "metal ECO: $(1) is not release 2.0's final layout (SHA-256 $(METAL_ECO_START_SHA256))"; exit 1; }
-	@echo "metal ECO: the start is release 2.0's final layout (SHA-256 $(METAL_ECO_START_SHA256))"
+		|| { echo "metal ECO: $(1) is not the released start (SHA-256 $(METAL_ECO_START_SHA256))"; exit 1; }
+	@echo "metal ECO: the start is the released final layout (SHA-256 $(METAL_ECO_START_SHA256))"
 endef
 
 METAL_LAYOUT_INPUTS = $(FINAL_DIR)/$(DESIGN).def $(METAL_ECO_MAPPING) flow/metal_eco.tcl flow/spare_mapping.tcl \
@@ -463,7 +483,7 @@ metal-equivalence: $(METAL_FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_NETLIST)
 
 metal-equivalence-stale: eco-equivalence-stale
 
-# Worst setup slack at SS and hold slack at FF through each changed net, on release 2.0's
+# Worst setup slack at SS and hold slack at FF through each changed net, on the start's
 # views and on the change's (the tie net carries no path and is left out)
 METAL_PATHS_DIR = $(METAL_STAGE_DIR)/changed_paths
 metal-changed-paths: $(METAL_VIEWS_DIR)/done $(VIEWS_DIR)/done $(METAL_LAYOUT_DIR)/nets.txt scripts/changed_paths.tcl
@@ -486,30 +506,42 @@ metal-changed-paths: $(METAL_VIEWS_DIR)/done $(VIEWS_DIR)/done $(METAL_LAYOUT_DI
 	done
 	python3 scripts/changed_paths_table.py $(METAL_PATHS_DIR)
 
-# The chip keeps release 2.0's abstract: outline, pins and macro places of the views
+# The chip keeps the start's abstract: outline, pins and macro places of the views
 metal-compare-abstract: $(METAL_VIEWS_DIR)/done $(VIEWS_DIR)/done
 	python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(METAL_VIEWS_DIR)/$(DESIGN).lef \
 		$(FINAL_DIR)/$(DESIGN).def $(METAL_FINAL_DIR)/$(DESIGN).def
 
-# The mapping script has to stop on a bad mapping before it edits anything: a spare that
-# the change already uses (the same mapping on the changed layout) and a gate whose function
-# doesn't match its spare
-metal-mapping-fails: $(METAL_FINAL_DIR)/$(DESIGN).def
-	$(call check_mapping_fails,$(METAL_FINAL_DIR)/$(DESIGN).def,$(METAL_ECO_MAPPING),already used)
-	sed -e 's/^\(spare_[a-z0-9]*_nor2_0 *\)nor2/\1nand2/' $(METAL_ECO_MAPPING) > $(METAL_STAGE_DIR)/function.spares
-	$(call check_mapping_fails,$(FINAL_DIR)/$(DESIGN).def,$(METAL_STAGE_DIR)/function.spares,not a nand2)
+# The mapping script has to stop on a bad mapping before its first edit. The made-up
+# mappings in tests/checks/spares are filled in with the first spare cluster of the layout:
+# a NOR2 mapped as a NAND2, a NAND2 mapped twice, and a gate that the cluster lacks.
+SPARE_TEST_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+MAPPING_TEST_DIR = $(METAL_STAGE_DIR)/mapping_fails
+MAPPING_TESTS = $(wildcard tests/checks/spares/*.spares)
+metal-mapping-fails: $(SPARE_TEST_DEF) $(MAPPING_TESTS)
+	rm -rf $(MAPPING_TEST_DIR)
+	mkdir -p $(MAPPING_TEST_DIR)
+	cluster=$$(grep -m 1 -E '^ *- spare_[a-z0-9]+_nor2_0 ' $< | sed -E 's/^ *- spare_([a-z0-9]+)_nor2_0 .*/\1/'); \
+	[ -n "$$cluster" ] || { echo "metal ECO: no spare NOR2 in $<"; exit 1; }; \
+	echo "metal ECO: bad mappings on cluster $$cluster of $<"; \
+	for mapping in $(notdir $(MAPPING_TESTS)); do \
+		sed -e "s/CLUSTER/$$cluster/g" tests/checks/spares/$$mapping > $(MAPPING_TEST_DIR)/$$mapping; \
+	done
+	$(call check_mapping_fails,$<,$(MAPPING_TEST_DIR)/function.spares,is a [^ ]+ \(nor2\). not a nand2)
+	$(call check_mapping_fails,$<,$(MAPPING_TEST_DIR)/twice.spares,mapped twice)
+	$(call check_mapping_fails,$<,$(MAPPING_TEST_DIR)/missing.spares,is not a spare gate of the layout)
 
-# The floorplan check has to fail on the changed layout with a used spare gate partly
-# connected: one input put back on its cluster's tie
+# The floorplan check has to fail on a layout with a spare gate partly connected. On a
+# changed layout one input of a used gate goes back on its cluster's tie, and on a layout
+# with no used gate one input of a free NAND2 goes to a net of its own.
 METAL_BAD_DEF_DIR = $(METAL_STAGE_DIR)/partly_connected
-metal-check-floorplan-fails: $(METAL_FINAL_DIR)/$(DESIGN).def scripts/partly_connect_spare.tcl
+metal-check-floorplan-fails: $(SPARE_TEST_DEF) scripts/partly_connect_spare.tcl
 	rm -rf $(METAL_BAD_DEF_DIR)
 	mkdir -p $(METAL_BAD_DEF_DIR)
 	TECH_LEF="$(call orfs_setting,TECH_LEF)" SC_LEF="$(call orfs_setting,SC_LEF)" \
 	ADDITIONAL_LEFS="$(call orfs_setting,ADDITIONAL_LEFS)" IN_DEF=$< OUT_DEF=$(METAL_BAD_DEF_DIR)/$(DESIGN).def \
 		openroad -exit -no_init -no_splash scripts/partly_connect_spare.tcl > $(METAL_BAD_DEF_DIR)/edit.log 2>&1 \
 		|| { tail -n 20 $(METAL_BAD_DEF_DIR)/edit.log; exit 1; }
-	grep '^Tied ' $(METAL_BAD_DEF_DIR)/edit.log
+	grep -E '^(Tied|Moved) ' $(METAL_BAD_DEF_DIR)/edit.log
 	status=0; $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(METAL_BAD_DEF_DIR)/$(DESIGN).def \
 		> $(METAL_BAD_DEF_DIR)/check.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL) spares' $(METAL_BAD_DEF_DIR)/check.log | cut -c1-300; \
@@ -517,7 +549,7 @@ metal-check-floorplan-fails: $(METAL_FINAL_DIR)/$(DESIGN).def scripts/partly_con
 	grep -q '^FAIL spares: .* is partly connected' $(METAL_BAD_DEF_DIR)/check.log \
 		|| { echo "the spares item did not fail on the partly connected gate"; exit 1; }; \
 	[ "$$(grep -c '^FAIL ' $(METAL_BAD_DEF_DIR)/check.log)" -eq 1 ] || { echo "items other than spares failed"; exit 1; }; \
-	echo "the floorplan check fails on the changed layout with a partly connected spare gate, at its spares item"
+	echo "the floorplan check fails on $< with a partly connected spare gate, at its spares item"
 
 # The project's measurements on the changed layout, with the extracted wires of its views
 METAL_MEASURE_DIR = $(if $(MEASURE_INSIDE),$(or $(TMPDIR),/tmp)/$(DESIGN)-metal-measure,$(METAL_STAGE_DIR)/measure)
@@ -544,14 +576,14 @@ metal-pictures: $(METAL_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
 	$(LAYOUT_PICTURE) metal $(METAL_FINAL_DIR)/$(DESIGN).def runs/metal_eco.png --start $(FINAL_DIR)/$(DESIGN).def \
 		--title "$(METAL_ECO_TITLE)"
 
-# Release 2.1's whole sign-off from the checkout: release 2.0 rebuilt and checked, the change
-# to its views, the sign-off command on the change's configuration, and the project's own
+# The change's whole sign-off from the checkout: the start rebuilt and checked, the change to
+# its views, the sign-off command on the change's configuration, and the project's own
 # checks on the changed layout. Every step runs, and the target fails if any of them failed.
 metal-signoff: metal-views $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(METAL_ECO_CONFIG) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/metal || status=1; \
 	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory metal-check-floorplan-fails || status=1; \
+	$(MAKE) --no-print-directory metal-check-floorplan-fails SPARE_TEST_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def || status=1; \
 	$(MAKE) --no-print-directory metal-mapping-fails || status=1; \
 	bash tools/scan_shift.sh $(METAL_FINAL_DIR)/$(DESIGN).v $(METAL_FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-metal-scan-shift || status=1; \
 	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-metal-four-state $(ECO_TREE)/rtl || status=1; \

@@ -86,12 +86,6 @@ collect
 # Sign-off on the RTL: lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"
 
-# Release 2.1: the patched copy of the sources, its model, and the sign-off's lock, design
-# and bench on it
-step eco-tree make eco-tree
-step eco-model python3 -m pytest -q "$build/eco/tree/model"
-step signoff-metal-function signoff run signoff/khojak_pcg_metal.toml --only lock,design,bench -j 8 --out "$build/signoff/metal-function"
-
 # The project's own flow checks and the judge of the ECO's negative equivalence test, on
 # made-up reports
 step flow-checks bash tests/checks/run.sh
@@ -116,6 +110,8 @@ step eco-slack python3 scripts/check_stage_slack.py eco "$stages/eco/logs/asap7/
 step final-slack python3 scripts/check_stage_slack.py final "$stages/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
 step floorplan-final make check-floorplan CHECK_DEF="$stages/final/khojak_pcg.def"
 step floorplan-fails make check-floorplan-fails
+step mapping-fails make metal-mapping-fails
+step partly-connected make metal-check-floorplan-fails
 step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/final/khojak_pcg.scan" "$outside/scan"
 step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
@@ -127,29 +123,6 @@ background check-views make check-views
 background clock-gating make measure-gating MEASURE_DIR="$outside/measure"
 background slvt-share make measure-vt MEASURE_DIR="$outside/measure"
 background insertion make measure-insertion MEASURE_DIR="$outside/measure"
-collect
-
-# Release 2.1 as a metal-only change on that final layout: the start checked against release
-# 2.0's, the spare gates connected and the changed nets routed, the final report and the GDS;
-# then the router's result, slack, the frozen figures against their goals, equivalence with
-# the patched RTL and its negative test, the floorplan check with the used spares and on a
-# partly connected spare gate, scan shift, and the mapping script on two bad mappings. The
-# change's views, their read-back, the abstract comparison, the changed paths and power run
-# only in make metal-signoff, to keep CI within its time.
-step metal-layout make metal-gds
-step eco-synth make eco-synth
-metal=$build/khojak_pcg_metal
-step metal-route-drc python3 scripts/check_route_drc.py "$metal/layout/logs/metal_eco.log" "$metal/layout/route_drc.rpt" signoff/pending
-step metal-final-slack python3 scripts/check_stage_slack.py final "$metal/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
-# Each make below checks the stages' inputs, so the makes run one after another beside the
-# two steps that build nothing
-background metal-frozen signoff run signoff/khojak_pcg_metal.toml --only bench,placement,frozen,goals -j 8 --out "$build/signoff/metal-frozen"
-background metal-scan-shift bash tools/scan_shift.sh "$metal/final/khojak_pcg.v" "$metal/final/khojak_pcg.scan" "$outside/metal_scan"
-step metal-equivalence make metal-equivalence
-step metal-stale make metal-equivalence-stale
-step metal-floorplan make metal-check-floorplan
-step metal-floorplan-fails make metal-check-floorplan-fails
-step metal-mapping-fails make metal-mapping-fails
 collect
 
 echo "tests: $passed passed, $failed failed"

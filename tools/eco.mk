@@ -124,20 +124,19 @@ define equivalence_metal
 endef
 
 # A bad mapping: the mapping session on the DEF in $(1) with the mapping $(2) must stop with
-# an error that says $(3), before routing
+# an error that matches $(3) before its first edit. Its log goes beside the mapping.
 define check_mapping_fails
-	@mkdir -p $(METAL_STAGE_DIR)/mapping_fails
-	@status=0; \
+	@job=$(basename $(2)); rm -rf $$job; mkdir -p $$job; status=0; \
 	METAL_ECO_LEFS="$(METAL_ECO_LEFS)" METAL_ECO_START=$(1) METAL_ECO_MAPPING=$(2) \
-	SPARE_CLUSTER="$(call orfs_setting,SPARE_CLUSTER)" METAL_ECO_NETS=$(METAL_STAGE_DIR)/mapping_fails/nets.txt \
+	SPARE_CLUSTER="$(call orfs_setting,SPARE_CLUSTER)" METAL_ECO_NETS=$$job/nets.txt \
 	METAL_ECO_LAYERS="$(METAL_ECO_LAYERS)" METAL_ECO_ROUTE_ITERATIONS=1 \
-	METAL_ECO_ROUTED=$(METAL_STAGE_DIR)/mapping_fails/routed.def METAL_ECO_DRC=$(METAL_STAGE_DIR)/mapping_fails/drc.rpt \
-		$(LAYPNR) -exit -no_init flow/metal_eco.tcl > $(METAL_STAGE_DIR)/mapping_fails/log 2>&1 || status=$$?; \
+	METAL_ECO_ROUTED=$$job/routed.def METAL_ECO_DRC=$$job/drc.rpt \
+		$(LAYPNR) -exit -no_init -threads 1 flow/metal_eco.tcl > $$job/log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "metal ECO: the mapping $(2) on $(1) was taken"; exit 1; fi; \
-	grep -E '^(Error|\[ERROR).*spare mapping.*$(3)|spare mapping.*$(3)' $(METAL_STAGE_DIR)/mapping_fails/log | head -1 \
-		|| { echo "metal ECO: the mapping $(2) on $(1) stopped, but not because it says '$(3)':"; \
-		     tail -n 5 $(METAL_STAGE_DIR)/mapping_fails/log; exit 1; }; \
-	[ ! -e $(METAL_STAGE_DIR)/mapping_fails/routed.def ] \
-		|| { echo "metal ECO: the bad mapping went on to routing"; exit 1; }; \
-	echo "metal ECO: the mapping $(2) on $(1) was refused ($(3))"
+	grep -E 'spare mapping.*$(3)' $$job/log | head -1 \
+		|| { echo "metal ECO: the mapping $(2) on $(1) stopped, but not with '$(3)':"; \
+		     tail -n 5 $$job/log; exit 1; }; \
+	if grep -q '^spare mapping: .* as ' $$job/log || [ -e $$job/nets.txt ]; then \
+		echo "metal ECO: the mapping session edited the layout before it stopped"; exit 1; fi; \
+	echo "metal ECO: the mapping $(2) on $(1) was refused"
 endef
