@@ -33,6 +33,9 @@ export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/area_recovery.tcl
+# Share of the paths with slack that area recovery works on (flow/area_recovery.tcl)
+export AREA_RECOVERY = 100
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Timing ECO on the routed design (flow/eco.tcl)
