@@ -103,8 +103,8 @@ define run_gds
 endef
 
 # Hand-off views of the final layout in $(1), one session a corner and mode
-# (flow/views.tcl): the functional session writes every view, the scan-shift one only its
-# hand-off SDC. Each SDC is then read alone into a fresh OpenSTA session on the final
+# (flow/views.tcl): the 1.25 GHz functional session writes every view, the 1.175 GHz and
+# scan-shift ones only their hand-off SDC. Each SDC is then read alone into a fresh OpenSTA session on the final
 # netlist, where any warning after the libraries (a name that matches nothing, say) fails
 # the views.
 define write_views
@@ -114,17 +114,16 @@ define write_views
 	for corner in slow fast; do \
 		libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
 		[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
-		for mode in func shift; do \
-			constraints=constraints/views.sdc; \
+		for mode in 1250 1175 shift; do \
+			constraints="constraints/grade_$$mode.sdc constraints/views.sdc"; \
 			[ $$mode = shift ] && constraints=constraints/handoff/shift.sdc; \
 			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_LIB_FILES="$$libraries" \
-			VIEW_ODB=$(1)/$(DESIGN).odb VIEW_SDC=$$constraints \
+			VIEW_ODB=$(1)/$(DESIGN).odb VIEW_SDC="$$constraints" \
 			SET_RC_TCL="$(call orfs_setting,SET_RC_TCL)" RCX_RULES="$(call orfs_setting,RCX_RULES)" \
 			$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(@D)/logs/views_$${mode}_$$corner.log 2>&1 \
 			|| { tail -n 20 $(@D)/logs/views_$${mode}_$$corner.log; exit 1; }; \
 			grep -E '^(worst slack|hand-off SDC)' $(@D)/logs/views_$${mode}_$$corner.log | sed "s/^/$$corner $$mode: /"; \
-			sdc=$(DESIGN)_$$corner.sdc; \
-			[ $$mode = shift ] && sdc=$(DESIGN)_shift_$$corner.sdc; \
+			sdc=$(DESIGN)_$${mode}_$$corner.sdc; \
 			CHECK_STEP=sdc CHECK_SDC=$$sdc VIEWS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" \
 			sta -no_init -no_splash -exit scripts/check_views.tcl > $(@D)/logs/sdc_$${mode}_$$corner.log 2>&1 \
 			|| { tail -n 20 $(@D)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
