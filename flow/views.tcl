@@ -6,9 +6,14 @@
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 
-# The scan-shift session writes only its hand-off SDC, on the SPEF of the functional one
-set shift [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"}]
-set sdc_name [expr {$shift ? "khojak_pcg_shift_$corner.sdc" : "khojak_pcg_$corner.sdc"}]
+# VIEW_MODE is a speed grade (1250 or 1175) or shift. The 1.25 GHz session writes every view;
+# the others write only their hand-off SDC, on its SPEF.
+set mode $::env(VIEW_MODE)
+if {$mode ni {1250 1175 shift}} {
+    error "views: VIEW_MODE is $mode, not 1250, 1175 or shift"
+}
+set writer [expr {$mode eq "1250"}]
+set sdc_name "khojak_pcg_${mode}_$corner.sdc"
 
 foreach library $::env(VIEW_LIB_FILES) {
     read_liberty $library
@@ -18,7 +23,7 @@ source $::env(SET_RC_TCL)
 
 # Parasitics. The extraction reaches the timer only through the SPEF, so the model is timed
 # on exactly the wires that are delivered.
-if {!$shift} {
+if {$writer} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/khojak_pcg_$corner.spef
 }
@@ -26,17 +31,22 @@ read_spef $out/khojak_pcg_$corner.spef
 
 # The port budgets count from the mean clock arrival, which the constraints measure on
 # the built tree, so they are read again once the clocks are propagated.
-read_sdc $::env(VIEW_SDC)
+proc read_constraints {} {
+    foreach sdc $::env(VIEW_SDC) {
+        read_sdc $sdc
+    }
+}
+read_constraints
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing model
-if {!$shift} {
+if {$writer} {
     write_timing_model -library_name khojak_pcg_$corner $out/khojak_pcg_$corner.lib
 }
 
@@ -86,7 +96,7 @@ puts "hand-off SDC: $converted port delays written relative to the clk port in $
 
 # Abstract: every routing layer of the block is closed up to M7, the M8 straps stand as
 # obstructions, and the M9 straps are the supply pins, left open for the grid above.
-if {$corner eq "slow" && !$shift} {
+if {$corner eq "slow" && $writer} {
     write_abstract_lef -bloat_occupied_layers $out/khojak_pcg.lef.full
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -262,7 +262,7 @@ set views [setting VIEWS_DIR]
 switch $step {
     sdc {
         # The hand-off SDC alone on the final netlist
-        set name khojak_pcg_[setting VIEW_CORNER].sdc
+        set name khojak_pcg_1250_[setting VIEW_CORNER].sdc
         if {[info exists ::env(CHECK_SDC)]} {
             set name $::env(CHECK_SDC)
         }
@@ -291,7 +291,7 @@ switch $step {
         write_top $master $top
         read_verilog $top
         link_design views_top
-        read_sdc [readable $views/khojak_pcg_$corner.sdc]
+        read_sdc [readable $views/khojak_pcg_1250_$corner.sdc]
         write_port_table [setting CHECK_TABLE]
         if {$faults} {
             error "the abstract has $faults faults"
@@ -311,7 +311,7 @@ switch $step {
         read_verilog [readable $views/khojak_pcg.v]
         link_design khojak_pcg
         read_spef [readable $views/khojak_pcg_$corner.spef]
-        read_sdc [readable $views/khojak_pcg_$corner.sdc]
+        read_sdc [readable $views/khojak_pcg_1250_$corner.sdc]
         write_port_table [setting CHECK_TABLE]
     }
     compare {
