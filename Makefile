@@ -57,7 +57,7 @@ PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).odb flow/config.mk tools/flow.mk flow/
 LATE_SETTINGS = flow/config.mk flow/stages.mk tools/flow.mk
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).odb $(CONSTRAINTS) $(LATE_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/global_route.tcl
-ROUTE_INPUTS = $(GLOBAL_ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS)
+ROUTE_INPUTS = $(GLOBAL_ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/area_recovery.tcl
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/eco.tcl tools/routed_repair.tcl
 FINAL_INPUTS = $(ECO_DIR)/$(DESIGN).odb $(LATE_SETTINGS) flow/final.tcl
 
@@ -121,7 +121,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
 $(VIEWS_DIR)/done: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
-		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+		constraints/views.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(run_views)
 
 # The spare table of the final layout, a view of its own: a metal-only change starts from it
@@ -135,6 +135,15 @@ CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 .PHONY: check-views
 check-views: $(VIEWS_DIR)/done scripts/check_views_gds.py
 	$(call check_views,$(CHECK_VIEWS_DIR),$(STAGE_DIR)/check_views)
+
+# The chip keeps release 2.0's abstract: the outline and pins of the LEF view and the macro
+# places of the final layout, against the reference file of release 2.0
+ABSTRACT_REFERENCE = runs/release_2_0_abstract.json
+
+.PHONY: compare-abstract
+compare-abstract: $(VIEWS_DIR)/done
+	python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef \
+		$(FINAL_DIR)/$(DESIGN).def
 
 # Floorplan and scan targets, on the placed design unless CHECK_DEF names another layout
 CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN).def
@@ -225,18 +234,22 @@ views-power: $(MEASURE_DIR)/power/power_full.json
 	cat $(POWER_VIEWS_DIR)/conditions.txt
 
 # The whole sign-off from the checkout: the flow to the GDS and the views, the sign-off
-# command, and the project's own checks of what it leaves out. Every step runs, and the
+# command on both speed grades' configurations (one after the other, since each takes most
+# of the machine), and the project's own checks of what it leaves out. Every step runs, and the
 # target fails if any of them failed.
 .PHONY: signoff
 signoff: views
 	@status=0; \
+	signoff run signoff/khojak_pcg_1250.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full_1250 || status=1; \
 	signoff run signoff/khojak_pcg.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-fails || status=1; \
 	bash tools/scan_shift.sh $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).scan $${TMPDIR:-/tmp}/khojak-scan-shift || status=1; \
 	bash tools/four_state.sh $${TMPDIR:-/tmp}/khojak-four-state || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	$(MAKE) --no-print-directory equivalence-mutant || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory compare-abstract || status=1; \
 	$(MAKE) --no-print-directory -k measure || status=1; \
 	$(MAKE) --no-print-directory views-power || status=1; \
 	exit $$status
@@ -323,7 +336,7 @@ $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).def
 	$(run_eco_gds)
 
 $(ECO_VIEWS_DIR)/done: $(ECO_FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
-		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+		constraints/views.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(run_eco_views)
 
 eco-check-views: $(ECO_VIEWS_DIR)/done scripts/check_views_gds.py
@@ -466,7 +479,7 @@ $(METAL_FINAL_DIR)/$(DESIGN).gds: $(METAL_FINAL_DIR)/$(DESIGN).def
 	$(run_metal_gds)
 
 $(METAL_VIEWS_DIR)/done: $(METAL_FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
-		constraints/views.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+		constraints/views.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(call write_views,$(METAL_FINAL_DIR))
 
 $(METAL_VIEWS_DIR)/$(DESIGN)_spares.tsv: $(METAL_VIEWS_DIR)/done flow/spare_table.tcl

@@ -4,7 +4,12 @@ direction, use, layer and shapes, so position and order along each edge), and th
 placement (instance, master, origin and orientation) of their final DEFs. Prints each
 difference and exits 1 if there is any.
 usage: scripts/compare_abstract.py OLD.lef NEW.lef OLD.def NEW.def
+       scripts/compare_abstract.py --reference REFERENCE.json NEW.lef NEW.def
+       scripts/compare_abstract.py --write REFERENCE.json LEF DEF [NOTE]
+The reference file holds one release's abstract, so a later release is compared with it
+without that release's build.
 """
+import json
 import re
 import sys
 
@@ -51,12 +56,56 @@ def macro_places(path):
     return places
 
 
+def write_reference(path, lef, def_path, note):
+    size, pins = lef_view(lef)
+    places = macro_places(def_path)
+    content = {
+        "note": note,
+        "size": list(size),
+        "pins": {name: {"direction": pin["direction"], "use": pin["use"],
+                        "shapes": [[layer, list(box)] for layer, box in pin["shapes"]]}
+                 for name, pin in sorted(pins.items())},
+        "macros": {name: list(place) for name, place in sorted(places.items())},
+    }
+    # One pin and one macro a line
+    lines = [f' "note": {json.dumps(note)},', f' "size": {json.dumps(content["size"])},', ' "pins": {']
+    lines += [f'  {json.dumps(name)}: {json.dumps(pin)},' for name, pin in content["pins"].items()]
+    lines[-1] = lines[-1].rstrip(",")
+    lines += [' },', ' "macros": {']
+    lines += [f'  {json.dumps(name)}: {json.dumps(place)},' for name, place in content["macros"].items()]
+    lines[-1] = lines[-1].rstrip(",")
+    lines += [' }']
+    with open(path, "w") as out:
+        out.write("{\n" + "\n".join(lines) + "\n}\n")
+    print(f"{path}: {len(pins)} pins, {len(places)} macros")
+    return 0
+
+
+def read_reference(path):
+    content = json.load(open(path))
+    size = tuple(content["size"])
+    pins = {name: {"direction": pin["direction"], "use": pin["use"],
+                   "shapes": [(layer, tuple(box)) for layer, box in pin["shapes"]]}
+            for name, pin in content["pins"].items()}
+    places = {name: tuple(place) for name, place in content["macros"].items()}
+    if not pins or not places:
+        sys.exit(f"{path}: no pin or no macro")
+    return size, pins, places
+
+
 def main():
+    if len(sys.argv) in (5, 6) and sys.argv[1] == "--write":
+        return write_reference(*sys.argv[2:5], sys.argv[5] if len(sys.argv) == 6 else "")
     if len(sys.argv) != 5:
         sys.exit(__doc__)
-    old_lef, new_lef, old_def, new_def = sys.argv[1:]
     differences = []
-    old_size, old_pins = lef_view(old_lef)
+    if sys.argv[1] == "--reference":
+        reference, new_lef, new_def = sys.argv[2:]
+        old_size, old_pins, old_places = read_reference(reference)
+    else:
+        old_lef, new_lef, old_def, new_def = sys.argv[1:]
+        old_size, old_pins = lef_view(old_lef)
+        old_places = macro_places(old_def)
     new_size, new_pins = lef_view(new_lef)
     if old_size != new_size:
         differences.append(f"outline {old_size} became {new_size}")
@@ -67,7 +116,6 @@ def main():
             differences.append(f"pin {name} is new")
         elif old_pins[name] != new_pins[name]:
             differences.append(f"pin {name}: {old_pins[name]} became {new_pins[name]}")
-    old_places = macro_places(old_def)
     new_places = macro_places(new_def)
     for name in sorted(set(old_places) | set(new_places)):
         if old_places.get(name) != new_places.get(name):

@@ -83,21 +83,24 @@ background pass-cycles bash tests/pass_cycles/run.sh "$outside/pass_cycles"
 background assertions bash tests/assertions/run.sh "$outside/assertions"
 collect
 
-# Sign-off on the RTL: lock, design, bench, coverage and mutants
+# Sign-off on the RTL: lock, design, bench, coverage and mutants at 851 ps, and the 1.25 GHz
+# grade's lock, design and bench at 800 ps
 step signoff-function signoff run signoff/khojak_pcg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/function"
+step signoff-function-1250 signoff run signoff/khojak_pcg_1250.toml --only lock,design,bench -j 8 --out "$build/signoff/function_1250"
 
 # The project's own flow checks and the judge of the ECO's negative equivalence test, on
 # made-up reports
 step flow-checks bash tests/checks/run.sh
 step stale-judge bash tools/equivalence_stale_test.sh
 
-# Layout at full size through placement
+# Layout at full size through placement, closed at 800 ps
 step tools make tool-check
 step place make place
 step place-slack python3 scripts/check_stage_slack.py place "$build/khojak_pcg/place/reports/asap7/khojak_pcg/base/3_detailed_place.rpt" signoff/pending
 step floorplan-check make check-floorplan
 background measure-checks make measure-test MEASURE_DIR="$outside/measure"
-background signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 8 --out "$build/signoff/early"
+background signoff-early signoff run signoff/khojak_pcg.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 4 --out "$build/signoff/early"
+background signoff-early-1250 signoff run signoff/khojak_pcg_1250.toml --early "$build/khojak_pcg/place/khojak_pcg.def" -j 4 --out "$build/signoff/early_1250"
 collect
 
 # Clock tree, routing, the timing ECO, the final report and the GDS, then the floorplan
@@ -117,6 +120,7 @@ step equivalence make equivalence-final
 step equivalence-fails make equivalence-mutant
 
 step views make views
+step compare-abstract make compare-abstract
 background check-views make check-views
 
 # Own measurements on the delivered layout (power runs in make signoff)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The flow's slack and DRC checks, the splice of a metal-only change and the table of its
-# changed paths, on small made-up inputs: each must pass a good one and fail a bad one
+# The flow's slack and DRC checks, the splice of a metal-only change, the table of its
+# changed paths and the abstract comparison, on small made-up inputs: each must pass a good one and fail a bad one
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -100,5 +100,33 @@ table=$root/scripts/changed_paths_table.py
 expect pass "changed paths: all met" python3 "$table" "$work/paths_good"
 expect fail "changed paths: a miss" python3 "$table" "$work/paths_late"
 expect fail "changed paths: a net missing" python3 "$table" "$work/paths_short"
+
+# the abstract against a release's reference file
+cat > "$work/block.lef" <<'LEF'
+MACRO top
+  SIZE 20.0 BY 10.0 ;
+  PIN a
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.0 1.0 0.1 1.1 ;
+    END
+  END a
+END top
+LEF
+sed 's/RECT 0.0 1.0 0.1 1.1/RECT 0.0 2.0 0.1 2.1/' "$work/block.lef" > "$work/moved.lef"
+cat > "$work/block.def" <<'DEF'
+COMPONENTS 1 ;
+    - u_ram fakeram7_256x32 + FIXED ( 1000 2000 ) N ;
+END COMPONENTS
+DEF
+sed 's/( 1000 2000 ) N/( 1000 2000 ) FN/' "$work/block.def" > "$work/flipped.def"
+abstract=$root/scripts/compare_abstract.py
+python3 "$abstract" --write "$work/reference.json" "$work/block.lef" "$work/block.def" "made up" > /dev/null
+expect pass "abstract: same as the reference" python3 "$abstract" --reference "$work/reference.json" "$work/block.lef" "$work/block.def"
+expect fail "abstract: a pin moved" python3 "$abstract" --reference "$work/reference.json" "$work/moved.lef" "$work/block.def"
+expect fail "abstract: a macro flipped" python3 "$abstract" --reference "$work/reference.json" "$work/block.lef" "$work/flipped.def"
+expect fail "abstract: no reference" python3 "$abstract" --reference "$work/none.json" "$work/block.lef" "$work/block.def"
 
 exit $failed
