@@ -121,7 +121,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
 $(VIEWS_DIR)/done: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
-		constraints/views.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+		constraints/views.sdc constraints/scan_enable.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(run_views)
 
 # The spare table of the final layout, a view of its own: a metal-only change starts from it
@@ -336,7 +336,7 @@ $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).def
 	$(run_eco_gds)
 
 $(ECO_VIEWS_DIR)/done: $(ECO_FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
-		constraints/views.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+		constraints/views.sdc constraints/scan_enable.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(run_eco_views)
 
 eco-check-views: $(ECO_VIEWS_DIR)/done scripts/check_views_gds.py
@@ -479,7 +479,7 @@ $(METAL_FINAL_DIR)/$(DESIGN).gds: $(METAL_FINAL_DIR)/$(DESIGN).def
 	$(run_metal_gds)
 
 $(METAL_VIEWS_DIR)/done: $(METAL_FINAL_DIR)/$(DESIGN).gds flow/views.tcl scripts/check_views.tcl \
-		constraints/views.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
+		constraints/views.sdc constraints/scan_enable.sdc constraints/grade_1250.sdc constraints/grade_1175.sdc constraints/func_clock.sdc constraints/func_ports.sdc constraints/handoff/shift.sdc
 	$(call write_views,$(METAL_FINAL_DIR))
 
 $(METAL_VIEWS_DIR)/$(DESIGN)_spares.tsv: $(METAL_VIEWS_DIR)/done flow/spare_table.tcl
