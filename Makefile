@@ -204,25 +204,30 @@ test:
 
 include scripts/measure.mk
 
-# Power of the three load cases with their activity, beside the views. The power run takes
-# about 25 minutes, so it stays out of make views and runs in make signoff.
+# Power of the three load cases with their activity, beside the views, at each speed grade
+# in a folder of its own. The power run takes about 25 minutes a grade, so it stays out of
+# make views and runs in make signoff.
 POWER_VIEWS_DIR = $(VIEWS_DIR)/power
 POWER_WINDOWS = full loading idle
 
-$(MEASURE_DIR)/power/power_full.json: $(FINAL_DIR)/$(DESIGN).def | $(VIEWS_DIR)/done
-	$(MAKE) --no-print-directory measure-power
+$(MEASURE_DIR)/power/%/power_full.json: $(FINAL_DIR)/$(DESIGN).def | $(VIEWS_DIR)/done
+	$(MAKE) --no-print-directory measure-power GRADE=$*
 
 .PHONY: views-power
-views-power: $(MEASURE_DIR)/power/power_full.json
+views-power: $(foreach grade,$(POWER_GRADES),$(MEASURE_DIR)/power/$(grade)/power_full.json)
+	scripts/power_cycles.sh $(foreach grade,$(POWER_GRADES),$(MEASURE_DIR)/power/$(grade)/saif)
 	rm -rf $(POWER_VIEWS_DIR)
-	mkdir -p $(POWER_VIEWS_DIR)
-	for window in $(POWER_WINDOWS); do \
-		[ $(MEASURE_DIR)/power/power_$$window.json -nt $(FINAL_DIR)/$(DESIGN).def ] \
-			|| { echo "power_$$window.json is older than the final layout: run make measure-power"; exit 1; }; \
-		cp $(MEASURE_DIR)/power/power_$$window.json $(MEASURE_DIR)/power/saif/$$window.activity $(POWER_VIEWS_DIR)/; \
+	for grade in $(POWER_GRADES); do \
+		power=$(MEASURE_DIR)/power/$$grade; \
+		mkdir -p $(POWER_VIEWS_DIR)/$$grade; \
+		for window in $(POWER_WINDOWS); do \
+			[ $$power/power_$$window.json -nt $(FINAL_DIR)/$(DESIGN).def ] \
+				|| { echo "$$power/power_$$window.json is older than the final layout: run make measure-power GRADE=$$grade"; exit 1; }; \
+			cp $$power/power_$$window.json $$power/saif/$$window.activity $(POWER_VIEWS_DIR)/$$grade/; \
+		done; \
+		scripts/power_conditions.sh $$power "$(call orfs_setting,TC_NLDM_LIB_FILES)" > $(POWER_VIEWS_DIR)/$$grade/conditions.txt; \
+		cat $(POWER_VIEWS_DIR)/$$grade/conditions.txt; \
 	done
-	scripts/power_conditions.sh $(MEASURE_DIR)/power "$(call orfs_setting,TC_NLDM_LIB_FILES)" > $(POWER_VIEWS_DIR)/conditions.txt
-	cat $(POWER_VIEWS_DIR)/conditions.txt
 
 # The whole sign-off from the checkout: the flow to the GDS and the views, the sign-off
 # command, and the project's own checks of what it leaves out. Every step runs, and the
@@ -353,18 +358,20 @@ ECO_MEASURE = MEASURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def MEASURE_SPEF=$(ECO_VIEW
 eco-measure: $(ECO_VIEWS_DIR)/done
 	$(MAKE) --no-print-directory -k measure-gating measure-vt measure-insertion $(ECO_MEASURE)
 
-# Power of the three load cases with their activity, beside the ECO's views
+# Power of the three load cases with their activity, beside the ECO's views. Releases 1.1
+# and 2.1 were signed off at the 1.175 GHz grade, so their power views stay at that grade.
+RELEASE_GRADE = 1175
 ECO_POWER_VIEWS_DIR = $(ECO_VIEWS_DIR)/power
 .PHONY: eco-views-power
 eco-views-power: $(ECO_VIEWS_DIR)/done
-	$(MAKE) --no-print-directory measure-power $(ECO_MEASURE)
+	$(MAKE) --no-print-directory measure-power $(ECO_MEASURE) GRADE=$(RELEASE_GRADE)
 	rm -rf $(ECO_POWER_VIEWS_DIR)
 	mkdir -p $(ECO_POWER_VIEWS_DIR)
 	for window in $(POWER_WINDOWS); do \
-		cp $(ECO_MEASURE_DIR)/power/power_$$window.json $(ECO_MEASURE_DIR)/power/saif/$$window.activity \
-			$(ECO_POWER_VIEWS_DIR)/; \
+		cp $(ECO_MEASURE_DIR)/power/$(RELEASE_GRADE)/power_$$window.json \
+			$(ECO_MEASURE_DIR)/power/$(RELEASE_GRADE)/saif/$$window.activity $(ECO_POWER_VIEWS_DIR)/; \
 	done
-	scripts/power_conditions.sh $(ECO_MEASURE_DIR)/power "$(call orfs_setting,TC_NLDM_LIB_FILES)" \
+	scripts/power_conditions.sh $(ECO_MEASURE_DIR)/power/$(RELEASE_GRADE) "$(call orfs_setting,TC_NLDM_LIB_FILES)" \
 		> $(ECO_POWER_VIEWS_DIR)/conditions.txt
 	cat $(ECO_POWER_VIEWS_DIR)/conditions.txt
 
@@ -528,14 +535,14 @@ metal-measure: $(METAL_VIEWS_DIR)/done
 
 METAL_POWER_VIEWS_DIR = $(METAL_VIEWS_DIR)/power
 metal-views-power: $(METAL_VIEWS_DIR)/done
-	$(MAKE) --no-print-directory measure-power $(METAL_MEASURE)
+	$(MAKE) --no-print-directory measure-power $(METAL_MEASURE) GRADE=$(RELEASE_GRADE)
 	rm -rf $(METAL_POWER_VIEWS_DIR)
 	mkdir -p $(METAL_POWER_VIEWS_DIR)
 	for window in $(POWER_WINDOWS); do \
-		cp $(METAL_MEASURE_DIR)/power/power_$$window.json $(METAL_MEASURE_DIR)/power/saif/$$window.activity \
-			$(METAL_POWER_VIEWS_DIR)/; \
+		cp $(METAL_MEASURE_DIR)/power/$(RELEASE_GRADE)/power_$$window.json \
+			$(METAL_MEASURE_DIR)/power/$(RELEASE_GRADE)/saif/$$window.activity $(METAL_POWER_VIEWS_DIR)/; \
 	done
-	scripts/power_conditions.sh $(METAL_MEASURE_DIR)/power "$(call orfs_setting,TC_NLDM_LIB_FILES)" \
+	scripts/power_conditions.sh $(METAL_MEASURE_DIR)/power/$(RELEASE_GRADE) "$(call orfs_setting,TC_NLDM_LIB_FILES)" \
 		> $(METAL_POWER_VIEWS_DIR)/conditions.txt
 	cat $(METAL_POWER_VIEWS_DIR)/conditions.txt
 

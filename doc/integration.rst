@@ -544,14 +544,18 @@ sign-off adds the stated 3 mW or 1.2 mW a memory (37.8 mW in all). The
 memories' 97.41 mW are therefore 59.6 mW from their typical views and 37.8 mW
 stated. Over the full-load window their typical views give 59.3 mW.
 
-``make views-power`` puts the three load cases beside the views, in
-``views/power/``: the power report of each window in watts by group
+``make views-power`` puts the three load cases beside the views, once for
+each speed grade at its own clock, in ``views/power/1175/`` and
+``views/power/1250/``: the power report of each window in watts by group
 (``power_full.json``, ``power_loading.json`` and ``power_idle.json``), the
 activity it was computed from (``full.activity``, ``loading.activity`` and
 ``idle.activity``, toggle counts and time high of every net), and
 ``conditions.txt`` with the corner, the clock, the wires and the three figures.
-It needs the power run of ``make measure-power``, about 25 minutes, so it runs
-at the end of ``make signoff`` and not in ``make views``.
+The windows are bounded by clock edges of the workload, so they hold the same
+cycles at both grades, and ``make views-power`` stops if they don't. It needs
+the power run of ``make measure-power`` at each grade (``GRADE=1175`` or
+``GRADE=1250``, about 25 minutes each), so it runs at the end of ``make
+signoff`` and not in ``make views``.
 
 Estimates
 ---------

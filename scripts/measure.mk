@@ -12,6 +12,14 @@ MEASURE_SDC ?= $(basename $(MEASURE_DEF)).sdc
 MEASURE_SPEF ?= $(VIEWS_DIR)/$(DESIGN)_slow.spef
 MEASURE_FAST_SPEF ?= $(VIEWS_DIR)/$(DESIGN)_fast.spef
 
+# Power at one speed grade (GRADE) or at each of POWER_GRADES. The bench runs at the grade's
+# period, and the power analysis reads the grade's functional clock and the boundary of
+# func.sdc. The default grade is 1250, the one the flow closes at.
+GRADE ?= 1250
+POWER_GRADES = 1175 1250
+POWER_DIR = $(MEASURE_DIR)/power/$(GRADE)
+POWER_SDC ?= $(POWER_DIR)/$(DESIGN).sdc
+
 .PHONY: measure measure-gating measure-vt measure-insertion measure-power measure-test
 
 # The layout flow's libraries and RC settings, as the scripts read them
@@ -33,7 +41,7 @@ define measure_openroad
 	exit $$status
 endef
 
-measure: measure-gating measure-vt measure-insertion measure-power
+measure: measure-gating measure-vt measure-insertion $(addprefix measure-power-,$(POWER_GRADES))
 
 measure-gating:
 	$(call measure_openroad,gating_share)
@@ -44,11 +52,18 @@ measure-vt:
 measure-insertion:
 	$(call measure_openroad,clock_insertion)
 
+# The port budgets of func.sdc are left out, because they change no power figure
 measure-power:
-	@mkdir -p $(MEASURE_DIR)
-	@echo "scripts/power_windows.sh on $(MEASURE_DEF), work files in $(MEASURE_DIR)/power"
+	@mkdir -p $(POWER_DIR)
+	@{ echo "# Power analysis at grade $(GRADE), written by make measure-power"; \
+		printf 'source %s\n' $(abspath constraints/grade_$(GRADE).sdc constraints/func_clock.sdc \
+			constraints/func_boundary.sdc); } > $(POWER_DIR)/$(DESIGN).sdc
+	@echo "scripts/power_windows.sh on $(MEASURE_DEF) at grade $(GRADE), work files in $(POWER_DIR)"
 	@$(measure_env) MEASURE_SPEF=$(MEASURE_SPEF) $(if $(POWER_SIMULATOR),POWER_SIMULATOR="$(POWER_SIMULATOR)") \
-		scripts/power_windows.sh $(MEASURE_DEF) $(MEASURE_SDC) $(MEASURE_DIR)/power
+		scripts/power_windows.sh $(MEASURE_DEF) $(POWER_SDC) $(POWER_DIR) $(GRADE)
+
+measure-power-%:
+	@$(MAKE) --no-print-directory measure-power GRADE=$*
 
 # The scripts on the placed design, and on bad inputs that each must fail
 measure-test:

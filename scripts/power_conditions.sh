@@ -26,15 +26,20 @@ celsius=$(read_library "${libraries[0]}" | sed -n 's/^ *nom_temperature *: *\([-
 
 wires=$(sed -n 's/^wires //p' "$power/power_full.log")
 [ -n "$wires" ] || fail "no wires line in $power/power_full.log"
+period=$(sed -n 's/^clock \([0-9.]*\) ps, .*/\1/p' "$power/power_full.log")
+[ -n "$period" ] || fail "no clock line in $power/power_full.log"
+gigahertz=$(awk -v ps="$period" 'BEGIN { printf "%.4g", 1000 / ps }')
+period=$(awk -v ps="$period" 'BEGIN { printf "%g", ps }')
 
 cat <<EOF
-Standard-cell power of khojak_pcg in three windows of the workload run
+Standard-cell power of khojak_pcg in three windows of the workload run, at $gigahertz GHz
 
 The power was computed at the typical corner (TT libraries, $volts V, $celsius C) with
-the clock at 851 ps, from $wires. The activity of
-each window comes from a zero-delay simulation of the final netlist. The memories are
-left out of the standard-cell figures. Their power comes from their typical views and
-is an estimate.
+the clock at $period ps ($gigahertz GHz), from $wires.
+The activity of each window comes from a zero-delay simulation of the final netlist at
+the same clock. The windows are bounded by clock edges of the workload, so they hold the
+same cycles at every clock. The memories are left out of the standard-cell figures.
+Their power comes from their typical views and is an estimate.
 
 Power in mW:
 

@@ -12,7 +12,7 @@ proc seconds_per {unit} {
 
 # Every net's activity goes on its driver, a cell output or an input port, and the power
 # tool carries it to the loads. The clock port keeps the activity of its clock. Returns
-# the share of driven nets that got one.
+# the share of driven nets that got one, the clk cycles of the table and their period in ps.
 proc annotate {table} {
     set drivers {}
     foreach net [get_nets *] {
@@ -38,6 +38,7 @@ proc annotate {table} {
         error "$table covers no time"
     }
     set found 0
+    set clock_toggles 0
     while {[gets $stream line] >= 0} {
         if {[llength $line] != 3 || ![string is integer -strict [lindex $line 1]]
                 || ![string is integer -strict [lindex $line 2]]} {
@@ -45,6 +46,9 @@ proc annotate {table} {
             error "unparsed line in $table: $line"
         }
         lassign $line name high toggles
+        if {$name eq "clk"} {
+            set clock_toggles $toggles
+        }
         if {![dict exists $drivers $name]} {
             continue
         }
@@ -59,20 +63,51 @@ proc annotate {table} {
         incr found
     }
     close $stream
-    percent $found [dict size $drivers]
+    if {$clock_toggles < 2} {
+        error "no clk cycle in $table"
+    }
+    list [percent $found [dict size $drivers]] [expr {$clock_toggles / 2}] \
+        [expr {$length * [picoseconds] / ($clock_toggles / 2.0)}]
 }
 
-set status [catch {
-    set window [setting POWER_WINDOW]
-    set table [setting POWER_ACTIVITY]
-    set report [setting POWER_REPORT]
-    set design [setting MEASURE_DESIGN]
-    if {![file readable $table]} {
-        error "no activity table at $table"
+# Period of clk in the constraints, in ps, which must be the bench's within 1%
+proc clock_period {bench} {
+    set clock [get_clocks -quiet clk]
+    if {![llength $clock]} {
+        error "the constraints define no clock clk"
     }
+    set period [expr {[get_property $clock period] * [picoseconds]}]
+    if {abs($period - $bench) > 0.01 * $bench} {
+        error [format "the constraints' clock period of %.1f ps is more than 1%% from the bench's %.1f ps" \
+            $period $bench]
+    }
+    return $period
+}
+
+# POWER_CLOCK_ONLY stops after the clock check, before any activity is read
+set status [catch {
+    set bench [setting POWER_PERIOD_PS]
+    if {![string is double -strict $bench] || $bench <= 0} {
+        error "POWER_PERIOD_PS is not a period in ps: $bench"
+    }
+    set clock_only [expr {[optional_setting POWER_CLOCK_ONLY] ne ""}]
+    if {!$clock_only} {
+        set window [setting POWER_WINDOW]
+        set table [setting POWER_ACTIVITY]
+        set report [setting POWER_REPORT]
+        if {![file readable $table]} {
+            error "no activity table at $table"
+        }
+    }
+    set design [setting MEASURE_DESIGN]
     read_libraries TC_NLDM_LIB_FILES ADDITIONAL_LIBS
     read_design $design
     read_sdc [setting MEASURE_SDC]
+    set period [clock_period $bench]
+    if {$clock_only} {
+        puts [format "clock %.1f ps, the bench's %.1f ps" $period $bench]
+        exit 0
+    }
     set spef [optional_setting MEASURE_SPEF]
     if {$spef ne ""} {
         if {![file readable $spef]} {
@@ -96,7 +131,11 @@ set status [catch {
         set_propagated_clock [all_clocks]
     }
 
-    set share [annotate $table]
+    lassign [annotate $table] share cycles activity_period
+    if {abs($activity_period - $period) > 0.01 * $period} {
+        error [format "the %s window's activity has a clock period of %.1f ps, not the constraints' %.1f ps" \
+            $window $activity_period $period]
+    }
     if {$share < 99.0} {
         error [format "only %.1f%% of the driven nets have activity in the %s window" $share $window]
     }
@@ -115,6 +154,7 @@ set status [catch {
     }
     lassign $values total macro pad
     puts "wires $wires"
+    puts [format "clock %.1f ps, %d cycles" $period $cycles]
     puts [format "window %s %.6e %s %.2f" $window [expr {$total - $macro - $pad}] $values $share]
 } message]
 if {$status} {

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Standard-cell power of khojak_pcg in the full-load, loading and idle windows of the workload run
-# usage: scripts/power_windows.sh DESIGN SDC WORK_DIR
-#   DESIGN is a placed or routed DEF, or a Verilog netlist of the top. POWER_ACTIVITY_DIR may
-#   name the saif folder of an earlier run on the same netlist, to skip the simulation.
+# usage: scripts/power_windows.sh DESIGN SDC WORK_DIR GRADE
+#   DESIGN is a placed or routed DEF, or a Verilog netlist of the top. GRADE names the speed
+#   grade (1175 or 1250), whose period in constraints/grade_GRADE.sdc the bench runs at, and
+#   SDC must set the same period on clk. POWER_ACTIVITY_DIR may name the saif folder of an
+#   earlier run on the same netlist and grade, to skip the simulation.
 set -Eeuo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,19 +15,27 @@ fail() {
 }
 trap 'echo "FAIL power-windows: stopped at line $LINENO"' ERR
 
-if [ $# -ne 3 ]; then
-    echo "usage: $0 DESIGN SDC WORK_DIR" >&2
+if [ $# -ne 4 ]; then
+    echo "usage: $0 DESIGN SDC WORK_DIR GRADE" >&2
     exit 2
 fi
 design=$(realpath -m "$1")
 sdc=$(realpath -m "$2")
 work=$(realpath -m "$3")
+grade=$4
 
 for name in FLOW_HOME TECH_LEF SC_LEF ADDITIONAL_LEFS TC_NLDM_LIB_FILES ADDITIONAL_LIBS SET_RC_TCL; do
     [ -n "${!name:-}" ] || fail "the setting $name is missing"
 done
 [ -r "$design" ] || fail "no design at $design"
 [ -r "$sdc" ] || fail "no constraints at $sdc"
+
+# Clock period of the grade
+grade_file=$root/constraints/grade_$grade.sdc
+[ -r "$grade_file" ] || fail "no speed grade $grade (no $grade_file)"
+period_ps=$(sed -n 's/^set ::clock_period_ps \([0-9][0-9.]*\) *$/\1/p' "$grade_file")
+[[ $period_ps =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no single clock period in $grade_file"
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.4f", ps / 1000 }')
 case "$design" in
     *.def|*.def.gz|*.v) ;;
     *) fail "$design is neither a DEF nor a Verilog netlist" ;;
@@ -48,7 +58,7 @@ windows=(full loading idle)
 run_bench() {
     local log=$1
     shift
-    "$sim/power_sim" +test=workload +cases="$root/tests/cases" +period_ns=0.851 "$@" > "$log" 2>&1 \
+    "$sim/power_sim" +test=workload +cases="$root/tests/cases" +period_ns="$period_ns" "$@" > "$log" 2>&1 \
         || { tail -n 5 "$log"; fail "the workload run failed, see $log"; }
     [ "$(grep -v '^- ' "$log" | grep -v '^POWER ' | tail -n 1)" = "BENCH PASS" ] \
         || { tail -n 5 "$log"; fail "the workload run did not pass, see $log"; }
@@ -161,28 +171,42 @@ EOF
     step "windows cut"
 }
 
+# An earlier run must hold every window
+if [ -n "${POWER_ACTIVITY_DIR:-}" ]; then
+    for window in "${windows[@]}"; do
+        [ -s "$POWER_ACTIVITY_DIR/$window.activity" ] || fail "no $window window in $POWER_ACTIVITY_DIR"
+    done
+fi
+
+# The driving cells of the ports may name the slow library. The library names are dropped
+# so that the typical one serves.
+sed -E '/^set_driving_cell/ s/ -library [^ ]+//' "$sdc" > "$work/typical.sdc"
+
+# The constraints' clock must be the grade's before the simulation starts, because a wrong
+# one would only show in the power analysis half an hour later
+if ! POWER_CLOCK_ONLY=1 POWER_PERIOD_PS=$period_ps MEASURE_DESIGN=$design MEASURE_SDC=$work/typical.sdc \
+        openroad -exit -no_init -threads 1 scripts/power_report.tcl > "$work/clock.log" 2>&1; then
+    reason=$(sed -n 's/^error: //p' "$work/clock.log" | head -n 1)
+    fail "${reason:-the clock check stopped, see $work/clock.log} (constraints $sdc, grade $grade)"
+fi
+step "clock $period_ps ps of grade $grade"
+
 # Activity of each window from a zero-delay run of the netlist, or from an earlier run.
 # Tables of another netlist fail the power analysis, which wants nearly every net annotated.
 if [ -n "${POWER_ACTIVITY_DIR:-}" ]; then
     saif=$(realpath -m "$POWER_ACTIVITY_DIR")
-    for window in "${windows[@]}"; do
-        [ -s "$saif/$window.activity" ] || fail "no $window window in $saif"
-    done
     step "activity of an earlier run"
 else
     saif=$work/saif
     simulate
 fi
 
-# Power of each window, the three side by side because each takes minutes. The driving
-# cells of the ports name the slow library, and the library names are dropped so that
-# the typical one serves.
-sed -E '/^set_driving_cell/ s/ -library [^ ]+//' "$sdc" > "$work/typical.sdc"
+# Power of each window, the three side by side because each takes minutes
 runs=()
 for window in "${windows[@]}"; do
     rm -f "$work/power_$window.json"
     POWER_ACTIVITY=$saif/$window.activity POWER_REPORT=$work/power_$window.json POWER_WINDOW=$window \
-        MEASURE_DESIGN=$design MEASURE_SDC=$work/typical.sdc MEASURE_SPEF=${MEASURE_SPEF:-} \
+        POWER_PERIOD_PS=$period_ps MEASURE_DESIGN=$design MEASURE_SDC=$work/typical.sdc MEASURE_SPEF=${MEASURE_SPEF:-} \
         openroad -exit -no_init -threads 1 scripts/power_report.tcl > "$work/power_$window.log" 2>&1 &
     runs+=($!)
 done
@@ -198,12 +222,16 @@ done
 step "power analysis"
 
 # Standard-cell power is the total less macros and pads
-echo "typical corner (TT libraries), $(sed -n 's/^wires //p' "$work/power_full.log"), activity from $saif"
-cat "$work"/power_{full,loading,idle}.log | awk '
+echo "grade $grade, clock $period_ps ps, typical corner (TT libraries), $(sed -n 's/^wires //p' "$work/power_full.log")"
+echo "activity from $saif"
+cat "$work"/power_{full,loading,idle}.log | awk -v grade="$grade" -v period="$period_ps" '
+    /^clock / {
+        cycles = $4
+    }
     /^window / {
         standard[$2] = $3
-        printf "%-8s %8.3f mW standard cells (sequential %.3f, combinational %.3f, clock %.3f mW), macros %.3f mW left out; %s%% of driven nets annotated\n", \
-            $2, $3 * 1e3, $7 * 1e3, $8 * 1e3, $9 * 1e3, $5 * 1e3, $10
+        printf "%-8s %5d cycles %8.3f mW standard cells (sequential %.3f, combinational %.3f, clock %.3f mW), macros %.3f mW left out; %s%% of driven nets annotated\n", \
+            $2, cycles, $3 * 1e3, $7 * 1e3, $8 * 1e3, $9 * 1e3, $5 * 1e3, $10
     }
     END {
         if (!(standard["full"] > 0) || !("loading" in standard) || !("idle" in standard)) {
@@ -212,8 +240,12 @@ cat "$work"/power_{full,loading,idle}.log | awk '
         }
         idle = 100 * standard["idle"] / standard["full"]
         loading = 100 * standard["loading"] / standard["full"]
+        printf "%s power-loading: %.1f%% of the full load at grade %s (limit 40%%)\n", \
+            loading <= 40 ? "PASS" : "FAIL", loading, grade
+        printf "%s power-idle: %.1f%% of the full load at grade %s (limit 15%%)\n", \
+            idle <= 15 ? "PASS" : "FAIL", idle, grade
         verdict = (idle <= 15 && loading <= 40) ? "PASS" : "FAIL"
-        printf "%s power-windows: idle %.1f%% (limit 15%%) and loading %.1f%% (limit 40%%) of the full-load %.3f mW\n", \
-            verdict, idle, loading, standard["full"] * 1e3
+        printf "%s power-windows: grade %s at %s ps, idle %.1f%% (limit 15%%) and loading %.1f%% (limit 40%%) of the full-load %.3f mW\n", \
+            verdict, grade, period, idle, loading, standard["full"] * 1e3
         exit verdict != "PASS"
     }' || exit 1

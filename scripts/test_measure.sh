@@ -175,16 +175,48 @@ expect_error saif-unknown-state "unparsed line" \
 expect_error saif-missing-file "saif_window:" \
     python3 scripts/saif_window.py "$work/missing.saif" "$work/good.start.saif" "$work/missing.activity"
 
-# Power: a missing design, a missing window and a missing table
-mkdir -p "$work/windows"
+# Power constraints of each grade, as make measure-power writes them
+for grade in 1175 1250; do
+    printf 'source %s\n' "$root/constraints/grade_$grade.sdc" "$root/constraints/func_clock.sdc" \
+        "$root/constraints/func_boundary.sdc" > "$work/grade_$grade.sdc"
+done
+
+# Activity folders: two windows only, every window at 1,000 ps, every window at 800 ps, and
+# one window shorter than at 800 ps
+mkdir -p "$work/windows" "$work/clock_1000" "$work/clock_800" "$work/short_idle"
+printf 'duration 8000 1ps\nclk 4000 20\nld_data[3] 1000 2\n' > "$work/clock_800.activity"
+for window in full loading idle; do
+    cp "$work/good.activity" "$work/clock_1000/$window.activity"
+    cp "$work/clock_800.activity" "$work/clock_800/$window.activity"
+    cp "$work/clock_800.activity" "$work/short_idle/$window.activity"
+done
+cp "$work/good.activity" "$work/short_idle/idle.activity"
 cp "$work/good.activity" "$work/windows/full.activity"
 cp "$work/good.activity" "$work/windows/loading.activity"
-expect FAIL power-missing-design "no design at" scripts/power_windows.sh "$work/missing.def" "$sdc" "$work/power"
+
+# Power: a missing design, window or table, an unknown grade, constraints at the other grade,
+# activity at another clock, and activity at the right clock, which passes the clock checks
+# and stops at the nets that the made-up tables leave out
+expect FAIL power-missing-design "no design at" \
+    scripts/power_windows.sh "$work/missing.def" "$work/grade_1250.sdc" "$work/power" 1250
 expect FAIL power-missing-window "no idle window" env POWER_ACTIVITY_DIR="$work/windows" \
-    scripts/power_windows.sh "$def" "$sdc" "$work/power"
+    scripts/power_windows.sh "$def" "$work/grade_1250.sdc" "$work/power" 1250
 expect_error power-missing-table "no activity table" \
     measure power_report POWER_WINDOW=idle POWER_ACTIVITY="$work/windows/idle.activity" \
-    POWER_REPORT="$work/idle.json" MEASURE_DESIGN="$def" MEASURE_SDC="$sdc"
+    POWER_REPORT="$work/idle.json" POWER_PERIOD_PS=800 MEASURE_DESIGN="$def" MEASURE_SDC="$sdc"
+expect FAIL power-unknown-grade "no speed grade 1300" \
+    scripts/power_windows.sh "$def" "$work/grade_1250.sdc" "$work/power" 1300
+expect FAIL power-clock-not-grade "clock period of 851.0 ps is more than 1% from the bench's 800.0 ps" \
+    scripts/power_windows.sh "$def" "$work/grade_1175.sdc" "$work/power" 1250
+expect_error power-activity-clock "activity has a clock period of 1000.0 ps, not the constraints' 800.0 ps" \
+    env POWER_ACTIVITY_DIR="$work/clock_1000" scripts/power_windows.sh "$def" "$work/grade_1250.sdc" "$work/power" 1250
+expect_error power-activity-at-grade "of the driven nets have activity" \
+    env POWER_ACTIVITY_DIR="$work/clock_800" scripts/power_windows.sh "$def" "$work/grade_1250.sdc" "$work/power" 1250
+
+# The windows of two grades must hold the same cycles
+expect PASS power-cycles-same "the same cycles" scripts/power_cycles.sh "$work/clock_800" "$work/clock_800"
+expect FAIL power-cycles-differ "the idle window holds 10 cycles" \
+    scripts/power_cycles.sh "$work/clock_800" "$work/short_idle"
 
 echo "measure tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

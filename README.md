@@ -206,7 +206,7 @@ notes describe each file and what the chip sees.
 | `khojak_pcg_slow.sdc`, `khojak_pcg_fast.sdc` | functional constraints, the port budgets as plain port delays relative to `clk` |
 | `khojak_pcg_shift_slow.sdc`, `khojak_pcg_shift_fast.sdc` | scan-shift constraints: 100 MHz, `scan_en` held at 1, every port at its 3 ns budget |
 | `khojak_pcg_spares.tsv` | spare table: cell, master, origin in um, orientation, cluster, dont_touch, and whether a metal-only change used it |
-| `power/` | power of the three load cases with their activity (`make views-power`) |
+| `power/1175/`, `power/1250/` | power of the three load cases with their activity at each speed grade's clock (`make views-power`); release 2.1's views keep one `power/` at 1.175 GHz |
 
 ## Using the repository
 
@@ -222,7 +222,8 @@ versions and the steps they run.
 | `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on every group, and every project check, power included |
 | `make synth` ... `make gds` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`), each rebuilt only when its inputs change |
 | `make views`, `make views-power`, `make check-views` | the hand-off views, their power, and their read-back against flat timing |
-| `make measure` | insertion delay, SLVT share, clock gating and the power of the three load cases on the final layout |
+| `make measure` | insertion delay with the mean clock arrival at the port registers, SLVT share, clock gating and the power of the three load cases at both speed grades on the final layout |
+| `make measure-power GRADE=1175` or `GRADE=1250` | the power of the three load cases at one grade's clock (default 1250, the grade the flow closes at), in `power/GRADE/` of the measurement folder |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan, scan and spare targets on the placed design (`CHECK_DEF=` for another layout), and the same check on the final layout without one spare cluster, which must fail |
 | `make pictures` | the layout pictures and the congestion map in `runs/` |
 | `make metal-signoff` | release 2.1's whole sign-off: release 2.0 rebuilt and checked against its final DEF, the metal-only change to its views, the `signoff` command on `signoff/khojak_pcg_metal.toml`, and every project check on the changed layout |
