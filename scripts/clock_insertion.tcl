@@ -234,6 +234,7 @@ measure insertion-delay {
     set fast_delays {flop {} macro {}}
     set worst {flop {"" -1} macro {"" -1}}
     set register_delay {}
+    set register_fast {}
     set kinds {}
     dict for {pin delay} $arrivals {
         set inst [get_cells -of_objects [get_pins $pin]]
@@ -242,6 +243,7 @@ measure insertion-delay {
         dict lappend delays $kind $delay
         dict lappend fast_delays $kind [dict get $fast $pin]
         dict set register_delay [get_full_name $inst] $delay
+        dict set register_fast [get_full_name $inst] [dict get $fast $pin]
         if {$delay > [lindex [dict get $worst $kind] 1]} {
             dict set worst $kind [list $pin $delay]
         }
@@ -317,6 +319,7 @@ measure insertion-delay {
         error "no ld_* or res_* ports"
     }
     set port_registers {}
+    set port_fast {}
     foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
             [get_fanin -to $outputs -startpoints_only -flat]] {
         if {[llength [get_ports -quiet [get_full_name $pin]]]} {
@@ -325,6 +328,7 @@ measure insertion-delay {
         set name [get_full_name [get_cells -of_objects $pin]]
         if {[dict exists $register_delay $name]} {
             dict set port_registers $name [dict get $register_delay $name]
+            dict set port_fast $name [dict get $register_fast $name]
         }
     }
     if {![dict size $port_registers]} {
@@ -334,6 +338,17 @@ measure insertion-delay {
     set skew [expr {[lindex $sorted end] - [lindex $sorted 1]}]
     puts [format "  port registers (ld_*, res_*): %d, skew %.1f ps, from %s at %.1f ps to %s at %.1f ps" \
         [dict size $port_registers] $skew {*}[lrange $sorted 0 1] {*}[lrange $sorted end-1 end]]
+
+    # The port budgets count from the mean arrival at these registers. Release 2.0 had 302.9 ps
+    # at SS and 189.8 ps at FF in the sign-off, and a new layout should stay within 10 ps of
+    # both. The difference is printed for information and decides no verdict, because the
+    # sign-off averages over its own set of registers: on release 2.0's layout this script
+    # reads 305.4 ps and 183.5 ps.
+    set port_mean_slow [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / double([dict size $port_registers])}]
+    set port_mean_fast [expr {[tcl::mathop::+ {*}[dict values $port_fast]] / double([dict size $port_fast])}]
+    puts [format "  mean clock arrival at the port registers: SS %.1f ps, FF %.1f ps" $port_mean_slow $port_mean_fast]
+    puts [format "  against release 2.0 (SS 302.9 ps, FF 189.8 ps): SS %+.1f ps, FF %+.1f ps, for information (aim within 10 ps)" \
+        [expr {$port_mean_slow - 302.9}] [expr {$port_mean_fast - 189.8}]]
 
     set low [tcl::mathfunc::min {*}$all]
     set high [tcl::mathfunc::max {*}$all]
