@@ -421,6 +421,8 @@ METAL_ECO_MAPPING ?=
 METAL_ECO_START_SHA256 ?=
 METAL_ECO_CONFIG ?=
 METAL_ECO_LAYERS ?= M2 M3
+# The speed grade whose period the changed paths are timed at
+METAL_ECO_GRADE ?= 1250
 METAL_ECO_ROUTE_ITERATIONS ?= 64
 METAL_ECO_TITLE ?= spare gates used by the metal-only change
 METAL_STAGE_DIR = $(BUILD_DIR)/$(DESIGN)_metal
@@ -517,7 +519,7 @@ metal-changed-paths: $(METAL_VIEWS_DIR)/done $(VIEWS_DIR)/done $(METAL_LAYOUT_DI
 			libraries="$(call orfs_setting,SLOW_LIB_FILES)"; \
 			[ $$corner = fast ] && libraries="$(call orfs_setting,FAST_LIB_FILES)"; \
 			PATHS_LIBS="$$libraries" PATHS_NETLIST=$$views/$(DESIGN).v PATHS_SPEF=$$views/$(DESIGN)_$$corner.spef \
-			PATHS_SDC=constraints/func.sdc PATHS_NETS=$(METAL_PATHS_DIR)/nets.txt PATHS_DELAY=$$delay \
+			PATHS_SDC="constraints/grade_$(METAL_ECO_GRADE).sdc constraints/func.sdc" PATHS_NETS=$(METAL_PATHS_DIR)/nets.txt PATHS_DELAY=$$delay \
 			sta -no_init -no_splash -exit scripts/changed_paths.tcl > $(METAL_PATHS_DIR)/$${layout}_$${corner}_$$delay.log 2>&1 \
 			|| { tail -n 5 $(METAL_PATHS_DIR)/$${layout}_$${corner}_$$delay.log; exit 1; }; \
 			sed -n '/^net\t/,/^PASS/p' $(METAL_PATHS_DIR)/$${layout}_$${corner}_$$delay.log | grep -v '^PASS' \

@@ -16,7 +16,9 @@ foreach lib $::env(PATHS_LIBS) {
 }
 read_verilog $::env(PATHS_NETLIST)
 link_design khojak_pcg
-read_sdc $::env(PATHS_SDC)
+foreach sdc $::env(PATHS_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(PATHS_SPEF)
 
