@@ -478,11 +478,11 @@ the one that binds. Release 2.0 measured 10.7% idle and 31.2% loading at
 Choice of grade
 ~~~~~~~~~~~~~~~
 
-Timed at 800 ps, release 2.0's layout fails 292 register endpoints by up to
-39 ps. At 769 ps (1.3 GHz) it fails 784 endpoints by up to 70 ps. The first
-gap can be closed without new area, because SLVT was 13% of cells against the
-28% allowed and a swap costs no area. The second would need another pipeline
-stage.
+Timed at 800 ps on its own extracted wires, release 2.0's layout fails 262
+register endpoints by up to 38.3 ps, and at 769 ps (1.3 GHz) 756 endpoints by
+up to 69.3 ps (run record Speed grade trial). The first gap can be closed
+without new area, because SLVT was 13% of cells against the 28% allowed and a
+swap costs no area. The second would need another pipeline stage.
 
 Area decides the grade. The core of 79,160 um2 allows 49,079 um2 at 62%, and
 release 2.0 uses 48,965 um2, which leaves about 114 um2. One more multiplier

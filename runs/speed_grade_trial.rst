@@ -32,9 +32,10 @@ classes. The worst classes are the multipliers and the adders' normalization::
     u_vector_unit.u_x_add.leading_zeros[*]                   5       -24.0
     u_lane_array.u_tree.u_level2_0.leading_zeros[*]          5       -23.0
 
-The plan quotes 292 endpoints and -39 ps for the same layout. Our count comes
-from the flow's own extraction, which the views deliver, and we did not find
-where the other 30 endpoints come from.
+At 769 ps (1.3 GHz) the same layout fails on 756 endpoints, worst -69.3 ps,
+in 57 classes, which is why the grade is 1.25 GHz. An earlier count of the
+same layout at 800 ps gave 292 endpoints and -39 ps; ours rests on the wires
+that the views deliver, and we did not trace the difference of 30 endpoints.
 
 First trial
 -----------
