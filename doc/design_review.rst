@@ -273,7 +273,7 @@ until the runs named for them have passed.
      - Utilization and placed slack of the trial (run record "Speed grade
        trial"). The floorplan check at 62% and the comparison of the
        abstract with release 2.0's, on the final layout.
-     - open
+     - closed: the trial held after its fixes (61.9% behind the tree, placed -23.9 ps, run record Speed grade trial); the final layout is at 61.8% and its abstract has 0 differences from release 2.0's
    * - G2
      - The plan changes an RTL that the sign-off locks, and its function
        lacks release 2.1's change, which lived only in that release's patch.
@@ -286,7 +286,7 @@ until the runs named for them have passed.
        anything else. Restaging is written in the RTL.
      - The lock check and the locked bench on the folded RTL. Equivalence of
        the final netlist with the RTL.
-     - open
+     - closed: the change is folded, the locked bench passes on ``rtl/`` at both grades and the lock check passes; the final netlist is equivalent to the RTL (4,750 points); no restaging was needed
    * - G3
      - One layout at 800 ps replaces release 2.0's at the head. The head's
        flow rebuilt release 2.0 and compared its final DEF by SHA-256 before
@@ -301,7 +301,7 @@ until the runs named for them have passed.
      - ``make signoff`` on the head builds release 3.0. The commands in the
        README, section "Releases", rebuild 2.0 and 2.1. The insertion script
        reports the mean arrival.
-     - open
+     - closed: release 2.0 and 2.1 build from d62f8c4 and 858c052 and the head's CI runs no metal-only step; the mean arrival is 294.7 ps at SS and 183.9 ps at FF (sign-off), 8.2 and 5.9 ps before release 2.0's, and the insertion script reports it
    * - G4
      - The flow times ``scan_en`` at the functional clock. Its tree had
        -17.1 ps of placed slack at 851 ps and would have about -68 ps at
@@ -312,7 +312,7 @@ until the runs named for them have passed.
        constraints say why. Hold repair still sees it.
      - Placed slack within 40 ps at 800 ps, with ``scan_en`` no longer the
        worst path. The shift-mode sign-off of ``scan_en``.
-     - open
+     - closed: placed slack -23.9 ps on the landmark buffer's adder, ``scan_en`` off the list; shift-mode sign-off +6.61 ns
    * - G5
      - The 1.25 GHz configuration's bench, power and IR drop run at 851 ps,
        because the design file gives ``clk`` 0.851 ns. The power check takes
@@ -324,4 +324,4 @@ until the runs named for them have passed.
        Power of the three load cases is delivered for each grade.
      - The power and IR checks of both configurations. The power script's
        three windows at each grade.
-     - open
+     - closed: both configurations pass power and IR at their own clocks (130.8 mW and 1.20% at 800 ps, 125.4 mW and 1.14% at 851 ps); the windows hold the same 66,876, 3,046 and 2,000 cycles at both grades

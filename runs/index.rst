@@ -6,10 +6,13 @@ One row for each run that decided something. Slacks are at the slow corner
 corner. Placement runs use ideal clocks and estimated wires, routed runs
 extracted wires. A record of each run follows the table. ``signoff.csv`` holds
 the figures of the last full sign-off run of each configuration and is
-written by ``signoff run signoff/khojak_pcg.toml --record`` (release 2.0, which
-replaced release 1.0's rows), ``signoff run signoff/khojak_pcg_eco.toml
---record`` (release 1.1, whose configuration stays at commit d1cafb0) and
-``signoff run signoff/khojak_pcg_metal.toml --record`` (release 2.1).
+written by ``signoff run signoff/khojak_pcg_1250.toml --record`` and
+``signoff run signoff/khojak_pcg.toml --record`` (release 3.0's two grades, the
+second replacing release 2.0's rows), ``signoff run
+signoff/khojak_pcg_eco.toml --record`` (release 1.1, whose configuration stays
+at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
+(release 2.1, whose configuration stays at commit 858c052). Runs from release
+3.0 on are timed at 800 ps unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +227,46 @@ replaced release 1.0's rows), ``signoff run signoff/khojak_pcg_eco.toml
      -
      -
      - Release 2.1
+   * - release 2.0's final layout timed at 800 ps, no repair
+     - f67bfa9
+     - its own views' slow SPEF (``make timing-classes``)
+     - -38.3
+     - -2.69
+     -
+     -
+     -
+     - 262 failing endpoints in 39 classes
+     - Speed grade trial
+   * - speed grade trial, first run
+     - 4cb900b
+     - GDS
+     - -52.1 placed (scan_out ports), +23.4 flow final
+     - -0.31 placed
+     - +9.4 (flow, FF)
+     - 288 tracks after the first global route
+     - 0
+     - 62.1% utilization, over 62%
+     - Speed grade trial
+   * - speed grade trial with the fixes
+     - 601bd94
+     - GDS
+     - -23.9 placed, +12.0 flow final
+     - -0.05 placed
+     - +8.7 (flow, FF)
+     - 235 tracks after the first global route
+     - 0
+     - 61.8% utilization
+     - Speed grade trial
+   * - release 3.0, signoff --record on both configurations
+     - 343437f
+     - GDS, views, full sign-off of both grades (SIGNOFF PASS)
+     - +22.3 at 800 ps, +73.3 at 851 ps (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 235 tracks, as above
+     - 0
+     - 13,315, 61.8% utilization
+     - Release 3.0
 
 Records
 -------
@@ -252,3 +295,7 @@ Records
 * Release 2.1: the new status code as a metal-only change on release 2.0's
   masks, the mapping onto the spares, the routing with every other wire held,
   the masks that change, the sign-off, and the figures against release 2.0's.
+* Speed grade trial: release 2.0's layout at 800 ps, the trial at 800 ps on
+  its outline, and the fixes that brought it within 62%.
+* Release 3.0: the grade closed class by class, the flow rows, the sign-off
+  of both grades, and the figures against release 2.1's.

@@ -4,18 +4,16 @@ Khojak-PCG is the block-Jacobi preconditioned conjugate-gradient solver of a
 SLAM mapping accelerator. It solves the reduced camera system of one
 bundle-adjustment window (up to 32 cameras, 256 landmarks and 1,024
 observations) in IEEE binary32, bit for bit as the reference model does, and
-is hardened as one flat block, `khojak_pcg`, in ASAP7 at 1.175 GHz with its 18
-SRAM macros inside. The chip carries two of these blocks, which take windows in
-turn.
+is hardened as one flat block, `khojak_pcg`, in ASAP7 with its 18 SRAM macros
+inside. One layout serves two speed grades, 1.25 GHz (800 ps) and 1.175 GHz
+(851 ps). The chip carries two of these blocks, which take windows in turn.
 
-<img src="runs/layout_small.png" alt="Release 2.0 layout: standard cells coloured by unit, the 18 macros labelled by group" width="600">
+<img src="runs/layout_small.png" alt="Release 3.0 layout: standard cells coloured by unit, the 18 macros labelled by group" width="600">
 
-The picture shows the cells of the release 2.0 layout by unit (`make
-pictures`), which release 2.1 keeps cell for cell. `runs/final_units.png` is
-the same at full size, `runs/spares.png` the spare clusters,
-`runs/metal_eco.png` the three spare gates and nine nets of release 2.1 (`make
-metal-pictures`), `runs/clock_tree.png` the clock tree and
-`runs/congestion.png` the congestion map of the global route.
+The picture shows the cells of the release 3.0 layout by unit (`make
+pictures`). `runs/final_units.png` is the same at full size, `runs/spares.png`
+the spare clusters, `runs/clock_tree.png` the clock tree and
+`runs/congestion.png` the congestion map of the first global route.
 
 The documents are in `doc/`: the specification, the port-level interface,
 the integration notes and the design review table. Records of the runs that
@@ -27,126 +25,133 @@ decided something are in `runs/`, after the table of runs.
 |---|---|---|---|
 | 1.0 | 701d8cd | the block as signed off at RTL freeze | check out 701d8cd, then `make signoff` |
 | 1.1 | d1cafb0 | the check field of the status beat, as a functional ECO on release 1.0's final database | check out d1cafb0, then `make eco-signoff` |
-| 2.0 | d62f8c4 | release 1.1's function in the RTL, spare cells for metal-only changes, the outline, pins and macro places of release 1.0 | check out d62f8c4, then `make signoff`; `make signoff` on this checkout builds the same layout |
-| 2.1 | 858c052 | status code 6, `PRECISION_LIMIT`, as a metal-only change on release 2.0's masks: three spare gates, nine nets, M1 to M5 and V1 to V4 | `make metal-signoff` on this checkout |
+| 2.0 | d62f8c4 | release 1.1's function in the RTL, spare cells for metal-only changes, the outline, pins and macro places of release 1.0 | check out d62f8c4, then `make signoff` |
+| 2.1 | 858c052 | status code 6, `PRECISION_LIMIT`, as a metal-only change on release 2.0's masks | check out 858c052, then `make metal-signoff` |
+| 3.0 | (this checkout) | a new base closed at 800 ps: release 2.1's function in the RTL, signed off at 1.25 GHz and at 1.175 GHz on one layout with release 2.0's outline, pins and macro places | `make signoff` on this checkout |
 
-Release 2.1's commit 858c052 passed both its release run (`make metal-signoff`
-on a clean clone, 69 minutes at 8 threads with CI running beside it) and CI
-(`.ci/run` on a clean clone, 45 of 45 steps). The commits after it change
-documents, move the setting of the negative equivalence test's budget into
-`tools/`, and show three of the project's own scripts failing on bad inputs:
-the splice and the changed-paths table on made-up files, and the floorplan
-check on the changed layout with a partly connected spare gate (`make
-metal-check-floorplan-fails`, now also in `make metal-signoff` and CI). No
-input of the flow or of the sign-off changed. CI on a clean clone of d9d58c5,
-alone on the machine, passed 45 of 45 steps in 24 minutes; CI on a clean clone
-of dcc64ae, with the added check, passed 46 of 46 steps in 26 minutes. Each
-build takes about an hour at 8 threads and leaves the hand-off views in
-`build/khojak_pcg_metal/views/` (release 2.1), `build/khojak_pcg/views/`
-(release 2.0) or `build/khojak_pcg_eco/views/` (release 1.1). The run records
-Release 1.0 to Release 2.1 hold each release's run and its full table of
-targets.
+Release 3.0 is this checkout. Its release run (`make signoff` on a clean clone)
+and CI on a clean clone are recorded in run record Release 3.0.
 
-## Release 2.1
+Each build takes one to two hours at 8 threads. Release 3.0 leaves its
+hand-off views in `build/khojak_pcg/views/`, release 2.1 in
+`build/khojak_pcg_metal/views/`, releases 1.0 and 2.0 in
+`build/khojak_pcg/views/` and release 1.1 in `build/khojak_pcg_eco/views/` of
+their own checkouts. The run records Release 1.0 to Release 3.0 hold each
+release's run and its full table of targets.
 
-Release 2.1 gives a zero p . q after at least one completed iteration a status
-code of its own, `PRECISION_LIMIT` (6): the solve went as far as binary32
-allows, and x is that of the last completed update. `ZERO_CURVATURE` (4) is
-left for a zero p . q in the first iteration, where x is zero. Nothing else
-changes at the ports (interface document, section "Status codes"). The change
-is a metal-only change on release 2.0's masks, as a block owner makes one on a
-handed-off block. `rtl/` stays release 2.0's; the change to the RTL, the model,
-the bench and the cases is `eco/precision_limit.patch`, and its smallest form
-is one term on the data input of `status_code[1]`. A NOR2 and two NAND2 of the
-spare cluster at (264, 89) um take it (`eco/precision_limit.spares`, picture
-`runs/metal_eco.png`), and only the nine nets whose pins changed were routed
-again, on M2 and M3, while every other wire was held. No cell was added,
-removed, moved or resized, and the fill stays. The abstract is release 2.0's.
+## Release 3.0
 
-Every figure below comes from the release run of commit 858c052 (`make
-metal-signoff` on a clean clone, run record Release 2.1): the full run of the
-`signoff` command on `signoff/khojak_pcg_metal.toml` (SIGNOFF PASS
-khojak_pcg_metal, 29 passed, figures in `runs/signoff.csv`) and the project's
-scripts named in the last column. The memories have only typical timing views
-and stated power, so every timing, power and IR figure that includes them is
-an estimate. Release 2.0's own table is in its run record.
+Release 3.0 is a new base layout, closed at 800 ps, and it carries release
+2.1's status code 6 (`PRECISION_LIMIT`) in `rtl/`, the model and the cases,
+where release 2.1 had it as a patch and a metal-only change. The one layout is
+signed off under two configurations of the level `khojak_pcg`:
+`signoff/khojak_pcg_1250.toml` at 800 ps (design file `design_1250.json`) and
+`signoff/khojak_pcg.toml` at 851 ps (`design.json`). The period is set once per
+grade, in `constraints/grade_1250.sdc` and `constraints/grade_1175.sdc`, and
+both grades read the same functional constraints after it (specification,
+section "Speed grades"). The outline, pins, pin order and macro places are
+release 2.0's, and the chip takes one GDS, one abstract, one netlist and one
+pair of Liberty models for both grades, with a functional SDC for each grade
+(integration notes, section "Release 3.0").
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Function | bit for bit against the model | every case of the bench matches on the patched RTL and on the synthesized and final netlists, the two cases that now end with code 6 among them | sign-off: bench, gatesim |
-| Status codes | 4 after zero iterations, 6 after one or more | `zero_curvature` ends with 4 after 0 iterations, `tol_zero_unit_scale` and `tol_flushed_small` with 6 after 43 and 35; the bench fails a 4 after iterations and a 6 after none | sign-off: bench |
-| Iteration over a full window | 45,000 / LANES + 500 = 8,000 at LANES 6 | 7,470 cycles (uneven window), 7,396 (workload window), as in release 2.0 | sign-off: bench |
-| Metal-only | no cell added, removed, moved or resized; base layers kept; only the change's nets rerouted | 0, 0, 0 and 0 cells; 9 nets rerouted (goal at most 9); base layers, V5 to V9, M6 to M9 and Pad unchanged; ports, pins, pin order and outline kept | sign-off: frozen, goals |
-| Start | release 2.0's final layout | rebuilt from the checkout with SHA-256 89d99e18..., checked before the change | `make metal-start` (in `make metal-layout`) |
-| Abstract | release 2.0's | outline, 555 pins and 18 macro places: 0 differences | `make metal-compare-abstract` |
-| Setup at SS, 851 ps, 5% OCV, 25 ps uncertainty | slack >= 0 | +22.6 ps (func), +6.62 ns (shift); through the changed nets +356.9 ps | sign-off: slack; `make metal-changed-paths` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps; through the changed nets +39.9 ps | sign-off: slack; `make metal-changed-paths` |
-| Scan shift at 100 MHz, full scan | every functional flop on a chain | 16 chains of 1,009 to 1,010 flops, pattern through every chain | `tools/scan_shift.sh`, floorplan check |
-| Port budgets | 340 ps load stream, 425 ps result stream | met; port register skew 17.2 ps at SS (limit 42.6 ps), the largest distance of a port register's clock arrival from the mean over the 559 registers that the sign-off finds at the ports; the insertion script's 23.4 ps is the spread from the earliest to the latest of the 527 registers it finds on `ld_*` and `res_*` | sign-off: clocks; `make measure-insertion` |
-| Clock insertion delay | at most 380 ps | 254.3 to 319.1 ps at SS, 335.1 ps with the late derates; 153.5 to 193.6 ps at FF | `make metal-measure` |
-| Utilization | 62% routed | 61.9% (48,965 of 79,160 um2) | floorplan check |
-| Spare cells | at least 60 clusters with free gates; every logic cell within 22 um of free gates, 100 um in the pin channels | 68 clusters with free gates, one of them used (x10y03 keeps two inverters, a buffer, an AOI21, an OAI21 and its flop); largest gap 19.2 um, 94.5 um in the channels | floorplan check |
-| Static IR drop | at most 3% per rail | 1.15% on VDD, 1.14% on VSS | sign-off: ir |
-| SLVT share | at most 28% of cells | 13.0% of logic cells | `make metal-measure` |
-| Flops behind clock gates | at least 90% | 97.4% (15,734 of 16,154 functional flops) | `make metal-measure` |
-| Standard-cell power, idle | at most 15% of full load | 10.7% (3.227 of 30.083 mW, TT) | `make metal-views-power` |
-| Standard-cell power, loading | at most 40% of full load | 31.2% (9.378 of 30.083 mW, TT) | `make metal-views-power` |
-| Size | about 85,000 cells | 72,404 synthesized cells of the patched RTL at LANES 6, the largest legal lane count | sign-off: size |
-| Coverage | 90% of lines and branches | 100% (1,809 lines, 789 branches) with 10 points excluded for stated reasons | sign-off: coverage |
-| Mutants | sign-off bars (85% and 70%) | 28 of 30 and 18 of 20; the same four survivors as release 2.0 | sign-off: mutants |
-| Equivalence | final netlist equal to the patched RTL | equivalent (4,750 points); release 2.0's netlist fails the same check, with status_code[1] the only point left undecided | `make metal-equivalence`, `make metal-equivalence-stale` |
-| Hand-off views | Liberty arcs match flat timing; every SDC reads alone | every arc class within 5 ps at SS and FF (largest 0.66 ps); the functional and scan-shift SDC of each corner read alone without a warning | `make metal-check-views`, `make metal-views` |
-| DRC, LVS | no class of error beyond a stock block's | pass; DRC on 168 of 840 windows, LVS traced metal to the cells' pins | sign-off: drc, lvs |
+A trial at 800 ps on release 2.0's outline decided that the grade fits
+without an added pipeline stage (run record Speed grade trial). Speed came
+from synthesis at 800 ps and the layout's own repair, which left SLVT at 8.5%
+of the cells. Three fixes in the flow closed it within 62%:
+
+- each scan chain ends on the flop nearest its `scan_out` pin, which took the
+  port paths off the placed list;
+- area recovery ahead of detailed routing sizes cells down and moves them to
+  slower flavors on paths with slack (295 um2 and 8,223 flavor changes);
+- the flow times `scan_en`, which is static in functional mode, against the
+  shift budget, so no area goes to a path that no sign-off mode times.
+
+No RTL stage moved, so the latencies, the forwarding and the 38-cycle
+step-size path are release 2.0's. The M5 power straps now sit inside one gcell
+each, which took the first global route from 288 to 235 tracks of overflow on
+this netlist, and the rest stays open (below).
+
+Every figure below comes from this layout as the checkout builds it: the full
+runs of the `signoff` command on both configurations with `--record` (SIGNOFF
+PASS khojak_pcg_1250, 28 passed, and SIGNOFF PASS khojak_pcg, 28 passed;
+figures in `runs/signoff.csv`) and the project's scripts named in the last
+column, run on the same build (run record Release 3.0). Where one figure serves both grades it stands once. The
+memories have only typical timing views and stated power, so every timing,
+power and IR figure that includes them is an estimate. Release 2.1's table is
+in its run record.
+
+| Target | Limit | 1.25 GHz (800 ps) | 1.175 GHz (851 ps) | Run |
+|---|---|---|---|---|
+| Function | bit for bit against the model | every case of the bench matches on the RTL and on the synthesized and final netlists, at each grade's clock | as at 800 ps | sign-off: bench, gatesim |
+| Status codes | 4 after zero iterations, 6 after one or more | `zero_curvature` ends with 4 after 0 iterations, `tol_zero_unit_scale` and `tol_flushed_small` with 6 after 43 and 35 | as at 800 ps | sign-off: bench |
+| Iteration over a full window | 8,000 cycles at LANES 6 | 7,470 cycles (uneven window), 7,396 (workload window) | the same cycles | sign-off: bench |
+| Setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | +22.3 ps (func), +6.61 ns (shift) | +73.3 ps (func), +6.61 ns (shift) | sign-off: slack |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.4 ps | +8.4 ps | sign-off: slack |
+| Port budgets | 340 ps load stream, 425 ps result stream, from the mean clock arrival at the port registers | met; port register skew 11.2 ps (limit 40.0 ps); mean arrival 294.7 ps at SS and 183.9 ps at FF, 8.2 and 5.9 ps before release 2.0's 302.9 and 189.8 ps | met; skew limit 42.6 ps | sign-off: clocks; `make measure-insertion` |
+| Clock insertion delay | at most 380 ps | 245.0 to 318.0 ps at SS, 333.9 ps with the late derates; 146.3 to 192.4 ps at FF | the same tree | `make measure` |
+| Utilization | 62% routed | 61.8% (48,932 of 79,160 um2) | one layout | floorplan check |
+| Abstract | release 2.0's | outline, 555 pins and 18 macro places: 0 differences | one abstract | `make compare-abstract` |
+| Scan shift at 100 MHz | every functional flop on a chain | 16 chains of 1,009 to 1,010 flops, pattern through every chain | one layout | `tools/scan_shift.sh`, floorplan check |
+| Spare cells | at least 60 clusters with free gates; every logic cell within 22 um, 100 um in the pin channels | 71 clusters; largest gap 18.0 um, 95.1 um in the channels | one layout | floorplan check |
+| Static IR drop | at most 3% per rail | 1.17% on VDD, 1.20% on VSS | 1.12% on VDD, 1.14% on VSS | sign-off: ir |
+| SLVT share | at most 28% of cells | 8.5% of logic cells | one layout | `make measure` |
+| Flops behind clock gates | at least 90% | 97.4% (15,734 of 16,154 functional flops) | one layout | `make measure` |
+| Standard-cell power, idle | at most 15% of full load at the grade's clock | 10.5% (of 32.131 mW, TT) | 10.6% (of 30.214 mW, TT) | `make views-power` |
+| Standard-cell power, loading | at most 40% of full load | 30.8% | 30.9% | `make views-power` |
+| Block power on the workload (TT) | for the IR analysis | 130.8 mW | 125.4 mW | sign-off: power |
+| Size | about 85,000 cells | 74,374 synthesized cells at LANES 6, the largest legal lane count | one netlist | sign-off: size |
+| Coverage | 90% of lines and branches | 100% (1,809 lines, 789 branches) with 10 points excluded for stated reasons | as at 800 ps | sign-off: coverage |
+| Mutants | sign-off bars (85% and 70%) | 28 of 30 and 18 of 20; the same four survivors | as at 800 ps | sign-off: mutants |
+| Equivalence | final netlist equal to the RTL | equivalent (4,750 points); a netlist with one gate changed fails at the macro input it drives | one netlist | `make equivalence-final`, `make equivalence-mutant` |
+| Hand-off views | Liberty arcs match flat timing; every SDC reads alone | every arc class within 5 ps at SS and FF (largest 0.87 ps); the functional SDC of each grade and corner and the scan-shift SDC of each corner read alone without a warning | one set of views, a functional SDC per grade | `make check-views`, `make views` |
+| DRC, LVS | no class of error beyond a stock block's | pass; DRC on 168 of 840 windows, LVS traced metal to the cells' pins | one layout | sign-off: drc, lvs |
 
 ## Status
 
-Release 2.1 is signed off (above), and releases 1.0, 1.1 and 2.0 stay
-buildable from their commits.
+Release 3.0 is signed off at both grades (above), and releases 1.0 to 2.1
+stay buildable from their commits.
 
 Closed:
 
-- Release 2.1: the new status code in the specification, the interface, the
-  model, the cases and the bench as a patch; the metal-only flow (the start
-  checked against release 2.0's final DEF, the mapping and its checks, the
-  held wiring, the splice), its sign-off configuration with the frozen layers
-  and goals, the spare table's `used` column and the floorplan check that
-  counts free gates only, its hand-off views, and CI on it.
-
+- Release 3.0: release 2.1's change folded into `rtl/`, the model and the
+  cases, with the sign-off's locked bench passing on them; the two grades from
+  one set of constraints and two design files; the speed-grade trial on
+  release 2.0's outline; the layout closed at 800 ps within 62%; both
+  configurations signed off on one layout; the abstract compared with release
+  2.0's; power at each grade's clock; the integration notes, the
+  specification's section "Speed grades" and the review findings G1 to G5.
+- `scan_en` is timed against the shift budget in the flow and the views, with
+  hold repair still seeing it, and it left the placed list.
 - The specification, interface and review table, with review findings R1 to
-  R15 and S1 to S5 closed; the reference model and its cases; the RTL at full
-  size, bit-exact against the model; the testbench, coverage and mutants;
-  constraints by mode.
+  R15, S1 to S5 and G1 to G5 closed; the reference model and its cases; the
+  RTL at full size, bit-exact against the model; the testbench, coverage and
+  mutants; constraints by mode and grade.
 - The flow from synthesis through scan stitching, the spare cells, the clock
-  tree, routing, the routed ECO and the GDS, on the outline fixed at RTL
-  freeze; the hand-off views with the functional and the scan-shift SDC of
-  each corner and the spare table, read back against flat timing; the
-  integration notes.
-- Release 1.1's check field in the sources, with its cases and the
-  `window_checks` run of the bench. The vector-unit assertion that once fired
-  from a random start state before reset reached it now starts with reset in
-  the bench of the head release too.
-- Spare cells: their mix, count and spacing in the specification, their
-  placement script, the spare table as a hand-off view, and the floorplan
-  check, which holds count, completeness, keep-outs and gaps, lists the spare
-  flops apart from the functional flops, and fails on the layout without the
-  cluster whose loss leaves the largest gap (`make check-floorplan-fails`).
-- The functional-ECO machinery stays in the flow for the next change
-  (`ECO_PATCH`, `ECO_REGISTERS`, `ECO_CONFIG`, `ECO_STALE_OUTPUTS`).
+  tree, area recovery, routing, the routed ECO and the GDS; the hand-off views
+  with a functional SDC for each grade and corner and the scan-shift SDC of
+  each corner, and the spare table, read back against flat timing.
+- Spare cells and the metal-only machinery for the next change: the mapping
+  script and its refusal of bad mappings on the head's own layout, the splice,
+  the held wiring, and the floorplan check on a partly connected spare gate
+  (`make metal-mapping-fails`, `make metal-check-floorplan-fails`, both in
+  CI). A change names its mapping, its start and its configuration
+  (`METAL_ECO_MAPPING`, `METAL_ECO_START_SHA256`, `METAL_ECO_CONFIG`); the
+  functional-ECO targets wait for `ECO_PATCH`.
 
 Open, each in `signoff/pending` with its figure and cause in this layout:
 
-- `flow_setup_place`: -17.1 ps placed slack before repair, within the aim of
-  -42.5 ps, on scan_en's buffer tree (left free in the flow's constraints,
-  held low at sign-off); listed because the flow's slack check fails on any
-  negative stage slack. The flow repairs setup after the clock tree.
-- `flow_overflow_global_route`: 59 tracks over the adjusted capacity after the
-  first global route (14 in release 1.0), 34 after the global-route stage's
-  repairs, all with free tracks; 26 of them in one gcell column across the
-  band. The same build without spare cells gave 66 tracks and the same
-  column, so the spares are not its cause. `make congestion-nets` traced the
-  column to east-west read data (coupling field registers and camera-block
-  macros) crossing an M5 strap pair whose via stacks take M4 tracks on both
-  sides of a gcell boundary. Detailed routing ends with no violation.
+- `flow_setup_place`: -23.9 ps placed slack before repair, within the aim of
+  -40 ps, on the landmark buffer's adder (the difference of the significands
+  and its leading-zero count in one stage); listed because the flow's slack
+  check fails on any negative stage slack. The flow repairs setup after the
+  clock tree.
+- `flow_overflow_global_route`: 235 tracks over the adjusted capacity after
+  the first global route, 165 after the global-route stage's repairs, all
+  with free tracks. Every M5 strap pair now lies inside one gcell (288 tracks
+  on this netlist with release 2.0's strap grid), but the overflow sits at the
+  strap columns of the band between the macro rows, where the east-west
+  demand at 800 ps exceeds what the straps' via stacks leave. Detailed routing
+  ends with no violation.
 
 Not checked in full, or weak:
 
@@ -165,48 +170,44 @@ Not checked in full, or weak:
   `fp32_div` and bit 7 of `left_high` stuck at 0 in `pcg_load_port`, are argued
   equivalent. The command numbers its mutants afresh on each RTL, so the
   numbers of one run don't name the same mutants in another.
-- The logic cells deep in the macros' pin channels, about a sixth of the
-  total, lie up to 95 um from a spare cluster, since no spare stands in a
-  channel; a change there needs the cluster's buffer for the long wire.
-- CI of the release commit d62f8c4 fails its load-port unit bench, which the
-  fold of the check field left without the new port (Verilator stops on the
-  missing pin); `make signoff` runs no unit bench, so the release run did not
-  show it. The bench was fixed in 23a9234 and now checks the field.
-- The negative test of release 2.1's equivalence does not end on a
-  difference: the equivalence tool's search doesn't reach a solve that shows the change at
-  `res_data[1]`, so on release 2.0's netlist it ends without an answer and
-  leaves one point undecided, bit 1 of `status_code`. The test accepts exactly
-  that (tools note). The equivalence of release 2.1's own netlist is a full
-  proof.
-- Release 2.1 changes nine masks (M1 to M5, V1 to V4). The new wires lie on
-  M2 and M3, but two rerouted nets had old wires on M4 and M5, which went.
-- Release 2.1's CI leaves out the change's views, their read-back, the
-  abstract comparison, the changed paths and power, which `make
-  metal-signoff` runs, to stay within its time.
-- At LANES 6, the largest legal value, the block synthesizes to about 72,000
+- The mean clock arrival at the port registers is within 10 ps of release
+  2.0's by the sign-off's measure (-8.2 ps at SS, -5.9 ps at FF). The
+  insertion script, over its own set of 527 registers on `ld_*` and `res_*`,
+  reads 294.9 ps at SS against its 305.4 ps on release 2.0, 10.5 ps earlier.
+- The first global route overflows more than release 2.0's (235 tracks
+  against 59), because the 800 ps netlist puts more east-west demand through
+  the band; a wider strap pitch, which halved it in a trial, would cost IR
+  margin, so it was not taken.
+- The logic cells deep in the macros' pin channels lie up to 95 um from a
+  spare cluster, since no spare stands in a channel; a change there needs the
+  cluster's buffer for the long wire.
+- Release 2.0's layout timed at 800 ps on its delivered wires fails on 262
+  endpoints; an earlier count of the same layout gave 292, and the difference
+  was not traced.
+- At LANES 6, the largest legal value, the block synthesizes to about 74,000
   cells, below the planned 85,000; no logic was added to reach a size.
 
 ## Hand-off views
 
-`make metal-views` writes the views of release 2.1's layout into
-`build/khojak_pcg_metal/views/`, and `make views` those of release 2.0's into
-`build/khojak_pcg/views/`, each corner and mode in a session of its own;
-`make metal-views-power` and `make views-power` add the power of the three
-load cases, and `make metal-check-views` and `make check-views` read the views
-back as the chip level will. The integration
-notes describe each file and what the chip sees.
+`make views` writes the views of release 3.0's layout into
+`build/khojak_pcg/views/`, each corner and mode in a session of its own, `make
+views-power` adds the power of the three load cases at each grade's clock, and
+`make check-views` reads the views back as the chip level will. One set serves
+both grades, except the functional SDC. The integration notes describe each
+file and what the chip sees.
 
 | File | Contents |
 |---|---|
 | `khojak_pcg.gds` | layout, the same file that the sign-off reads; the 18 memories are empty cells, since the kit has no layout for them |
-| `khojak_pcg.lef` | abstract: signal pins on M4 (west and east edges) and M5 (`clk` and scan on the south edge), M1 to M7 obstructed, `VDD` and `VSS` as pins on the M9 straps |
-| `khojak_pcg_slow.lib`, `khojak_pcg_fast.lib` | timing models at SS and FF |
+| `khojak_pcg.lef` | abstract: signal pins on M4 (west and east edges) and M5 (`clk` and scan on the south edge), M1 to M7 obstructed, `VDD` and `VSS` as pins on the M9 straps; release 2.0's outline, pins and macro places |
+| `khojak_pcg_slow.lib`, `khojak_pcg_fast.lib` | timing models at SS and FF, written at 800 ps; their arcs don't depend on the period |
 | `khojak_pcg.v` | final netlist, with the scan chains and the spare cells |
 | `khojak_pcg_slow.spef`, `khojak_pcg_fast.spef` | extracted wires |
-| `khojak_pcg_slow.sdc`, `khojak_pcg_fast.sdc` | functional constraints, the port budgets as plain port delays relative to `clk` |
+| `khojak_pcg_1250_slow.sdc`, `khojak_pcg_1250_fast.sdc` | functional constraints of the 1.25 GHz grade, the port budgets as plain port delays relative to `clk` |
+| `khojak_pcg_1175_slow.sdc`, `khojak_pcg_1175_fast.sdc` | the same for the 1.175 GHz grade |
 | `khojak_pcg_shift_slow.sdc`, `khojak_pcg_shift_fast.sdc` | scan-shift constraints: 100 MHz, `scan_en` held at 1, every port at its 3 ns budget |
 | `khojak_pcg_spares.tsv` | spare table: cell, master, origin in um, orientation, cluster, dont_touch, and whether a metal-only change used it |
-| `power/1175/`, `power/1250/` | power of the three load cases with their activity at each speed grade's clock (`make views-power`); release 2.1's views keep one `power/` at 1.175 GHz |
+| `power/1250/`, `power/1175/` | power of the three load cases with their activity at each grade's clock |
 
 ## Using the repository
 
@@ -218,18 +219,18 @@ versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model self-test, unit benches, the lanes, four-state, landmark-pass and assertion runs, the sign-off command on the RTL (lock, design, bench, coverage, mutants) and on release 2.1's patched copy (lock, design, bench), the flow at full size to the GDS and the views with its slack, router DRC, floorplan and spare checks, scan, equivalence, view read-back and measurement checks, then release 2.1's metal-only change with its router DRC, slack, frozen figures and goals, equivalence and its negative test, floorplan check, scan and bad mappings |
-| `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on every group, and every project check, power included |
+| `make test` | the test command that CI runs: model self-test, unit benches, the lanes, four-state, landmark-pass and assertion runs, the sign-off command on the RTL (lock, design, bench, coverage and mutants at 851 ps; lock, design and bench at 800 ps), the project's checks on made-up inputs, the flow at full size at 800 ps to the GDS and the views with its slack, router DRC, floorplan and spare checks, the early checks of both configurations, the bad mappings and the partly connected spare, scan, equivalence and its negative test, the abstract, the view read-back and the measurement checks |
+| `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on both configurations, and every project check, power at both grades included |
 | `make synth` ... `make gds` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`), each rebuilt only when its inputs change |
-| `make views`, `make views-power`, `make check-views` | the hand-off views, their power, and their read-back against flat timing |
-| `make measure` | insertion delay with the mean clock arrival at the port registers, SLVT share, clock gating and the power of the three load cases at both speed grades on the final layout |
-| `make measure-power GRADE=1175` or `GRADE=1250` | the power of the three load cases at one grade's clock (default 1250, the grade the flow closes at), in `power/GRADE/` of the measurement folder |
+| `make views`, `make views-power`, `make check-views`, `make compare-abstract` | the hand-off views, their power, their read-back against flat timing, and the abstract against release 2.0's (`runs/release_2_0_abstract.json`) |
+| `make measure` | insertion delay with the mean clock arrival at the port registers, SLVT share, clock gating and the power of the three load cases at both grades on the final layout |
+| `make measure-power GRADE=1250` or `GRADE=1175` | the power of the three load cases at one grade's clock, in `power/GRADE/` of the measurement folder |
+| `make timing-classes` | setup paths of a layout at a grade's period (`TIMING_GRADE`), grouped by endpoint class, as the run records quote them |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan, scan and spare targets on the placed design (`CHECK_DEF=` for another layout), and the same check on the final layout without one spare cluster, which must fail |
 | `make pictures` | the layout pictures and the congestion map in `runs/` |
-| `make metal-signoff` | release 2.1's whole sign-off: release 2.0 rebuilt and checked against its final DEF, the metal-only change to its views, the `signoff` command on `signoff/khojak_pcg_metal.toml`, and every project check on the changed layout |
-| `make metal-layout`, `metal-final`, `metal-gds`, `metal-views` | the stages of the metal-only change: the mapping and routing, the final report, the GDS, the views |
-| `make metal-equivalence`, `metal-equivalence-stale`, `metal-mapping-fails`, `metal-check-floorplan`, `metal-check-floorplan-fails`, `metal-compare-abstract`, `metal-changed-paths`, `metal-pictures` | equivalence with the patched RTL and its negative test, the mapping script on two bad mappings, the floorplan check with the used spares and on a copy with a partly connected spare gate, the abstract against release 2.0's, the slack through the changed nets, and `runs/metal_eco.png` |
-| `make eco-signoff` and the other `eco-` targets | a functional ECO on the final database, with `ECO_REGISTERS` and `ECO_CONFIG` for a change that needs new cells (release 1.1 was built so); `eco-tree` and `eco-synth` also serve release 2.1 |
+| `make metal-mapping-fails`, `make metal-check-floorplan-fails` | the spare-mapping script on three bad mappings of the final layout, and the floorplan check on a partly connected spare gate |
+| `make metal-signoff` and the other `metal-` targets | a metal-only change on the final layout's masks, once it names its mapping, its start and its configuration (release 2.1 was built so) |
+| `make eco-signoff` and the other `eco-` targets | a functional ECO on the final database, once `ECO_PATCH` names its patch (release 1.1 was built so) |
 | `tb/run_bench.sh` | the top-level bench on the RTL, all runs |
 | `python3 tests/gen_cases.py` | regenerates the case files from the reference model |
 
