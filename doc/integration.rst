@@ -35,11 +35,9 @@ that gave the figure:
      - the model and OpenSTA steps of ``scripts/check_views.tcl`` on those
        views at 2 threads, in a folder outside the build
    * - sign-off
-     - the sign-off command on that layout in the configuration
-       ``khojak_pcg_1250`` (800 ps), run as two partial runs, one with the
-       timing groups (slack, clocks, electrical, SDC, constrained,
-       exceptions) and one with the layout groups (placement, macros, grid,
-       routing, power, IR drop), each with every group passing
+     - the sign-off command's full run on that layout in the configuration
+       ``khojak_pcg_1250`` (800 ps), as ``make signoff`` runs it, with
+       SIGNOFF PASS (28 groups passed)
    * - insertion
      - ``make measure-insertion`` on the final DEF, with the slow and fast
        extracted wires of its hand-off views
