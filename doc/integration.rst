@@ -15,8 +15,8 @@ M8 and M9. The ports and packets are defined in the interface document.
 The figures below belong to the layout of release 3.0. Every figure comes from
 the build of commit 2e89679. The release run is ``make signoff`` on a clean
 clone of the release commit, and because the flow is repeatable its figures
-must equal these. A figure that depends on the clock is given at both grades
-where it was measured at both. The last column of each table names the run
+must equal these. A figure that depends on the clock is given at both grades.
+The last column of each table names the run
 that gave the figure:
 
 .. list-table::
@@ -35,9 +35,9 @@ that gave the figure:
      - the model and OpenSTA steps of ``scripts/check_views.tcl`` on those
        views at 2 threads, in a folder outside the build
    * - sign-off
-     - the sign-off command's full run on that layout in the configuration
-       ``khojak_pcg_1250`` (800 ps), as ``make signoff`` runs it, with
-       SIGNOFF PASS (28 groups passed)
+     - the sign-off command's full runs on that layout in the configurations
+       ``khojak_pcg`` (851 ps) and ``khojak_pcg_1250`` (800 ps), as ``make
+       signoff`` runs them, each with SIGNOFF PASS (28 groups passed)
    * - insertion
      - ``make measure-insertion`` on the final DEF, with the slow and fast
        extracted wires of its hand-off views
@@ -177,8 +177,8 @@ their 50 ps of input hold. Their branches are therefore shorter than those of
 the flops. Insertion delay is counted on the rising edge from the ``clk`` pin,
 driven as the constraints assume (by a BUFx4 cell), to each clock pin. The
 specification limits it to 380 ps at SS so that the block's tree balances with
-those of both neighbours. The tree does not depend on the grade, so the table
-holds at 851 ps and at 800 ps.
+those of both neighbours. The tree does not depend on the grade, and the
+sign-off runs at 851 ps and at 800 ps give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ holds at 851 ps and at 800 ps.
      - 183.9 ps
      - sign-off
    * - skew of the 560 port registers, as the largest distance of an arrival
-       from their mean (limit 40 ps at 800 ps)
+       from their mean (limit 42.6 ps at 851 ps, 40 ps at 800 ps)
      - 11.2 ps
      - 7.5 ps
      - sign-off
@@ -303,8 +303,8 @@ a functional cycle (see Views).
 Every minimum delay is zero. An input may therefore change at the mean arrival
 itself, and an output changes no earlier than that. A neighbour whose registers
 are clocked later than the mean must cover the difference in its own hold
-margin. The sign-off at 800 ps timed both modes at SS, TT and FF against these
-budgets and met them all.
+margin. The sign-off timed both modes at SS, TT and FF against these budgets at
+both grades and met them all.
 
 Reset
 -----
@@ -474,30 +474,38 @@ gives.
 
 The specification allows a static drop of 3% of the supply on each rail, from
 the chip's supply to the cells. The block's share is what the sign-off measured
-from the M9 straps, at the workload's power at TT (0.7 V) at 800 ps, with the
-memories counted at 3 mW for each of the nine 256x256 macros and 1.2 mW for
-each other. The rest is left to the chip's grid and bumps. The drop at the
-851 ps grade's power was not measured.
+from the M9 straps, at the workload's power at TT (0.7 V) and the grade's
+clock, with the memories counted at 3 mW for each of the nine 256x256 macros
+and 1.2 mW for each other. The rest is left to the chip's grid and bumps. At
+both grades the worst point lies at the observation-list memory, at x =
+226.1 um and y = 66.3 um on VDD and 66.0 um on VSS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 30 18 10 10
+   :widths: 20 25 25 15 15
 
-   * - Rail
+   * - Rail and grade
      - Drop in the block
-     - Worst point (x, y)
      - Left to the chip
      - Limit
      - Run
-   * - VDD
+   * - VDD, 851 ps
+     - 1.116% (7.81 mV)
+     - 1.88% (13.19 mV)
+     - 3%
+     - sign-off
+   * - VSS, 851 ps
+     - 1.145% (8.01 mV)
+     - 1.86% (12.99 mV)
+     - 3%
+     - sign-off
+   * - VDD, 800 ps
      - 1.167% (8.17 mV)
-     - 226.1, 66.3 um, at the observation-list memory
      - 1.83% (12.83 mV)
      - 3%
      - sign-off
-   * - VSS
+   * - VSS, 800 ps
      - 1.197% (8.38 mV)
-     - 226.1, 66.0 um, at the observation-list memory
      - 1.80% (12.62 mV)
      - 3%
      - sign-off
@@ -548,38 +556,45 @@ which keeps running. In the same windows it draws 6.698 mW at full load,
 3.466 mW and 2.628 mW at 800 ps. The other standard cells draw 0.715 mW when
 idle at 851 ps and 0.754 mW at 800 ps.
 
-The sign-off's total at 800 ps splits as follows, at TT over the whole
-workload run (10.25 uJ in 78.4 us):
+The sign-off's total splits as follows, at TT over the whole workload run of
+the testbench (10.46 uJ in 83.4 us at 851 ps, 10.25 uJ in 78.4 us at
+800 ps):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Group
-     - Power at TT, 800 ps
+     - 851 ps
+     - 800 ps
      - Run
    * - clock tree
+     - 6.28 mW
      - 6.68 mW
      - sign-off
    * - registers
+     - 10.32 mW
      - 10.98 mW
      - sign-off
    * - combinational logic
+     - 11.35 mW
      - 12.07 mW
      - sign-off
    * - memories
+     - 97.41 mW
      - 101.07 mW
      - sign-off
    * - whole block
+     - 125.37 mW
      - 130.80 mW
      - sign-off
 
-By kind, the standard cells and the memories' typical views give 77.51 mW of
-internal power, 13.05 mW of switching power and 2.44 mW of leakage, and the
-sign-off adds the stated 3 mW or 1.2 mW a memory (37.8 mW in all). The
-memories' 101.07 mW are therefore 63.27 mW from their typical views and
-37.8 mW stated. Over the full-load window their typical views give 62.9 mW at
-800 ps and 59.3 mW at 851 ps.
+By kind, the standard cells and the memories' typical views give 72.86 mW of
+internal power, 12.27 mW of switching power and 2.44 mW of leakage at 851 ps,
+and 77.51 mW, 13.05 mW and 2.44 mW at 800 ps. The sign-off adds the stated
+3 mW or 1.2 mW a memory (37.8 mW in all) at both grades, so the memories'
+typical views give 59.61 mW at 851 ps and 63.27 mW at 800 ps. Over the
+full-load window they give 59.3 mW at 851 ps and 62.9 mW at 800 ps.
 
 ``make views-power`` puts the three load cases beside the views, once for
 each speed grade at its own clock, in ``views/power/1175/`` and
@@ -606,8 +621,8 @@ figure that includes them is an estimate:
 * the memory branches of the clock tree, whose last stage drives the pin
   capacitance of the typical views;
 * the static IR drop, which counts the stated memory power;
-* the sign-off's total power and its 101.1 mW of memories at 800 ps, and the
-  memory power left out of the three window figures.
+* the sign-off's total power and its memories (97.4 mW at 851 ps, 101.1 mW at
+  800 ps), and the memory power left out of the three window figures.
 
 The insertion delays to the flops, the port budgets, the pins, the grid and
 the three standard-cell power figures of each grade do not rest on the memory
