@@ -16,8 +16,7 @@ The figures below belong to the layout of release 3.0. Every figure comes from
 the build of commit 2e89679. The release run is ``make signoff`` on a clean
 clone of the release commit, and because the flow is repeatable its figures
 must equal these. A figure that depends on the clock is given at both grades.
-The last column of each table names the run
-that gave the figure:
+The last column of each table names the run that gave the figure:
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +67,10 @@ the chip this means:
   final DEF against release 2.0's reference and finds 0 differences in the
   outline (348.84 by 234.09 um), in the 555 pins with their 585 shapes and in
   the places and orientations of the 18 memories.
-* The two grades' SDC files differ only in the clock period (851 or 800 ps)
-  and in the multicycle on ``scan_en``, which is 11 periods for setup and 10
-  for hold at 851 ps, and 12 and 11 at 800 ps (see Port budgets and Views).
+* The two grades' SDC files differ in the clock period (851 or 800 ps) and in
+  the multicycle on ``scan_en``, which is 11 periods for setup and 10 for hold
+  at 851 ps, and 12 and 11 at 800 ps (see Port budgets). Their port delays are
+  the same (see Views).
 * The clock tree is new. The mean clock arrival at the port registers is
   294.7 ps at SS and 183.9 ps at FF, 8.2 ps and 5.9 ps earlier than release
   2.0's 302.9 ps and 189.8 ps. The chip must balance the neighbours' port
@@ -636,7 +636,7 @@ Views
 own, one for each grade and one for scan shift. A grade's session reads its
 grade file ahead of ``constraints/views.sdc``, which leaves the outside drivers
 out (a Liberty model would count the clock port's driver into every arc) and
-``scan_en`` free. The 800 ps session writes every view, and the 851 ps and
+``scan_en`` free of case analysis. The 800 ps session writes every view, and the 851 ps and
 shift sessions write only their SDC. Each session reads back the SPEF it has
 just written before it times the block, so the Liberty models are timed on the
 extracted wires that are delivered. Release 2.1's set is no longer built by
