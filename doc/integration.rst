@@ -636,11 +636,11 @@ Views
 own, one for each grade and one for scan shift. A grade's session reads its
 grade file ahead of ``constraints/views.sdc``, which leaves the outside drivers
 out (a Liberty model would count the clock port's driver into every arc) and
-``scan_en`` free of case analysis. The 800 ps session writes every view, and the 851 ps and
-shift sessions write only their SDC. Each session reads back the SPEF it has
-just written before it times the block, so the Liberty models are timed on the
-extracted wires that are delivered. Release 2.1's set is no longer built by
-the head (see Release 2.1).
+``scan_en`` free of case analysis. The 800 ps session writes every view, and
+the 851 ps and shift sessions write only their SDC. Each session reads back the
+SPEF it has just written before it times the block, so the Liberty models are
+timed on the extracted wires that are delivered. Release 2.1's set is no
+longer built by the head (see Release 2.1).
 
 .. list-table::
    :header-rows: 1
