@@ -632,7 +632,7 @@ TIMING_SDC ?= constraints/grade_$(TIMING_GRADE).sdc constraints/func.sdc
 timing-classes:
 	@mkdir -p $(TIMING_DIR)
 	$(measure_env) TIMING_DESIGN=$(TIMING_DESIGN) TIMING_SPEF=$(TIMING_SPEF) TIMING_PROPAGATED=$(TIMING_PROPAGATED) \
-		TIMING_SDC="$(TIMING_SDC)" TIMING_PATHS=$(TIMING_PATHS) \
+		TIMING_SDC="$(TIMING_SDC)" TIMING_PATHS=$(TIMING_PATHS) TIMING_SLACK_MAX=$(TIMING_SLACK_MAX) \
 		openroad -exit -no_init -threads $(MEASURE_THREADS) scripts/timing_classes.tcl \
 		> $(TIMING_DIR)/classes_$(TIMING_GRADE).log 2>&1 || { tail -n 20 $(TIMING_DIR)/classes_$(TIMING_GRADE).log; exit 1; }
 	sed -n '/^timing at/,$$p' $(TIMING_DIR)/classes_$(TIMING_GRADE).log | cut -c1-250

@@ -44,20 +44,30 @@ set unit [picoseconds]
 set period [expr {[get_property [get_clocks clk] period] * $unit}]
 set limit [expr {[optional_setting TIMING_ENDPOINTS] eq "" ? 20000 : [setting TIMING_ENDPOINTS]}]
 
-# Failing endpoints, worst first
+# Endpoints under the bound (0 unless TIMING_SLACK_MAX gives one in ps), worst first
+set bound [expr {[optional_setting TIMING_SLACK_MAX] eq "" ? 0.0 : [setting TIMING_SLACK_MAX]}]
 set failing {}
 set tns 0.0
-foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+set below 0
+foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 \
+        -slack_max [expr {$bound / $unit}]] {
     set slack [expr {[get_property $path slack] * $unit}]
     set endpoint [get_full_name [get_property $path endpoint]]
     set startpoint [get_full_name [get_property $path startpoint]]
     lappend failing [list $slack $endpoint $startpoint]
-    set tns [expr {$tns + $slack}]
+    if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr below
+    }
 }
 if {[llength $failing] >= $limit} {
     error "the endpoint list reached its limit of $limit; raise TIMING_ENDPOINTS"
 }
-set worst [expr {[llength $failing] ? [lindex $failing 0 0] : [expr {[sta::worst_slack_cmd max] * $unit}]}]
+set worst_path [find_timing_paths -path_delay max -group_path_count 1]
+if {![llength $worst_path]} {
+    error "no setup path was found"
+}
+set worst [expr {[get_property [lindex $worst_path 0] slack] * $unit}]
 
 proc class_of {pin} {
     set name [regsub {/[A-Z0-9]+$} $pin ""]
@@ -78,8 +88,8 @@ foreach entry $failing {
         [expr {[lindex [dict get $classes $class] 0] + 1}]]
 }
 
-puts [format "timing at %.0f ps: worst %.1f ps, total %.1f ps, %d failing endpoints, %d classes" \
-    $period $worst $tns [llength $failing] [dict size $classes]]
+puts [format "timing at %.0f ps: worst %.1f ps, total %.1f ps, %d failing endpoints, %d classes under %.0f ps" \
+    $period $worst $tns $below [dict size $classes] $bound]
 puts "class\tendpoints\tworst_ps\tworst_endpoint\tits_startpoint"
 dict for {class entry} $classes {
     lassign $entry count slack endpoint startpoint
