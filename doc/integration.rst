@@ -13,9 +13,10 @@ edge. Signals inside the block use M1 to M7, and the main supply straps run on
 M8 and M9. The ports and packets are defined in the interface document.
 
 The figures below belong to the layout of release 3.0. Every figure comes from
-the build of commit 2e89679. The release run is ``make signoff`` on a clean
-clone of the release commit, and because the flow is repeatable its figures
-must equal these. A figure that depends on the clock is given at both grades.
+the build of commit 2e89679, whose flow inputs are those of the release commit
+653b22d. The release run (``make signoff`` on a clean clone of 653b22d) built
+the same final DEF, and its sign-off runs of both configurations passed their
+record check against these figures. A figure that depends on the clock is given at both grades.
 The last column of each table names the run that gave the figure:
 
 .. list-table::
@@ -26,7 +27,7 @@ The last column of each table names the run that gave the figure:
      - What was run
    * - layout
      - the final DEF of release 3.0 (SHA-256 28786641...), built by the flow
-       at 8 threads from 2e89679
+       at 8 threads from 2e89679, and again by the release run of 653b22d
    * - views
      - the hand-off views of that build (``make views``), and ``make
        check-views`` on them

@@ -267,6 +267,26 @@ at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
      - 0
      - 13,315, 61.8% utilization
      - Release 3.0
+   * - release 3.0, make signoff on a clean clone, signed off
+     - 653b22d
+     - GDS, views, full sign-off of both grades (SIGNOFF PASS, record check passed)
+     - +22.3 at 800 ps, +73.3 at 851 ps (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 235 tracks, as above
+     - 0
+     - 13,315, 61.8% utilization
+     - Release 3.0
+   * - CI on a clean clone of the release commit
+     - 653b22d
+     - the flow at 800 ps to the GDS and views, early checks of both grades
+     - 37 of 37 steps passed (20 min, beside the release run)
+     -
+     -
+     -
+     -
+     - same final DEF as the release
+     - Release 3.0
 
 Records
 -------

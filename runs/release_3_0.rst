@@ -122,6 +122,33 @@ power in the three load cases at each grade::
 
 
 
+Release run
+-----------
+
+``make signoff`` on a clean clone of 653b22d, at 8 threads with CI beside it
+for its first 20 minutes, ended with exit 0 after 1 hour 39 minutes. It built
+the same final DEF as the checkout (SHA-256 28786641...), and both sign-off
+runs passed, with the record check of each within 2% of ``runs/signoff.csv``::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS khojak_pcg_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS khojak_pcg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in a clone without the lock folder beside
+it. In the checkout both recorded runs passed it (3 of 3). Every project
+script of the target passed on the release build: the floorplan check and its
+bad layout, scan shift, four-state, equivalence (4,750 points) and its
+negative test, the view read-back, the abstract (0 differences), gating,
+SLVT, insertion, and power at both grades with the same 66,876, 3,046 and
+2,000 cycles in the windows::
+
+    PASS power-windows: grade 1175 at 851 ps, idle 10.6% (limit 15%) and loading 30.9% (limit 40%) of the full-load 30.214 mW
+    PASS power-windows: grade 1250 at 800 ps, idle 10.5% (limit 15%) and loading 30.8% (limit 40%) of the full-load 32.131 mW
+
+CI on a clean clone of 653b22d (``.ci/run``, empty HOME) passed 37 of 37
+steps in 20 minutes beside the release run, with the same final DEF.
+
 Against release 2.1
 -------------------
 
@@ -159,6 +186,8 @@ the 1.25 GHz grade.
 What failed or went unchecked
 -----------------------------
 
+- Releases 2.0 and 2.1 were not built again from their commits this time;
+  their last builds are in their own run records.
 - The first hook for area recovery ran after the global-route stage's own
   repair in the same session and changed no cell. It now runs in the routing
   stage's session.

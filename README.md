@@ -27,10 +27,14 @@ decided something are in `runs/`, after the table of runs.
 | 1.1 | d1cafb0 | the check field of the status beat, as a functional ECO on release 1.0's final database | check out d1cafb0, then `make eco-signoff` |
 | 2.0 | d62f8c4 | release 1.1's function in the RTL, spare cells for metal-only changes, the outline, pins and macro places of release 1.0 | check out d62f8c4, then `make signoff` |
 | 2.1 | 858c052 | status code 6, `PRECISION_LIMIT`, as a metal-only change on release 2.0's masks | check out 858c052, then `make metal-signoff` |
-| 3.0 | (this checkout) | a new base closed at 800 ps: release 2.1's function in the RTL, signed off at 1.25 GHz and at 1.175 GHz on one layout with release 2.0's outline, pins and macro places | `make signoff` on this checkout |
+| 3.0 | 653b22d | a new base closed at 800 ps: release 2.1's function in the RTL, signed off at 1.25 GHz and at 1.175 GHz on one layout with release 2.0's outline, pins and macro places | `make signoff` on this checkout |
 
-Release 3.0 is this checkout. Its release run (`make signoff` on a clean clone)
-and CI on a clean clone are recorded in run record Release 3.0.
+Release 3.0's commit 653b22d passed both its release run (`make signoff` on a
+clean clone, 1 hour 39 minutes at 8 threads, with CI beside it for the first
+20 minutes: SIGNOFF PASS for both configurations and every project script)
+and CI (`.ci/run` on a clean clone, 37 of 37 steps in 20 minutes). The release
+run built the same final DEF as the checkout (SHA-256 28786641...). The
+commits after it change documents only.
 
 Each build takes one to two hours at 8 threads. Release 3.0 leaves its
 hand-off views in `build/khojak_pcg/views/`, release 2.1 in
@@ -71,13 +75,15 @@ step-size path are release 2.0's. The M5 power straps now sit inside one gcell
 each, which took the first global route from 288 to 235 tracks of overflow on
 this netlist, and the rest stays open (below).
 
-Every figure below comes from this layout as the checkout builds it: the full
-runs of the `signoff` command on both configurations with `--record` (SIGNOFF
-PASS khojak_pcg_1250, 28 passed, and SIGNOFF PASS khojak_pcg, 28 passed;
-figures in `runs/signoff.csv`) and the project's scripts named in the last
-column, run on the same build (run record Release 3.0). Where one figure serves both grades it stands once. The
-memories have only typical timing views and stated power, so every timing,
-power and IR figure that includes them is an estimate. Release 2.1's table is
+Every figure below comes from this layout: the full runs of the `signoff`
+command on both configurations with `--record` (SIGNOFF PASS khojak_pcg_1250
+and SIGNOFF PASS khojak_pcg, 28 passed each; figures in `runs/signoff.csv`),
+which the release run of 653b22d repeated with its record check passing, and
+the project's scripts named in the last column, which the release run also
+passed with the same figures (run record Release 3.0). Where one figure
+serves both grades it stands once. The memories have only typical timing
+views and stated power, so every timing, power and IR figure that includes
+them is an estimate. Release 2.1's table is
 in its run record.
 
 | Target | Limit | 1.25 GHz (800 ps) | 1.175 GHz (851 ps) | Run |
