@@ -302,6 +302,7 @@ module khojak_pcg #(
 
     pcg_sram_landmark u_landmark_inverse_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? landmark_ce : load_write[9]),
         .we         (~solving),
         .address    (landmark_port_address),
@@ -311,6 +312,7 @@ module khojak_pcg #(
 
     pcg_sram_landmark u_landmark_inverse_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? landmark_ce : load_write[9]),
         .we         (~solving),
         .address    (landmark_port_address),
@@ -320,6 +322,7 @@ module khojak_pcg #(
 
     pcg_sram_landmark u_landmark_inverse_2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? landmark_ce : load_write[9]),
         .we         (~solving),
         .address    (landmark_port_address),
@@ -331,6 +334,7 @@ module khojak_pcg #(
 
     pcg_sram_camera u_camera_block_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? camera_ce : load_write[12]),
         .we         (~solving),
         .address    (camera_port_address),
@@ -340,6 +344,7 @@ module khojak_pcg #(
 
     pcg_sram_camera u_camera_block_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? camera_ce : load_write[13]),
         .we         (~solving),
         .address    (camera_port_address),
@@ -349,6 +354,7 @@ module khojak_pcg #(
 
     pcg_sram_camera u_camera_block_2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? camera_ce : load_write[14]),
         .we         (~solving),
         .address    (camera_port_address),
@@ -359,6 +365,7 @@ module khojak_pcg #(
     // Camera vectors: V0 holds p and x, V1 holds q (or z) and r
     pcg_sram_camera u_vector_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? v0_ce : load_write[15]),
         .we         (solving ? v0_we : 1'b1),
         .address    (solving ? v0_address : wr_address[5:0]),
@@ -368,6 +375,7 @@ module khojak_pcg #(
 
     pcg_sram_camera u_vector_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? v1_ce : load_write[16]),
         .we         (solving ? v1_we : 1'b1),
         .address    (solving ? v1_address : wr_address[5:0]),
@@ -378,6 +386,7 @@ module khojak_pcg #(
     // Observation list
     pcg_sram_list u_observation_list (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (solving ? list_ce : load_write[17]),
         .we         (~solving),
         .address    (list_port_address),

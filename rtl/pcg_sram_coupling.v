@@ -17,11 +17,22 @@ module pcg_sram_coupling #(
     output wire [191:0] field
 );
 
+    // Macro clock, only in cycles that access the macro. The gate stays shut in scan
+    // shift, so a shift leaves the contents alone.
+    wire clk_macro;
+
+    pcg_clock_gate u_gate_macro (
+        .clk         (clk),
+        .enable      (ce & ~scan_en),
+        .test_enable (1'b0),
+        .gated_clk   (clk_macro)
+    );
+
     // Macro
     wire [255:0] read_data;
 
     fakeram7_256x256 u_macro (
-        .clk     (clk),
+        .clk     (clk_macro),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (address),
