@@ -44,6 +44,28 @@ module four_state_tb;
         .scan_out  (scan_out)
     );
 
+    // SRAM clock gate enables
+    wire [17:0] memory_gate_enables = {
+        dut.u_coupling_0.u_gate_macro.enable,
+        dut.u_coupling_1.u_gate_macro.enable,
+        dut.u_coupling_2.u_gate_macro.enable,
+        dut.u_coupling_3.u_gate_macro.enable,
+        dut.u_coupling_4.u_gate_macro.enable,
+        dut.u_coupling_5.u_gate_macro.enable,
+        dut.u_coupling_6.u_gate_macro.enable,
+        dut.u_coupling_7.u_gate_macro.enable,
+        dut.u_coupling_8.u_gate_macro.enable,
+        dut.u_landmark_inverse_0.u_gate_macro.enable,
+        dut.u_landmark_inverse_1.u_gate_macro.enable,
+        dut.u_landmark_inverse_2.u_gate_macro.enable,
+        dut.u_camera_block_0.u_gate_macro.enable,
+        dut.u_camera_block_1.u_gate_macro.enable,
+        dut.u_camera_block_2.u_gate_macro.enable,
+        dut.u_vector_0.u_gate_macro.enable,
+        dut.u_vector_1.u_gate_macro.enable,
+        dut.u_observation_list.u_gate_macro.enable
+    };
+
     // case files
     reg [259:0] load_mem [0:DEPTH-1];
     reg [259:0] expect_mem [0:DEPTH-1];
@@ -76,6 +98,8 @@ module four_state_tb;
                 fail($sformatf("res_last is %b %s", res_last, phase));
             if ($isunknown(scan_out))
                 fail($sformatf("scan_out is %b %s", scan_out, phase));
+            if ($isunknown(memory_gate_enables))
+                fail($sformatf("memory clock gate enables are %b %s", memory_gate_enables, phase));
             if (res_valid === 1'b1 && $isunknown(res_data))
                 fail($sformatf("res_data holds X or Z bits while res_valid is high %s: %h", phase, res_data));
             checked = checked + 1;
