@@ -21,9 +21,21 @@ export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -max_skew $(CTS_MAX_SKEW)
 # first guess of each buffer's delay (ps) picks the tap.
 export MACRO_CLOCK_LEAD = 40
 export MACRO_CLOCK_TOLERANCE = 15
-export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export MACRO_CLOCK_REPEATER_SPACING = 60
 export MACRO_CLOCK_BUFFER_DELAY = 30
+
+# Each SRAM clock gate stands twice this far from the SRAM's clock pin, with the buffer
+# that it drives halfway (um), and the two take about this long together at SS (ps). The
+# gate's own cell is weak, so its buffer is a strong one.
+export MACRO_CLOCK_GATE_OFFSET = 2.5
+export MACRO_CLOCK_GATE_DELAY = 60
+export MACRO_CLOCK_GATE_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# Rounds in which chains that miss their aim are built again from delays measured on
+# the chains as they stand
+export MACRO_CLOCK_ROUNDS = 3
+export MACRO_CLOCK_EXTRA_BUFFERS = 2
 
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Repair margins (ps). The faster tree changes which paths the repair meets narrowly, and
