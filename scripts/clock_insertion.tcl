@@ -339,16 +339,16 @@ measure insertion-delay {
     puts [format "  port registers (ld_*, res_*): %d, skew %.1f ps, from %s at %.1f ps to %s at %.1f ps" \
         [dict size $port_registers] $skew {*}[lrange $sorted 0 1] {*}[lrange $sorted end-1 end]]
 
-    # The port budgets count from the mean arrival at these registers. Release 2.0 had 302.9 ps
-    # at SS and 189.8 ps at FF in the sign-off, and a new layout should stay within 10 ps of
+    # The port budgets count from the mean arrival at these registers. Release 3.0 had 294.7 ps
+    # at SS and 183.9 ps at FF in the sign-off, and a new layout should stay within 10 ps of
     # both. The difference is printed for information and decides no verdict, because the
-    # sign-off averages over its own set of registers: on release 2.0's layout this script
-    # reads 305.4 ps and 183.5 ps.
+    # sign-off averages over its own set of registers: on release 3.0's layout this script
+    # reads 294.9 ps and 178.7 ps.
     set port_mean_slow [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / double([dict size $port_registers])}]
     set port_mean_fast [expr {[tcl::mathop::+ {*}[dict values $port_fast]] / double([dict size $port_fast])}]
     puts [format "  mean clock arrival at the port registers: SS %.1f ps, FF %.1f ps" $port_mean_slow $port_mean_fast]
-    puts [format "  against release 2.0 (SS 302.9 ps, FF 189.8 ps): SS %+.1f ps, FF %+.1f ps, for information (aim within 10 ps)" \
-        [expr {$port_mean_slow - 302.9}] [expr {$port_mean_fast - 189.8}]]
+    puts [format "  against release 3.0 (SS 294.7 ps, FF 183.9 ps): SS %+.1f ps, FF %+.1f ps, for information (aim within 10 ps)" \
+        [expr {$port_mean_slow - 294.7}] [expr {$port_mean_fast - 183.9}]]
 
     set low [tcl::mathfunc::min {*}$all]
     set high [tcl::mathfunc::max {*}$all]
