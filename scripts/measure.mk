@@ -20,11 +20,11 @@ POWER_GRADES = 1175 1250
 POWER_DIR = $(MEASURE_DIR)/power/$(GRADE)
 POWER_SDC ?= $(POWER_DIR)/$(DESIGN).sdc
 
-.PHONY: measure measure-gating measure-vt measure-insertion measure-power measure-test
+.PHONY: measure measure-gating measure-vt measure-insertion memory-clocks measure-power measure-test
 
 # The layout flow's libraries and RC settings, as the scripts read them
 MEASURE_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES \
-	ADDITIONAL_LIBS SET_RC_TCL CLOCK_WIRE_LAYER
+	ADDITIONAL_LIBS SET_RC_TCL CLOCK_WIRE_LAYER MACRO_CLOCK_LEAD
 measure_env = $(foreach name,$(MEASURE_SETTINGS),$(name)="$(call orfs_setting,$(name))") \
 	MEASURE_THREADS=$(MEASURE_THREADS)
 
@@ -34,14 +34,14 @@ define measure_openroad
 	@echo "scripts/$(1).tcl on $(MEASURE_DEF), log $(MEASURE_DIR)/$(1).log"
 	@status=0; \
 	$(measure_env) MEASURE_DESIGN=$(MEASURE_DEF) MEASURE_SDC=$(MEASURE_SDC) MEASURE_SPEF=$(MEASURE_SPEF) \
-		MEASURE_FAST_SPEF=$(MEASURE_FAST_SPEF) MEASURE_BREAKDOWN=$(MEASURE_BREAKDOWN) \
+		MEASURE_FAST_SPEF=$(MEASURE_FAST_SPEF) MEASURE_BREAKDOWN=$(MEASURE_BREAKDOWN) MEASURE_UNGATED=$(MEASURE_UNGATED) \
 		openroad -exit -no_init -threads $(MEASURE_THREADS) scripts/$(1).tcl \
 		> $(MEASURE_DIR)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL) |^  ' $(MEASURE_DIR)/$(1).log || tail -n 5 $(MEASURE_DIR)/$(1).log; \
 	exit $$status
 endef
 
-measure: measure-gating measure-vt measure-insertion $(addprefix measure-power-,$(POWER_GRADES))
+measure: measure-gating measure-vt measure-insertion memory-clocks $(addprefix measure-power-,$(POWER_GRADES))
 
 measure-gating:
 	$(call measure_openroad,gating_share)
@@ -51,6 +51,13 @@ measure-vt:
 
 measure-insertion:
 	$(call measure_openroad,clock_insertion)
+
+# Each SRAM's clock gate, clock arrival and TT slew, and the hold at its inputs. The wires
+# are estimated from placement when MEASURE_SPEF names no file, so give MEASURE_SPEF= with a
+# placed or clock tree DEF once the views exist. MEASURE_UNGATED=1 reports a layout whose
+# SRAMs have no clock gates, such as release 3.0's.
+memory-clocks:
+	$(call measure_openroad,memory_clocks)
 
 # The port budgets of func.sdc are left out, because they change no power figure
 measure-power:

@@ -124,6 +124,12 @@ expect FAIL insertion-missing-sdc "no constraints at" measure clock_insertion ME
 expect FAIL insertion-missing-fast-spef "no parasitics at $work/missing_fast.spef" measure clock_insertion \
     MEASURE_DESIGN="$def" MEASURE_SDC="$sdc" MEASURE_SPEF="$sdc" MEASURE_FAST_SPEF="$work/missing_fast.spef"
 
+# SRAM clocks: before the clock tree every clock gate hangs on the clk port itself
+expect FAIL memory-clocks-no-tree "its clock gate is not on the clock tree" measure memory_clocks \
+    MEASURE_DESIGN="$def" MEASURE_SDC="$sdc"
+expect FAIL memory-clocks-missing-sdc "no constraints at" measure memory_clocks MEASURE_DESIGN="$def" \
+    MEASURE_SDC="$work/missing.sdc"
+
 # Activity tables from small SAIF files of the harness's form
 saif() {
     local file=$1 duration=$2

@@ -229,10 +229,11 @@ versions and the steps they run.
 | `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on both configurations, and every project check, power at both grades included |
 | `make synth` ... `make gds` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`), each rebuilt only when its inputs change |
 | `make views`, `make views-power`, `make check-views`, `make compare-abstract` | the hand-off views, their power, their read-back against flat timing, and the abstract against release 2.0's (`runs/release_2_0_abstract.json`) |
-| `make measure` | insertion delay with the mean clock arrival at the port registers, SLVT share, clock gating and the power of the three load cases at both grades on the final layout |
+| `make measure` | insertion delay with the mean clock arrival at the port registers, SLVT share, clock gating, the SRAM clocks and the power of the three load cases at both grades on the final layout |
 | `make measure-power GRADE=1250` or `GRADE=1175` | the power of the three load cases at one grade's clock, in `power/GRADE/` of the measurement folder |
 | `make timing-classes` | setup paths of a layout at a grade's period (`TIMING_GRADE`), grouped by endpoint class, as the run records quote them |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan, scan and spare targets on the placed design (`CHECK_DEF=` for another layout), and the same check on the final layout without one spare cluster, which must fail |
+| `make memory-clocks`, `make memory-clocks-fails` | each SRAM's clock gate, clock arrival at SS and FF against the mean register arrival, clock slew at TT, gate enable setup and input hold (`MEASURE_DEF=` for another layout, `MEASURE_UNGATED=1` for one without SRAM clock gates), and the same check on the final layout with one SRAM driven straight from its gate, which must fail on that clock slew |
 | `make pictures` | the layout pictures and the congestion map in `runs/` |
 | `make metal-mapping-fails`, `make metal-check-floorplan-fails` | the spare-mapping script on three bad mappings of the final layout, and the floorplan check on a partly connected spare gate |
 | `make metal-signoff` and the other `metal-` targets | a metal-only change on the final layout's masks, once it names its mapping, its start and its configuration (release 2.1 was built so) |
