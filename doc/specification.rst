@@ -172,8 +172,8 @@ Memories
 --------
 
 All 18 memories are single-port ASAP7 fakeram macros, each behind its own
-wrapper. Their clock pins hang on the register clock tree, ungated, and their
-chip enables stop them when idle.
+wrapper. Each macro's clock comes through a clock gate of its own, so that the
+macro sees a clock edge only in a cycle that reads or writes it.
 
 =================  ====================  =====  ===============================================
 Group              Macro                 Count  Contents
@@ -200,6 +200,24 @@ no words of its own. It lives in the q words from the update step, where q is
 read for the last time, to the next direction step, where q is written again.
 Gather reads p from V0 while the scatter works on q in V1, so the two streams
 never meet on one port.
+
+The kit's memory views charge 1.345 pJ on every clock edge, whatever the chip
+enable, which is about 3.4 mW a macro at 800 ps and 60 mW for the 18, at idle
+as much as at full load. Each wrapper therefore has a ``pcg_clock_gate`` in
+front of its macro's clock pin, whose enable is the wrapper's chip enable
+(``ce``) itself, with ``scan_en`` masking it. The gate opens for exactly the
+cycles in which ``ce`` is high. That exactness matters. The kit's model drives
+its read data unknown on an edge with ``ce`` low, and the design relies on read
+data holding between reads (a coupling field register, for example, loads one
+cycle after the read). An early enable that covered more cycles than ``ce``
+would break that, so the enable is not registered ahead. It reaches the gate
+in time at 800 ps (run record "Release 3.1"), because the gate sits beside the
+macro's clock pin where ``ce`` already goes.
+
+In scan shift the memory gates stay shut (their test enable is tied low and
+``scan_en`` masks the enable), so a shift leaves the memories' contents and
+their read data alone. In a capture cycle ``scan_en`` is low and a macro is
+clocked when its ``ce`` is high, as in functional mode.
 
 The memories keep their contents through a reset and are not cleared. The
 kit's simulation models of these macros are unusable (the one for
@@ -357,16 +375,28 @@ the camera blocks, the vectors and the list), each behind its own gate. A beat
 then toggles only the wires towards the memories it fills. The vector memories'
 top 64 bits are written as zero during the load.
 
-The SRAM clock pins hang on the register tree, ungated, so one tree with one
-gate level reaches every sink within 380 ps. The farthest sinks lie about
+Every sink is behind one gate level, the SRAMs included, so one tree reaches
+every sink within 380 ps. The farthest sinks lie about
 360 um from the clock pin, eight to ten buffer stages away, so the tree is
 built of SLVT buffers. With LVT buffers each stage took 35 to 45 ps at SS, and
 the latest flop came within 4 ps of the limit with the derates. The tree is
 balanced to a skew bound of 15 ps, which keeps the load and result port
 registers close to their mean arrival, from which the port budgets count. At
 30 ps their spread doubled. The macros need 50 ps of hold on every input, so
-their clock pins are tapped ahead of the register leaves (useful skew, checked
-at both corners) and the kit's delay cells are allowed for hold repair.
+their clocks are tapped ahead of the register leaves (useful skew, checked at
+both corners) and the kit's delay cells are allowed for hold repair.
+
+The SRAM clock gates are taken off the clock before the tree is built, since
+the tree builder would clock them well ahead of the flops. Each gate is then
+placed beside its macro's clock pin, on the side of the logic, and drives one
+strong buffer (BUFx12f) at the pin. The gate's own cell, ``ICGx1``, would take
+about 186 ps with a 360 ps edge into the 25 fF pin at SS, against the 60 ps
+clock-pin slew that sign-off allows at TT. A chain of buffers then joins each
+gate to a net of the register tree. The chain is aimed so that the macro pin,
+behind the gate and its buffer (about 70 ps at SS), leads the mean register
+arrival by 40 ps at SS, within 15 ps, as the ungated macros did. The flow
+measures the delays of the chains it built and rebuilds those that miss, for
+up to three rounds.
 
 Full scan uses 16 mux-D chains of SDFH flops, swapped in after the floorplan
 and stitched by placement. The clock gates take ``scan_en`` as their test
