@@ -113,7 +113,7 @@ step eco-slack python3 scripts/check_stage_slack.py eco "$stages/eco/logs/asap7/
 step final-slack python3 scripts/check_stage_slack.py final "$stages/final/reports/asap7/khojak_pcg/base/6_finish.rpt" signoff/pending
 step floorplan-final make check-floorplan CHECK_DEF="$stages/final/khojak_pcg.def"
 step floorplan-fails make check-floorplan-fails
-step memory-clocks-fails make memory-clocks-fails MEASURE_DIR="$outside/measure"
+background memory-clocks-fails make memory-clocks-fails MEASURE_DIR="$outside/measure"
 step mapping-fails make metal-mapping-fails
 step partly-connected make metal-check-floorplan-fails
 step scan-shift bash tools/scan_shift.sh "$stages/final/khojak_pcg.v" "$stages/final/khojak_pcg.scan" "$outside/scan"
