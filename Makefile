@@ -215,7 +215,9 @@ include scripts/measure.mk
 
 # Power of the three load cases with their activity, beside the views, at each speed grade
 # in a folder of its own. The power run takes about 25 minutes a grade, so it stays out of
-# make views and runs in make signoff.
+# make views and runs in make signoff. Each memory must get a clock edge in exactly the
+# cycles that enable it. The bench's edges fall on whole picoseconds only at an even
+# period, so the enabled cycles at 851 ps are counted on the 800 ps run.
 POWER_VIEWS_DIR = $(VIEWS_DIR)/power
 POWER_WINDOWS = full loading idle
 
@@ -225,6 +227,11 @@ $(MEASURE_DIR)/power/%/power_full.json: $(FINAL_DIR)/$(DESIGN).def | $(VIEWS_DIR
 .PHONY: views-power
 views-power: $(foreach grade,$(POWER_GRADES),$(MEASURE_DIR)/power/$(grade)/power_full.json)
 	scripts/power_cycles.sh $(foreach grade,$(POWER_GRADES),$(MEASURE_DIR)/power/$(grade)/saif)
+	status=0; \
+	for grade in $(POWER_GRADES); do \
+		python3 scripts/memory_edges.py $(MEASURE_DIR)/power/$$grade --reference $(MEASURE_DIR)/power/1250 || status=1; \
+	done; \
+	exit $$status
 	rm -rf $(POWER_VIEWS_DIR)
 	for grade in $(POWER_GRADES); do \
 		power=$(MEASURE_DIR)/power/$$grade; \

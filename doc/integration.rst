@@ -606,7 +606,11 @@ watts by group (``power_full.json``, ``power_loading.json`` and
 every net), and ``conditions.txt`` with the corner, the clock, the wires and
 the three figures. The windows are bounded by clock edges of the workload, so
 they hold the same cycles at both grades, and ``make views-power`` stops if
-they don't. It needs the power run of ``make measure-power`` at each grade
+they don't. It also stops unless, in every window, each memory's clock pin
+rises in exactly the cycles in which its chip enable is high, and never in the
+idle window. The enabled cycles are the chip enable's time high over the
+period. At 851 ps the simulator's edges fall half a picosecond off that grid,
+so the counts of the 800 ps run are used there. It needs the power run of ``make measure-power`` at each grade
 (``GRADE=1175`` or ``GRADE=1250``, about 18 minutes each), so it runs at the
 end of ``make signoff`` and not in ``make views``.
 

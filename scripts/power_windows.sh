@@ -230,6 +230,7 @@ cat "$work"/power_{full,loading,idle}.log | awk -v grade="$grade" -v period="$pe
     }
     /^window / {
         standard[$2] = $3
+        block[$2] = $3 + $5
         printf "%-8s %5d cycles %8.3f mW standard cells (sequential %.3f, combinational %.3f, clock %.3f mW), macros %.3f mW left out; %s%% of driven nets annotated\n", \
             $2, cycles, $3 * 1e3, $7 * 1e3, $8 * 1e3, $9 * 1e3, $5 * 1e3, $10
     }
@@ -238,6 +239,8 @@ cat "$work"/power_{full,loading,idle}.log | awk -v grade="$grade" -v period="$pe
             print "FAIL power-windows: a window has no power"
             exit 1
         }
+        printf "block (standard cells and macros) at grade %s: full %.3f mW, loading %.3f mW, idle %.3f mW\n", \
+            grade, block["full"] * 1e3, block["loading"] * 1e3, block["idle"] * 1e3
         idle = 100 * standard["idle"] / standard["full"]
         loading = 100 * standard["loading"] / standard["full"]
         printf "%s power-loading: %.1f%% of the full load at grade %s (limit 40%%)\n", \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The flow's slack and DRC checks, the splice of a metal-only change, the table of its
-# changed paths and the abstract comparison, on small made-up inputs: each must pass a good one and fail a bad one
+# changed paths, the abstract comparison and the SRAM clock edges of a power run, on small
+# made-up inputs: each must pass a good one and fail a bad one
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -128,5 +129,99 @@ expect pass "abstract: same as the reference" python3 "$abstract" --reference "$
 expect fail "abstract: a pin moved" python3 "$abstract" --reference "$work/reference.json" "$work/moved.lef" "$work/block.def"
 expect fail "abstract: a macro flipped" python3 "$abstract" --reference "$work/reference.json" "$work/block.lef" "$work/flipped.def"
 expect fail "abstract: no reference" python3 "$abstract" --reference "$work/none.json" "$work/block.lef" "$work/block.def"
+
+# SRAM clock edges against the enabled cycles of a power run, with two macros and windows
+# of 4 (full), 3 (loading) and 2 (idle) cycles of 800 ps
+mkdir -p "$work/edges/saif"
+cat > "$work/edges/netlist.v" <<'NETLIST'
+module khojak_pcg (clk);
+ input clk;
+ fakeram7_256x32 \u_list.u_macro  (.we_in(list_we),
+    .ce_in(list_ce),
+    .clk(\u_list.clock ),
+    .addr_in({a1,
+    a0}));
+ fakeram_256x64 \u_table.u_macro  (.we_in(table_we),
+    .ce_in(\u_table.ce ),
+    .clk(table_clock),
+    .addr_in({a1,
+    a0}));
+endmodule
+NETLIST
+sed '/u_table.u_macro/,/a0}));/d' "$work/edges/netlist.v" > "$work/one_macro.v"
+
+# The start file charges one toggle to each net that is high at the opening
+write_window() {
+    local folder=$1 window=$2 net
+    shift 2
+    cat > "$folder/$window.activity"
+    {
+        printf '(SAIFILE\n(TIMESCALE 1ps)\n(DURATION 0)\n (INSTANCE TOP\n  (INSTANCE khojak_pcg_tb\n   (INSTANCE dut\n    (NET\n'
+        for net in "$@"; do
+            printf '     (%s (T0 0) (T1 0) (TZ 0) (TX 0) (TB 0) (TC %s))\n' $net
+        done
+        printf '    )\n   )\n  )\n )\n)\n'
+    } > "$folder/$window.start.saif"
+}
+# In the full window the list is enabled in cycles 2 and 3, the table in the cycle
+# before the window and in cycle 4. The list stays enabled through the loading window.
+write_window "$work/edges/saif" full "clk 1" 'u_list\.clock 0' "table_clock 1" <<'TABLE'
+duration 3200 1ps
+clk 1600 8
+list_ce 1600 2
+u_list.clock 800 4
+u_table.ce 800 1
+table_clock 400 2
+TABLE
+write_window "$work/edges/saif" loading "clk 1" 'u_list\.clock 1' "table_clock 0" <<'TABLE'
+duration 2400 1ps
+clk 1200 6
+list_ce 2400 0
+u_list.clock 1200 6
+u_table.ce 0 0
+table_clock 0 0
+TABLE
+write_window "$work/edges/saif" idle "clk 1" 'u_list\.clock 1' "table_clock 0" <<'TABLE'
+duration 1600 1ps
+clk 800 4
+list_ce 0 0
+u_list.clock 400 1
+u_table.ce 0 0
+table_clock 0 0
+TABLE
+variant() {
+    rm -rf "$work/$1"
+    cp -r "$work/edges" "$work/$1"
+    sed -i "$3" "$work/$1/saif/$2"
+}
+variant edges_extra full.activity 's/^u_list.clock 800 4$/u_list.clock 1200 6/'
+variant edges_idle idle.activity 's/^table_clock 0 0$/table_clock 800 4/'
+variant edges_missing loading.activity '/^u_table.ce /d'
+variant edges_unparsed full.activity 's/^table_clock 400 2$/table_clock 400 two/'
+variant edges_partial full.activity 's/^list_ce 1600 2$/list_ce 1200 2/'
+variant edges_no_start idle.start.saif '/table_clock/d'
+# The same cycles at an odd period of 801 ps, whose rising edges the bench places off the grid
+rm -rf "$work/edges_odd"
+cp -r "$work/edges" "$work/edges_odd"
+sed -i 's/^duration 3200 /duration 3204 /; s/^clk 1600 /clk 1602 /; s/^list_ce 1600 /list_ce 1601 /' \
+    "$work/edges_odd/saif/full.activity"
+sed -i 's/^duration 2400 /duration 2403 /; s/^clk 1200 /clk 1201 /; s/^list_ce 2400 /list_ce 2403 /' \
+    "$work/edges_odd/saif/loading.activity"
+sed -i 's/^duration 1600 /duration 1602 /; s/^clk 800 /clk 801 /' "$work/edges_odd/saif/idle.activity"
+rm -rf "$work/edges_odd_partial"
+cp -r "$work/edges_odd" "$work/edges_odd_partial"
+sed -i 's/^list_ce 1601 /list_ce 1598 /' "$work/edges_odd_partial/saif/full.activity"
+edges=$root/scripts/memory_edges.py
+expect pass "memory edges: each in an enabled cycle" python3 "$edges" --macros 2 "$work/edges"
+expect fail "memory edges: an extra edge" python3 "$edges" --macros 2 "$work/edges_extra"
+expect fail "memory edges: edges in the idle window" python3 "$edges" --macros 2 "$work/edges_idle"
+expect fail "memory edges: a ce_in line missing" python3 "$edges" --macros 2 "$work/edges_missing"
+expect fail "memory edges: an unparsed line" python3 "$edges" --macros 2 "$work/edges_unparsed"
+expect fail "memory edges: a part cycle enabled" python3 "$edges" --macros 2 "$work/edges_partial"
+expect fail "memory edges: no start level" python3 "$edges" --macros 2 "$work/edges_no_start"
+expect fail "memory edges: odd period, no reference" python3 "$edges" --macros 2 "$work/edges_odd"
+expect pass "memory edges: odd period, reference" python3 "$edges" --macros 2 --reference "$work/edges" "$work/edges_odd"
+expect fail "memory edges: odd period, a part cycle" python3 "$edges" --macros 2 --reference "$work/edges" "$work/edges_odd_partial"
+expect fail "memory edges: a macro missing" python3 "$edges" --macros 2 --netlist "$work/one_macro.v" "$work/edges"
 
 exit $failed
