@@ -503,7 +503,11 @@ def clock_nets(design, masters):
     nets = {}
     driven_by = {}
     for name, use, connections in design["nets"]:
-        if use != "CLOCK":
+        # A memory clock gate's output net carries no clock use, since the gate came off
+        # the tree before it was built, but it is part of the clock network.
+        gate_output = any(pin == "GCLK" and design["components"].get(instance, ("",))[0].startswith("ICG")
+                          for instance, pin in connections)
+        if use != "CLOCK" and not gate_output:
             continue
         driver = None
         loads = []
