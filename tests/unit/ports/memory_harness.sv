@@ -69,6 +69,7 @@ module memory_harness (
 
     pcg_sram_landmark u_landmark_inverse_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (landmark_ce),
         .we         (landmark_we),
         .address    (landmark_address),
@@ -78,6 +79,7 @@ module memory_harness (
 
     pcg_sram_camera u_camera_block_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (camera_ce),
         .we         (camera_we),
         .address    (camera_address),
@@ -87,6 +89,7 @@ module memory_harness (
 
     pcg_sram_list u_observation_list (
         .clk        (clk),
+        .scan_en    (scan_en),
         .ce         (list_ce),
         .we         (list_we),
         .address    (list_address),
