@@ -12,11 +12,10 @@ engine, and the clock and scan pins sit together in the middle of the south
 edge. Signals inside the block use M1 to M7, and the main supply straps run on
 M8 and M9. The ports and packets are defined in the interface document.
 
-The figures below belong to the layout of release 3.0. Every figure comes from
-the build of commit 2e89679, whose flow inputs are those of the release commit
-653b22d. The release run (``make signoff`` on a clean clone of 653b22d) built
-the same final DEF, and its sign-off runs of both configurations passed their
-record check against these figures. A figure that depends on the clock is given at both grades.
+The figures below belong to the layout of release 3.1. Every figure comes from
+the build of the release commit of 3.1, RELEASE_COMMIT, except the figures
+marked as release 3.0's, which come from release 3.0's layout built again from
+its commit 653b22d. A figure that depends on the clock is given at both grades.
 The last column of each table names the run that gave the figure:
 
 .. list-table::
@@ -26,67 +25,143 @@ The last column of each table names the run that gave the figure:
    * - Run
      - What was run
    * - layout
-     - the final DEF of release 3.0 (SHA-256 28786641...), built by the flow
-       at 8 threads from 2e89679, and again by the release run of 653b22d
+     - the final DEF of release 3.1 (SHA-256
+       20503b3a4881bde74ebee4d757acd8782a0ea83354b6ae896f1eca9848fb4168),
+       built by the flow at 8 threads
    * - views
-     - the hand-off views of that build (``make views``), and ``make
-       check-views`` on them
+     - the hand-off views of that build (``make views``)
    * - read-back
-     - the model and OpenSTA steps of ``scripts/check_views.tcl`` on those
-       views at 2 threads, in a folder outside the build
+     - ``make check-views`` on those views, which compares the models with
+       flat timing by the router's timer and by OpenSTA
    * - sign-off
-     - the sign-off command's full runs on that layout in the configurations
-       ``khojak_pcg`` (851 ps) and ``khojak_pcg_1250`` (800 ps), as ``make
-       signoff`` runs them, each with SIGNOFF PASS (28 groups passed)
+     - the sign-off command's full run on that layout in the configuration
+       ``khojak_pcg_1250`` (800 ps), as ``make signoff`` runs it, and its
+       record runs in the configurations ``khojak_pcg`` (851 ps) and
+       ``khojak_pcg_1250``, which run only the groups that give the recorded
+       figures
    * - insertion
      - ``make measure-insertion`` on the final DEF, with the slow and fast
        extracted wires of its hand-off views
+   * - memory clocks
+     - ``scripts/memory_clocks.tcl``, as ``make memory-clocks`` runs it, on
+       the final DEF with the wires of its hand-off views, and on release
+       3.0's final DEF with its own
    * - power windows
      - ``make measure-power GRADE=1175`` and ``make measure-power
        GRADE=1250`` on the final DEF, as ``make signoff`` runs them
+   * - memory edges
+     - ``scripts/memory_edges.py`` on the work folders of those two power
+       runs, with the enabled cycles of the 851 ps run taken from the 800 ps
+       run, as ``make views-power`` does
    * - scan list
      - ``scripts/scan_chains.py check`` on the final netlist and chain list of
        the same layout, as ``tools/scan_shift.sh`` runs it
+   * - release 3.0
+     - release 3.0's figures as its own notes gave them, and ``make
+       measure-power`` at both grades and ``scripts/memory_edges.py`` at
+       800 ps on its final DEF (SHA-256 28786641...), built again from
+       653b22d
+
+The full sign-off run at 800 ps passed 28 groups. Its record check failed
+only because the record still held release 3.0's power (130.8 mW) and timed
+endpoints (73,078), against this layout's 75.8 mW and 69,246, and the record
+runs then wrote this layout's figures. The sign-off has not made a full run
+at 851 ps on this layout. Its record run there passed the size, placement,
+bench, slack, routing, power, exceptions, constraint and goal groups, and
+timed every register at the same clock arrival as at 800 ps, at SS, TT and
+FF. Its other groups were not run at 851 ps, among them the IR drop and the
+clock checks.
 
 A rebuilt layout changes the tables and the worked example under Port budgets.
 The budgets and rules in the text are the specification's.
 
+Release 3.1
+-----------
+
+Release 3.1 gates the clock of each of the 18 memories. Each memory wrapper
+has its own clock gate, enabled exactly by the wrapper's chip enable and shut
+in scan shift, so a memory sees a clock edge only in a cycle that reads or
+writes it (specification, section "Memories"). Release 3.0's memories hung on
+the register tree ungated, and the memories' views charge every clock edge, so
+they drew 59.2 to 62.9 mW in every window, idle included. The layout is new.
+The function, the ports, the budgets and both grades are release 3.0's. For
+the chip this means:
+
+* A new GDS, netlist, pair of SPEF files, pair of Liberty models and set of
+  hand-off SDC files, which the chip takes together. The set is made as in
+  release 3.0, with one functional SDC for each grade and corner and one
+  scan-shift SDC for each corner (see Views).
+* The abstract is release 3.0's. ``make compare-abstract`` checks the LEF and
+  final DEF against release 2.0's reference and finds 0 differences in the
+  outline (348.84 by 234.09 um), in the 555 pins with their 585 shapes and in
+  the places of the 18 memories. The LEF is the same file as release 3.0's,
+  and the supply straps on M5 to M9 are unchanged.
+* The mean clock arrival at the port registers is 298.9 ps at SS and 184.8 ps
+  at FF, 4.2 ps and 0.9 ps later than release 3.0's 294.7 ps and 183.9 ps. The
+  chip must balance the neighbours' port registers to the new figures, because
+  the port budgets count from them. The port delays of the hand-off SDC follow
+  the new tree. At SS an input's ``-max`` delay on the load budget moves from
+  630.681 ps to 649.269 ps and its ``-min`` delay from 253.148 ps to
+  269.236 ps (see Views).
+* In scan shift the memory gates stay shut, so the memories get no clock edge
+  and a shift leaves their contents and read data alone. In a capture cycle a
+  memory is clocked when its chip enable is high, as in function. The
+  memories are still on no scan chain.
+* A memory draws clock power only in the cycles that read or write it. No
+  memory gets a clock edge in the idle window, and in the full-load and loading
+  windows each one gets an edge in exactly the cycles in which its chip enable
+  is high, at both grades (see Power). The power of each grade at TT, at its
+  own clock, against release 3.0's in parentheses, is:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 12 18 18 18 18 16
+
+     * - Case
+       - 851 ps, block with the memories
+       - 851 ps, standard cells
+       - 800 ps, block with the memories
+       - 800 ps, standard cells
+       - Run
+     * - full load
+       - 38.027 mW (89.492 mW)
+       - 29.549 mW (30.214 mW)
+       - 40.297 mW (95.040 mW)
+       - 31.426 mW (32.131 mW)
+       - power windows, release 3.0
+     * - loading
+       - 15.576 mW (68.566 mW)
+       - 9.548 mW (9.323 mW)
+       - 16.411 mW (72.779 mW)
+       - 10.146 mW (9.907 mW)
+       - power windows, release 3.0
+     * - idle
+       - 5.745 mW (62.406 mW)
+       - 3.425 mW (3.188 mW)
+       - 5.953 mW (66.226 mW)
+       - 3.633 mW (3.381 mW)
+       - power windows, release 3.0
+
+  The block counts the memories' typical views, so its figures are estimates.
+  At both grades it draws 58% less at full load, 77% less while loading and
+  91% less at idle, where the memories draw only their leakage. The
+  standard cells' shares of full load rose by one to one and a half points
+  (see Power) and stay within their limits.
+* The layout carries 72 spare clusters, one more than release 3.0, and no
+  change uses them (see Spare cells).
+
 Release 3.0
 -----------
 
-Release 3.0 is a new base layout, closed at 800 ps at SS. It is signed off in
-two configurations of the one level, ``khojak_pcg`` at 851 ps and
-``khojak_pcg_1250`` at 800 ps (specification, section "Speed grades"). For
-the chip this means:
-
-* One GDS, one abstract, one netlist, one set of SPEF files and one pair of
-  Liberty models serve both grades. Only the functional hand-off SDC comes
-  for each grade and corner (``khojak_pcg_1250_slow.sdc``,
-  ``khojak_pcg_1250_fast.sdc``, ``khojak_pcg_1175_slow.sdc`` and
-  ``khojak_pcg_1175_fast.sdc``). The scan-shift SDC stays one per corner.
-* The abstract is release 2.0's. ``make compare-abstract`` checks the LEF and
-  final DEF against release 2.0's reference and finds 0 differences in the
-  outline (348.84 by 234.09 um), in the 555 pins with their 585 shapes and in
-  the places and orientations of the 18 memories.
-* The two grades' SDC files differ in the clock period (851 or 800 ps) and in
-  the multicycle on ``scan_en``, which is 11 periods for setup and 10 for hold
-  at 851 ps, and 12 and 11 at 800 ps (see Port budgets). Their port delays are
-  the same (see Views).
-* The clock tree is new. The mean clock arrival at the port registers is
-  294.7 ps at SS and 183.9 ps at FF, 8.2 ps and 5.9 ps earlier than release
-  2.0's 302.9 ps and 189.8 ps. The chip must balance the neighbours' port
-  registers to these figures, because the port budgets count from them, so a
-  chip tree balanced to release 2.0 must move by that much.
-* Power is given for each grade at its own clock. The three load cases are
-  windows of the same clock cycles at both grades (see Power).
-* Status code 6, ``PRECISION_LIMIT``, which release 2.1 added as a metal-only
-  change, is now part of the RTL. The state-update engine reads code 6 as
-  before. No metal-only change is part of this release, so every spare cell is
-  free.
-* The M5 strap pairs of the power grid moved to a pitch of 5.7 um, from
-  release 2.0's 5.4 um, so that each pair lies inside one of the router's
-  gcells (see Power grid). The straps on M6 to M9 are unchanged, and so are
-  the M9 supply pins.
+Release 3.0 was a new base layout closed at 800 ps at SS and signed off in two
+configurations of the one level, ``khojak_pcg`` at 851 ps and
+``khojak_pcg_1250`` at 800 ps, with one set of views for both grades and a
+functional hand-off SDC for each grade and corner. It carried release 2.1's
+status code 6 in the RTL, kept release 2.0's abstract, moved the M5 strap
+pairs to a pitch of 5.7 um, and clocked its memories from the register tree
+without gates. Commit 653b22d builds it with ``make signoff``. Run record
+Release 3.0 gives its figures, and these notes quote them only where release
+3.1 is compared with it.
 
 Release 2.1
 -----------
@@ -106,7 +181,7 @@ Release 2.0 was a new base layout with release 1.1's check field in the RTL
 and the first spare cells. Its outline, pins and memory places equal release
 1.0's, and it added the spare table to the views. It was signed off at 851 ps.
 Commit d62f8c4 builds it with ``make signoff`` (run record Release 2.0), and
-these notes quote its figures only where release 3.0 is compared with it.
+these notes quote its figures only where a later release is compared with it.
 
 Pins
 ----
@@ -172,14 +247,18 @@ Clock
 -----
 
 ``clk`` drives one tree with one level of clock gates, which reaches every flop
-and the clock pins of the 18 memories. The memories hang on the same
-tree, ungated, and are tapped ahead of the register leaves so that they get
-their 50 ps of input hold. Their branches are therefore shorter than those of
-the flops. Insertion delay is counted on the rising edge from the ``clk`` pin,
-driven as the constraints assume (by a BUFx4 cell), to each clock pin. The
-specification limits it to 380 ps at SS so that the block's tree balances with
-those of both neighbours. The tree does not depend on the grade, and the
-sign-off runs at 851 ps and at 800 ps give the same arrivals.
+and the clock pins of the 18 memories. Each memory sits behind a gate of its
+own, one level like every other sink. The gate (``ICGx1``) stands beside the
+macro's clock pin and drives one ``BUFx12f_ASAP7_75t_SL`` at the pin, and a
+chain of SLVT ``BUFx6f`` buffers hangs it on the register tree. The chains are
+aimed so that the macro pin leads the mean register arrival by 40 ps at SS,
+which gives the memories their 50 ps of input hold, so the memory branches are
+shorter than those of the flops. Insertion delay is counted on the rising edge
+from the ``clk`` pin, driven as the constraints assume (by a BUFx4 cell), to
+each clock pin. The specification limits it to 380 ps at SS so that the
+block's tree balances with those of both neighbours. The tree does not depend
+on the grade, and the sign-off runs at 851 ps and at 800 ps time the same
+arrival at every register.
 
 .. list-table::
    :header-rows: 1
@@ -190,40 +269,86 @@ sign-off runs at 851 ps and at 800 ps give the same arrivals.
      - FF
      - Run
    * - flops, minimum to maximum
-     - 281.6 to 318.0 ps
-     - 167.9 to 192.4 ps
+     - 283.8 to 316.8 ps
+     - 169.9 to 190.9 ps
      - insertion
    * - flops, mean
-     - 299.0 ps
-     - 178.7 ps
+     - 301.2 ps
+     - 178.6 ps
      - insertion
-   * - memory branches, minimum to maximum
-     - 245.0 to 272.5 ps
-     - 146.3 to 164.5 ps
+   * - memories behind their gates, minimum to maximum
+     - 246.7 to 275.7 ps
+     - 143.9 to 161.2 ps
      - insertion
    * - latest sink with the constraints' 5% late OCV derate
-     - 333.9 ps
+     - 332.6 ps
      - not measured
      - insertion
    * - mean arrival at the port registers, the reference of the port budgets
-     - 294.7 ps
-     - 183.9 ps
+     - 298.9 ps
+     - 184.8 ps
      - sign-off
    * - skew of the 560 port registers, as the largest distance of an arrival
-       from their mean (limit 42.6 ps at 851 ps, 40 ps at 800 ps)
-     - 11.2 ps
-     - 7.5 ps
+       from their mean (limit 40 ps at 800 ps)
+     - 8.2 ps
+     - 6.1 ps
      - sign-off
    * - ``clk`` in the Liberty models, earliest and latest clock tree path at
        the least input slew
-     - 217.5 to 296.8 ps
-     - 138.0 to 191.0 ps
-     - views
+     - 231.6 to 310.3 ps
+     - 141.2 to 194.0 ps
+     - read-back
 
-At TT the mean arrival at the port registers is 222.5 ps. The insertion
-script finds 527 registers on ``ld_*`` and ``res_*`` and measures their spread
-from the earliest to the latest, 18.9 ps at SS. That is another measure of the
-same registers and not the one the limit applies to.
+At TT the mean arrival at the port registers is 225.1 ps. The sign-off checked
+the skew at 800 ps. Its record run at 851 ps did not run the clock checks, but
+it timed the same arrival at every register, so the skew is the same against
+that grade's limit of 42.6 ps. The insertion script finds 527 registers on
+``ld_*`` and ``res_*`` and measures their spread from the earliest to the
+latest, 14.3 ps at SS. That is another measure of the same registers and not
+the one the limit applies to.
+
+The memory clocks are measured with the constraints' derates, late at SS and
+early at FF, against the mean arrival of the 16,154 registers (316.3 ps at SS
+and 169.6 ps at FF, against release 3.0's 314.0 ps and 169.8 ps). The memory
+pins keep release 3.0's lead on the registers, and the strong buffer at each
+pin gives them less than half of release 3.0's clock slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Memory clock pins, all 18
+     - Release 3.1
+     - Release 3.0
+     - Run
+   * - arrival at SS, late derate
+     - 259.1 to 289.5 ps
+     - 257.3 to 286.1 ps
+     - memory clocks
+   * - arrival at FF, early derate
+     - 136.7 to 153.1 ps
+     - 139.0 to 156.3 ps
+     - memory clocks
+   * - lead on the mean register arrival at SS (aim 40 ps)
+     - 26.8 to 57.2 ps
+     - 27.8 to 56.7 ps
+     - memory clocks
+   * - lead on the mean register arrival at FF
+     - 16.5 to 32.9 ps
+     - 13.5 to 30.8 ps
+     - memory clocks
+   * - clock slew at TT (limit 60 ps)
+     - 16.9 to 18.4 ps
+     - 34.3 to 42.3 ps
+     - memory clocks
+   * - setup slack of the gate's enable at SS
+     - +85.2 to +174.5 ps
+     - no gate
+     - memory clocks
+   * - worst hold slack on each memory's inputs at FF
+     - +18.9 to +40.4 ps
+     - +20.8 to +48.5 ps
+     - memory clocks
 
 The chip's tree should reach the neighbours' port registers at the block's
 mean arrival, because the port budgets below count from it.
@@ -232,8 +357,8 @@ The Liberty models give the insertion delay as tables over the slew at the
 ``clk`` pin, without an outside driver and without the OCV derates, so their
 first entry, at a slew of zero, lies below the measured figures. Those drive
 the pin with the constraints' BUFx4 cell, which gives it a slew and adds its
-own delay, so the latest flop at SS measures 318.0 ps against the model's
-296.8 ps. When the chip is timed with the model, its timer reads the
+own delay, so the latest flop at SS measures 316.8 ps against the model's
+310.3 ps. When the chip is timed with the model, its timer reads the
 tables at the slew of the chip's own clock net, and nothing needs correcting.
 When the chip's tree is balanced to a fixed latency, use the measured figures,
 because the specification's 380 ps limit is counted the same way, and the mean
@@ -279,9 +404,9 @@ budgets are the same at both grades, so the block's share is 51 ps smaller at
 The budgets count from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The constraints take as their reference the register
 whose arrival lies nearest that mean at every corner, so the budgets follow the
-built tree. Take the load stream at SS, where the mean arrival is 294.7 ps.
+built tree. Take the load stream at SS, where the mean arrival is 298.9 ps.
 Data launched by an edge at the ``clk`` pin must reach the ``ld`` pins within
-294.7 + 340 = 634.7 ps of that edge. The block has the rest of the cycle,
+298.9 + 340 = 638.9 ps of that edge. The block has the rest of the cycle,
 511 ps at 851 ps or 460 ps at 800 ps, from the pin to its register, less the
 25 ps uncertainty and its own skew. In the other
 direction ``ld_ready`` must be at its pin within 511 ps (or 460 ps) of the mean
@@ -357,20 +482,22 @@ Scan
 ----
 
 Full scan uses mux-D flops. ``scan_en`` high selects the scan input of every
-flop and holds every clock gate open, and the chains shift at 100 MHz.
-``scan_en`` must be held low in functional operation. The Liberty models
-leave it free, as the flow does, so they carry its setup and hold arcs, and
-the functional hand-off SDC times them against the shift budget with the
-multicycle given under Port budgets. The sign-off holds it low in function,
-which only takes those arcs away.
+flop, holds every register clock gate open and shuts the 18 memory gates, and
+the chains shift at 100 MHz. The memories therefore get no clock edge in
+shift and keep their contents and read data. ``scan_en`` must be held low in
+functional operation. The Liberty models leave it free, as the flow does, so
+they carry its setup and hold arcs, and the functional hand-off SDC times them
+against the shift budget with the multicycle given under Port budgets. The
+sign-off holds it low in function, which only takes those arcs away.
 
 The views deliver a stand-alone scan-shift SDC per corner,
 ``khojak_pcg_shift_slow.sdc`` and ``khojak_pcg_shift_fast.sdc``, for both
 grades. Each holds the 100 MHz shift clock with ``scan_en`` held at 1 and every
 port at its 3 ns budget as plain port delays relative to the ``clk`` port
-(3,290.681 ps ``-max`` and 253.149 ps ``-min`` for inputs at SS). It is
+(3,309.292 ps ``-max`` and 269.303 ps ``-min`` for inputs at SS). It is
 written like the functional files and read back alone on the netlist without a
-warning.
+warning. Because the memory gates are shut, shift timing reaches no memory
+input.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +513,7 @@ warning.
      - 1,010 flops on chains 0 to 9, 1,009 on chains 10 to 15
      - scan list
    * - flops on the chains
-     - 16,154, every functional flop of the block; the 71 spare flops are on
+     - 16,154, every functional flop of the block; the 72 spare flops are on
        no chain
      - scan list
    * - shift cycles to fill every chain
@@ -407,12 +534,12 @@ final netlist bit for bit.
 Spare cells
 -----------
 
-The layout carries 71 clusters of spare cells for later metal-only changes
+The layout carries 72 clusters of spare cells for later metal-only changes
 (specification, section "Spare cells"). Each cluster holds two NAND2, a NOR2,
 two inverters, a buffer, an AOI21 and an OAI21 (all LVT), an SDFH scan flop and
 a tie-low cell that ties every input of the cluster. The spares have no pins
 at the block's edge and no function, so the chip sees them only in the views.
-The netlist and the GDS hold them, and ``khojak_pcg_spares.tsv`` lists all 710
+The netlist and the GDS hold them, and ``khojak_pcg_spares.tsv`` lists all 720
 with their master, origin, orientation, cluster and dont_touch flag, and
 whether a metal-only change used them. The spare flops' clock pins are tied
 low, so they neither load the clock tree nor toggle, and they are on no scan
@@ -421,7 +548,7 @@ chain.
 A metal-only change keeps the base layers of this layout. It changes the GDS,
 the netlist, the SPEF and the Liberty models, and the chip takes them together
 as it does now. The abstract stays unless the change moves a pin, which a
-spare change is not meant to do. No change of release 3.0 uses a spare, so the
+spare change is not meant to do. No change of release 3.1 uses a spare, so the
 ``used`` column reads ``no`` for every cell.
 
 Power grid
@@ -432,7 +559,7 @@ pins. They run north to south over the full core height in pairs, each VSS
 strap 1.0 um west of its VDD strap. Below them lie M8 straps of the same width
 and pitch running east to west, straps on M5 to M7, the cell rails on M1 and
 M2, and M5 straps over each memory that join its M4 supply stripes. The M9
-straps are release 2.0's.
+straps are release 2.0's, and every strap on M5 to M9 is release 3.0's.
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +605,10 @@ the chip's supply to the cells. The block's share is what the sign-off measured
 from the M9 straps, at the workload's power at TT (0.7 V) and the grade's
 clock, with the memories counted at 3 mW for each of the nine 256x256 macros
 and 1.2 mW for each other. The rest is left to the chip's grid and bumps. At
-both grades the worst point lies at the observation-list memory, at x =
-226.1 um and y = 66.3 um on VDD and 66.0 um on VSS.
+800 ps the worst point lies at a clock buffer on each rail, at x = 209.5 um and
+y = 65.6 um on VDD and at x = 227.9 um and y = 150.7 um on VSS. The drop at
+851 ps was not measured, because the sign-off has not run its IR group at that
+grade on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -491,23 +620,23 @@ both grades the worst point lies at the observation-list memory, at x =
      - Limit
      - Run
    * - VDD, 851 ps
-     - 1.116% (7.81 mV)
-     - 1.88% (13.19 mV)
+     - not measured
+     - not measured
      - 3%
      - sign-off
    * - VSS, 851 ps
-     - 1.145% (8.01 mV)
-     - 1.86% (12.99 mV)
+     - not measured
+     - not measured
      - 3%
      - sign-off
    * - VDD, 800 ps
-     - 1.167% (8.17 mV)
-     - 1.83% (12.83 mV)
+     - 0.937% (6.56 mV)
+     - 2.06% (14.44 mV)
      - 3%
      - sign-off
    * - VSS, 800 ps
-     - 1.197% (8.38 mV)
-     - 1.80% (12.62 mV)
+     - 0.787% (5.51 mV)
+     - 2.21% (15.49 mV)
      - 3%
      - sign-off
 
@@ -520,8 +649,8 @@ simulated on the final netlist without cell delays (so glitches are not
 counted), with its activity cut into three windows and analysed at TT with the
 extracted wires of the hand-off views. Every driven net is annotated. The
 windows are counted in clock cycles, so both grades measure the same work. The
-memories are left out of these figures. The sign-off's total covers the whole
-block over the whole workload run.
+memories are left out of these figures and given beside them. The sign-off's
+total covers the whole block over the whole workload run.
 
 .. list-table::
    :header-rows: 1
@@ -533,33 +662,120 @@ block over the whole workload run.
      - Window
      - Run
    * - full load
-     - 30.214 mW, 100%
-     - 32.131 mW, 100%
+     - 29.549 mW, 100%
+     - 31.426 mW, 100%
      - the solve of the workload window, from its start packet to its first
        solution beat, 66,876 cycles
      - power windows
    * - loading
-     - 9.323 mW, 30.9% (limit 40%)
-     - 9.907 mW, 30.8% (limit 40%)
+     - 9.548 mW, 32.3% (limit 40%)
+     - 10.146 mW, 32.3% (limit 40%)
      - the load of that window, 3,046 cycles
      - power windows
    * - idle
-     - 3.188 mW, 10.6% (limit 15%)
-     - 3.381 mW, 10.5% (limit 15%)
+     - 3.425 mW, 11.6% (limit 15%)
+     - 3.633 mW, 11.6% (limit 15%)
      - 2,000 cycles after the status beat, clock running, no window
      - power windows
 
 The faster clock raises every dynamic figure by about the ratio of the
-periods, and leakage stays, so both shares fall a little at 800 ps and the
-851 ps grade is the one that binds. Most of the idle figure is the clock tree,
-which keeps running. In the same windows it draws 6.698 mW at full load,
-3.262 mW while loading and 2.474 mW when idle at 851 ps, and 7.122 mW,
-3.466 mW and 2.628 mW at 800 ps. The other standard cells draw 0.715 mW when
-idle at 851 ps and 0.754 mW at 800 ps.
+periods, and leakage stays, so both shares fall a little at 800 ps (by less
+than 0.1 point) and the 851 ps grade is the one that binds. Most of the idle
+figure is the clock tree, which keeps running. In the same windows it draws
+6.685 mW at full load, 3.556 mW while loading and 2.708 mW when idle at
+851 ps, and 7.108 mW, 3.779 mW and 2.877 mW at 800 ps. The other standard cells
+draw 0.717 mW when idle at 851 ps and 0.757 mW at 800 ps. Against release 3.0
+the cells' full load fell by 0.665 mW at 851 ps and 0.705 mW at 800 ps, while
+their idle power rose by 0.237 mW and 0.252 mW, nearly all of it in the clock
+tree, so both shares rose (idle from 10.6% and loading from 30.9% at 851 ps).
+
+In the same windows the memories' typical views give the following, and the
+block draws the sum of both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 19 19 19 19 8
+
+   * - Case
+     - 851 ps, memories
+     - 851 ps, block
+     - 800 ps, memories
+     - 800 ps, block
+     - Run
+   * - full load
+     - 8.478 mW
+     - 38.027 mW
+     - 8.871 mW
+     - 40.297 mW
+     - power windows
+   * - loading
+     - 6.029 mW
+     - 15.576 mW
+     - 6.265 mW
+     - 16.411 mW
+     - power windows
+   * - idle
+     - 2.320 mW
+     - 5.745 mW
+     - 2.320 mW
+     - 5.953 mW
+     - power windows
+
+The memories' idle figure is their leakage, because none of them gets a clock
+edge there. Each memory gets a clock edge in exactly the cycles in which its
+chip enable is high, in every window and at both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Memory
+     - Full load
+     - Loading
+     - Idle
+     - Run
+   * - cycles of the window
+     - 66,876
+     - 3,046
+     - 2,000
+     - memory edges
+   * - ``u_coupling_0`` to ``u_coupling_8``, each
+     - 9,216
+     - 256
+     - 0
+     - memory edges
+   * - ``u_landmark_inverse_0`` to ``u_landmark_inverse_2``, each
+     - 2,304
+     - 256
+     - 0
+     - memory edges
+   * - ``u_camera_block_0`` to ``u_camera_block_2``, each
+     - 608
+     - 64
+     - 0
+     - memory edges
+   * - ``u_vector_0``
+     - 11,265
+     - 0
+     - 0
+     - memory edges
+   * - ``u_vector_1``
+     - 21,440
+     - 32
+     - 0
+     - memory edges
+   * - ``u_observation_list``
+     - 4,637
+     - 254
+     - 0
+     - memory edges
+
+Each figure is both the count of clock edges and the count of enabled cycles.
+Release 3.0's memories got an edge in every cycle, 36,000 in all in the idle
+window.
 
 The sign-off's total splits as follows, at TT over the whole workload run of
-the testbench (10.46 uJ in 83.4 us at 851 ps, 10.25 uJ in 78.4 us at
-800 ps):
+the testbench (6.15 uJ in 83.4 us at 851 ps, 5.94 uJ in 78.4 us at 800 ps):
 
 .. list-table::
    :header-rows: 1
@@ -570,32 +786,33 @@ the testbench (10.46 uJ in 83.4 us at 851 ps, 10.25 uJ in 78.4 us at
      - 800 ps
      - Run
    * - clock tree
-     - 6.28 mW
-     - 6.68 mW
+     - 6.29 mW
+     - 6.69 mW
      - sign-off
    * - registers
-     - 10.32 mW
-     - 10.98 mW
+     - 10.54 mW
+     - 11.21 mW
      - sign-off
    * - combinational logic
-     - 11.35 mW
-     - 12.07 mW
+     - 10.55 mW
+     - 11.22 mW
      - sign-off
    * - memories
-     - 97.41 mW
-     - 101.07 mW
+     - 46.32 mW
+     - 46.72 mW
      - sign-off
    * - whole block
-     - 125.37 mW
-     - 130.80 mW
+     - 73.70 mW
+     - 75.83 mW
      - sign-off
 
-By kind, the standard cells and the memories' typical views give 72.86 mW of
-internal power, 12.27 mW of switching power and 2.44 mW of leakage at 851 ps,
-and 77.51 mW, 13.05 mW and 2.44 mW at 800 ps. The sign-off adds the stated
+By kind, the standard cells and the memories' typical views give 21.94 mW of
+internal power, 11.52 mW of switching power and 2.44 mW of leakage at 851 ps,
+and 23.33 mW, 12.25 mW and 2.44 mW at 800 ps. The sign-off adds the stated
 3 mW or 1.2 mW a memory (37.8 mW in all) at both grades, so the memories'
-typical views give 59.61 mW at 851 ps and 63.27 mW at 800 ps. Over the
-full-load window they give 59.3 mW at 851 ps and 62.9 mW at 800 ps.
+typical views give 8.52 mW at 851 ps and 8.92 mW at 800 ps. Over the
+full-load window they give 8.48 mW at 851 ps and 8.87 mW at 800 ps. Release
+3.0's sign-off gave 125.37 mW at 851 ps and 130.80 mW at 800 ps.
 
 ``make views-power`` puts the three load cases beside the views, once for
 each speed grade at its own clock, in ``views/power/1175/`` and
@@ -610,9 +827,10 @@ they don't. It also stops unless, in every window, each memory's clock pin
 rises in exactly the cycles in which its chip enable is high, and never in the
 idle window. The enabled cycles are the chip enable's time high over the
 period. At 851 ps the simulator's edges fall half a picosecond off that grid,
-so the counts of the 800 ps run are used there. It needs the power run of ``make measure-power`` at each grade
-(``GRADE=1175`` or ``GRADE=1250``, about 18 minutes each), so it runs at the
-end of ``make signoff`` and not in ``make views``.
+so the counts of the 800 ps run are used there. It needs the power run of
+``make measure-power`` at each grade (``GRADE=1175`` or ``GRADE=1250``, about
+35 minutes each), so it runs at the end of ``make signoff`` and not in ``make
+views``.
 
 Estimates
 ---------
@@ -623,20 +841,21 @@ figure that includes them is an estimate:
 * the timing of paths to and from the memories at SS and FF, which carry twice
   the OCV derate (10%) for that reason, and the memory arcs inside the block's
   Liberty models;
-* the memory branches of the clock tree, whose last stage drives the pin
-  capacitance of the typical views;
+* the memory clock branches behind their gates, whose last buffer drives the
+  pin capacitance of the typical views;
 * the static IR drop, which counts the stated memory power;
-* the sign-off's total power and its memories (97.4 mW at 851 ps, 101.1 mW at
-  800 ps), and the memory power left out of the three window figures.
+* the sign-off's total power and its memories (46.3 mW at 851 ps, 46.7 mW at
+  800 ps), and the memory power of the three windows with the block power
+  that includes it.
 
-The insertion delays to the flops, the port budgets, the pins, the grid and
-the three standard-cell power figures of each grade do not rest on the memory
-views.
+The insertion delays to the flops, the port budgets, the pins, the grid, the
+three standard-cell power figures of each grade and the memory clock edge
+counts do not rest on the memory views.
 
 Views
 -----
 
-``make views`` writes the hand-off set of release 3.0 into
+``make views`` writes the hand-off set of release 3.1 into
 ``build/khojak_pcg/views/``. Each corner is written in three sessions of its
 own, one for each grade and one for scan shift. A grade's session reads its
 grade file ahead of ``constraints/views.sdc``, which leaves the outside drivers
@@ -693,9 +912,8 @@ sign-off's port slacks, except that an output path loses the credit for the
 clock path it shares with the reference register. The views recipe reads each
 file alone into a fresh session on the final netlist and fails on any warning.
 
-The port delays are the same in both grades' files. In the 851 ps slow file
-the figures that carry the early arrival end in 0.001 ps more or less
-(253.149, 86.851 and 171.851 ps), which is rounding.
+The two grades' files differ only in the period and the multicycle on
+``scan_en``, and their port delays are the same.
 
 .. list-table::
    :header-rows: 1
@@ -709,41 +927,41 @@ the figures that carry the early arrival end in 0.001 ps more or less
      - Run
    * - input, 340 ps budget (``ld_valid``, ``ld_data``, ``ld_last``,
        ``rst_n``, ``scan_in``)
-     - 630.681 ps
-     - 253.148 ps
-     - 525.377 ps
-     - 162.146 ps
+     - 649.269 ps
+     - 269.236 ps
+     - 531.106 ps
+     - 166.613 ps
      - views
    * - input, 425 ps budget (``res_ready``)
-     - 715.681 ps
-     - 253.148 ps
-     - 610.377 ps
-     - 162.146 ps
+     - 734.269 ps
+     - 269.236 ps
+     - 616.106 ps
+     - 166.613 ps
      - views
    * - input, 3 ns shift budget with the multicycle (``scan_en``)
-     - 3,290.681 ps
-     - 253.148 ps
-     - 3,185.377 ps
-     - 162.146 ps
+     - 3,309.269 ps
+     - 269.236 ps
+     - 3,191.106 ps
+     - 166.613 ps
      - views
    * - output, 340 ps budget (``ld_ready``)
-     - 86.852 ps
-     - -290.681 ps
-     - 177.854 ps
-     - -185.377 ps
+     - 70.764 ps
+     - -309.269 ps
+     - 173.387 ps
+     - -191.106 ps
      - views
    * - output, 425 ps budget (``res_*``, ``scan_out``)
-     - 171.852 ps
-     - -290.681 ps
-     - 262.854 ps
-     - -185.377 ps
+     - 155.764 ps
+     - -309.269 ps
+     - 258.387 ps
+     - -191.106 ps
      - views
 
-The models' setup arc from ``scan_en`` is 1,416.2 ps at SS and 691.3 ps at FF
+The models' setup arc from ``scan_en`` is 991.6 ps at SS and 455.3 ps at FF
 at the least input slew, because its buffer tree reaches every flop and clock
 gate. At SS that is more than a functional cycle, so the chip's timer must
 apply the hand-off SDC's multicycle with the model. The models also give
-``clk`` a minimum period of 788.0 ps at SS and 600.1 ps at FF, below both
+``clk`` a minimum period of 780.8 ps at SS and 596.9 ps at FF, below both
 grades.
 
 ``make check-views`` reads the views back as the chip level will. It checks
@@ -751,7 +969,7 @@ that the GDS holds every cell and memory of the netlist, checks the abstract's
 pins and obstructions, times each Liberty model under a small top with the
 800 ps hand-off SDC, and compares every port's setup, hold and clock-to-output
 arcs with flat timing of the netlist and SPEF at SS and FF. An arc may differ
-by 5 ps, which is below the smallest hold margin at sign-off (+8.4 ps at FF).
+by 5 ps, which is below the smallest hold margin at sign-off (+9.5 ps at FF).
 The differences are written to ``build/khojak_pcg/check_views/differences.txt``.
 The comparison is made against the flat timing of the router's timer, which
 wrote the models, and repeated against OpenSTA for information only, because
@@ -770,10 +988,10 @@ every port's arcs, ``scan_en``'s included, lie within the limit.
      - FF
      - Run
    * - against the router's timer (limit 5 ps)
-     - 0.87 ps
-     - 0.45 ps
-     - views
+     - 1.28 ps
+     - 0.86 ps
+     - read-back
    * - against OpenSTA, for information
-     - 0.88 ps
-     - 0.49 ps
+     - 1.40 ps
+     - 0.91 ps
      - read-back
