@@ -175,21 +175,24 @@ check-floorplan-fails: $(FINAL_DIR)/$(DESIGN).def scripts/remove_spare_cluster.t
 
 # The memory clock check on a bad layout: the first SRAM's gated clock buffer taken out, so
 # that the gate's ICGx1 drives the SRAM's clock pin alone. The check must fail on that
-# SRAM's clock slew and on nothing else. The bad layout is timed on estimated wires.
+# SRAM's clock slew and on nothing else. The bad layout is timed on estimated wires. The
+# layout is not a prerequisite, so that the check can run beside other targets on the
+# same build without make bringing the stages up to date twice at once.
 MEMORY_CLOCKS_TEST_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 MEMORY_CLOCKS_BAD_DIR = $(MEASURE_DIR)/memory_clocks_bad
 
 .PHONY: memory-clocks-fails
-memory-clocks-fails: $(MEMORY_CLOCKS_TEST_DEF) scripts/remove_macro_clock_buffer.tcl
+memory-clocks-fails: scripts/remove_macro_clock_buffer.tcl
+	@[ -r $(MEMORY_CLOCKS_TEST_DEF) ] || { echo "no layout at $(MEMORY_CLOCKS_TEST_DEF): run make final first"; exit 1; }
 	rm -rf $(MEMORY_CLOCKS_BAD_DIR)
 	mkdir -p $(MEMORY_CLOCKS_BAD_DIR)
 	TECH_LEF="$(call orfs_setting,TECH_LEF)" SC_LEF="$(call orfs_setting,SC_LEF)" \
-	ADDITIONAL_LEFS="$(call orfs_setting,ADDITIONAL_LEFS)" IN_DEF=$< OUT_DEF=$(MEMORY_CLOCKS_BAD_DIR)/$(DESIGN).def \
+	ADDITIONAL_LEFS="$(call orfs_setting,ADDITIONAL_LEFS)" IN_DEF=$(MEMORY_CLOCKS_TEST_DEF) OUT_DEF=$(MEMORY_CLOCKS_BAD_DIR)/$(DESIGN).def \
 		openroad -exit -no_init -no_splash scripts/remove_macro_clock_buffer.tcl > $(MEMORY_CLOCKS_BAD_DIR)/remove.log 2>&1 \
 		|| { tail -n 20 $(MEMORY_CLOCKS_BAD_DIR)/remove.log; exit 1; }
 	grep '^Removed clock buffer' $(MEMORY_CLOCKS_BAD_DIR)/remove.log
 	status=0; $(MAKE) --no-print-directory memory-clocks MEASURE_DEF=$(MEMORY_CLOCKS_BAD_DIR)/$(DESIGN).def \
-		MEASURE_SDC=$(basename $<).sdc MEASURE_SPEF= MEASURE_UNGATED= MEASURE_DIR=$(MEMORY_CLOCKS_BAD_DIR) \
+		MEASURE_SDC=$(basename $(MEMORY_CLOCKS_TEST_DEF)).sdc MEASURE_SPEF= MEASURE_UNGATED= MEASURE_DIR=$(MEMORY_CLOCKS_BAD_DIR) \
 		> $(MEMORY_CLOCKS_BAD_DIR)/check.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL) |^  problem: ' $(MEMORY_CLOCKS_BAD_DIR)/check.log | cut -c1-300; \
 	[ $$status -ne 0 ] || { echo "the memory clock check passed an SRAM clocked straight from its gate"; exit 1; }; \
@@ -198,7 +201,7 @@ memory-clocks-fails: $(MEMORY_CLOCKS_TEST_DEF) scripts/remove_macro_clock_buffer
 		|| { echo "the check did not fail on the clock slew of $$macro"; exit 1; }; \
 	[ "$$(grep -c '^  problem: ' $(MEMORY_CLOCKS_BAD_DIR)/check.log)" -eq 1 ] \
 		|| { echo "the check found problems other than the clock slew of $$macro"; exit 1; }; \
-	echo "the memory clock check fails on $< without the gated clock buffer of $$macro, at its clock slew"
+	echo "the memory clock check fails on $(MEMORY_CLOCKS_TEST_DEF) without the gated clock buffer of $$macro, at its clock slew"
 
 # Layout pictures in runs/, written from the placed and final DEFs, and the congestion map
 # from the global route. The clock tree is coloured by the arrivals on the extracted wires
