@@ -124,9 +124,8 @@ expect FAIL insertion-missing-sdc "no constraints at" measure clock_insertion ME
 expect FAIL insertion-missing-fast-spef "no parasitics at $work/missing_fast.spef" measure clock_insertion \
     MEASURE_DESIGN="$def" MEASURE_SDC="$sdc" MEASURE_SPEF="$sdc" MEASURE_FAST_SPEF="$work/missing_fast.spef"
 
-# SRAM clocks: before the clock tree every clock gate hangs on the clk port itself
-expect FAIL memory-clocks-no-tree "its clock gate is not on the clock tree" measure memory_clocks \
-    MEASURE_DESIGN="$def" MEASURE_SDC="$sdc"
+# SRAM clocks. The placed layout, whose gates hang on no tree yet, took four minutes to
+# fail and is left to make memory-clocks-fails, which fails a routed layout.
 expect FAIL memory-clocks-missing-sdc "no constraints at" measure memory_clocks MEASURE_DESIGN="$def" \
     MEASURE_SDC="$work/missing.sdc"
 
