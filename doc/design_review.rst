@@ -325,3 +325,55 @@ until the runs named for them have passed.
      - The power and IR checks of both configurations. The power script's
        three windows at each grade.
      - closed: both configurations pass power and IR at their own clocks (130.8 mW and 1.20% at 800 ps, 125.4 mW and 1.14% at 851 ps); the windows hold the same 66,876, 3,046 and 2,000 cycles at both grades
+
+A reading of the plan for gated memory clocks, which gates each SRAM's clock
+in its wrapper on a new layout that keeps release 3.0's abstract, found the
+cases P1 and P2 below. The specification, sections "Memories" and "Clocking,
+reset, gating and scan", carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - The register gates' ``ICGx1`` cannot drive a macro clock pin of
+       25 fF. It takes 181 to 191 ps at SS with a 357 to 378 ps edge, which
+       fails the sign-off's 60 ps clock-pin slew at TT on all 18 macros and
+       the cell's own 320 ps transition limit. Keeping a macro's arrival
+       behind such a gate would put it near 430 ps, over the 380 ps cap, and
+       the gate's enable setup, counted against a clock 186 ps earlier,
+       would turn the +111.8 ps of ``ce_in`` slack on ``u_coupling_0`` into
+       about -95 ps.
+     - high
+     - Each memory gate sits one stage up the macro's clock chain, beside
+       the clock pin, and drives one strong buffer at the pin. The chain's
+       aim includes the gate and its buffer at SS, so the macro pin keeps
+       its lead on the registers. The enable would come a cycle early from a
+       register if it missed its setup.
+     - The sign-off's clock and electrical checks on the 18 macro pins;
+       ``make memory-clocks`` in CI (TT clock slew, arrival and lead at SS
+       and FF, enable setup, input hold) and its negative run without the
+       buffer; the insertion script with the macros behind their gates; the
+       worst enable setup at placement and at sign-off at both grades.
+     - closed: each gate sits beside its pin and drives one BUFx12f; the 18 pins' clock slew at TT is 16.9 to 18.4 ps (``make memory-clocks``, in CI with its negative run), insertion 246.7 to 316.8 ps at SS (332.6 ps derated) with the memories behind their gates, worst memory input hold at FF +18.9 ps against release 3.0's +20.8 ps; the worst enable setup is +85.9 ps placed with ideal clocks and +85.2 ps on the final wires at 800 ps (+136.2 ps at 851 ps), so no early enable was needed; both configurations pass the sign-off's clock, electrical and slack checks (run record Release 3.1)
+   * - P2
+     - A rebuilt layout cannot keep release 3.0's hand-off SDC. Its port
+       delays include the reference register's clock arrival (630.681 ps =
+       340 + 290.681 ps for the load input at SS), and the last rebuild
+       moved the mean port arrival by 8.2 ps at SS and 5.9 ps at FF. The
+       plan claimed the same SDC with no bound or check.
+     - medium
+     - The abstract, ports and budgets stay. The mean clock arrival at the
+       port registers stays within 10 ps of release 3.0's (294.7 ps at SS,
+       183.9 ps at FF), and the integration notes publish the new arrival
+       and port delays.
+     - The sign-off's mean arrival and the insertion script against release
+       3.0's; the abstract against release 2.0's reference; the view
+       read-back.
+     - closed: the mean arrival is 298.9 ps at SS and 184.8 ps at FF by the sign-off, 4.2 and 0.9 ps after release 3.0's (the insertion script reads +2.9 and -1.8 ps against its own reading of release 3.0); the abstract has 0 differences from release 2.0's reference; the views read back within 1.40 ps on every arc class; the integration notes give the new arrival and port delays

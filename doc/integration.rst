@@ -13,9 +13,10 @@ edge. Signals inside the block use M1 to M7, and the main supply straps run on
 M8 and M9. The ports and packets are defined in the interface document.
 
 The figures below belong to the layout of release 3.1. Every figure comes from
-the build of the release commit of 3.1, RELEASE_COMMIT, except the figures
-marked as release 3.0's, which come from release 3.0's layout built again from
-its commit 653b22d. A figure that depends on the clock is given at both grades.
+the build of commit 2719346, whose flow inputs are those of the release commit
+23eadbe, except the figures marked as release 3.0's, which come from release
+3.0's layout built again from its commit 653b22d. The release run (``make
+signoff`` on a clean clone of 23eadbe) built the same final DEF. A figure that depends on the clock is given at both grades.
 The last column of each table names the run that gave the figure:
 
 .. list-table::
@@ -64,13 +65,9 @@ The last column of each table names the run that gave the figure:
 
 The full sign-off run at 800 ps passed 28 groups. Its record check failed
 only because the record still held release 3.0's power (130.8 mW) and timed
-endpoints (73,078), against this layout's 75.8 mW and 69,246, and the record
-runs then wrote this layout's figures. The sign-off has not made a full run
-at 851 ps on this layout. Its record run there passed the size, placement,
-bench, slack, routing, power, exceptions, constraint and goal groups, and
-timed every register at the same clock arrival as at 800 ps, at SS, TT and
-FF. Its other groups were not run at 851 ps, among them the IR drop and the
-clock checks.
+endpoints (73,078), against this layout's 75.8 mW and 69,246, and record runs
+of both configurations then wrote this layout's figures. The IR and clock
+groups at 851 ps were run alone on the same layout. The release run of 23eadbe then ran both configurations in full, and both passed (SIGNOFF PASS, 28 groups each, with the record check).
 
 A rebuilt layout changes the tables and the worked example under Port budgets.
 The budgets and rules in the text are the specification's.
@@ -299,10 +296,9 @@ arrival at every register.
      - 141.2 to 194.0 ps
      - read-back
 
-At TT the mean arrival at the port registers is 225.1 ps. The sign-off checked
-the skew at 800 ps. Its record run at 851 ps did not run the clock checks, but
-it timed the same arrival at every register, so the skew is the same against
-that grade's limit of 42.6 ps. The insertion script finds 527 registers on
+At TT the mean arrival at the port registers is 225.1 ps. The sign-off's
+clock checks gave the same port register skew, 8.2 ps, at both grades,
+against limits of 40 ps at 800 ps and 42.6 ps at 851 ps. The insertion script finds 527 registers on
 ``ld_*`` and ``res_*`` and measures their spread from the earliest to the
 latest, 14.3 ps at SS. That is another measure of the same registers and not
 the one the limit applies to.
@@ -607,8 +603,8 @@ clock, with the memories counted at 3 mW for each of the nine 256x256 macros
 and 1.2 mW for each other. The rest is left to the chip's grid and bumps. At
 800 ps the worst point lies at a clock buffer on each rail, at x = 209.5 um and
 y = 65.6 um on VDD and at x = 227.9 um and y = 150.7 um on VSS. The drop at
-851 ps was not measured, because the sign-off has not run its IR group at that
-grade on this layout.
+851 ps comes from the sign-off's IR group run alone at that grade on the same
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -620,13 +616,13 @@ grade on this layout.
      - Limit
      - Run
    * - VDD, 851 ps
-     - not measured
-     - not measured
+     - 0.891% (6.24 mV)
+     - 2.11% (14.76 mV)
      - 3%
      - sign-off
    * - VSS, 851 ps
-     - not measured
-     - not measured
+     - 0.741% (5.19 mV)
+     - 2.26% (15.81 mV)
      - 3%
      - sign-off
    * - VDD, 800 ps

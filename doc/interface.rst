@@ -25,7 +25,7 @@ Port           Dir  Width  Function
 ``res_ready``  in   1      result stream: beat accepted
 ``res_data``   out  256    result stream: beat
 ``res_last``   out  1      result stream: last beat of a packet
-``scan_en``    in   1      scan shift enable, also the clock gates' test enable
+``scan_en``    in   1      scan shift enable, also the register clock gates' test enable
 ``scan_in``    in   16     scan chain inputs
 ``scan_out``   out  16     scan chain outputs
 =============  ===  =====  =====================================================
@@ -35,7 +35,10 @@ The block comes in two speed grades from one layout, which differ only in the
 functional clock period. Ports, packets, handshake and every count of cycles in
 this document are the same at both.
 ``scan_en`` must be low in functional operation. Before the scan chains are
-stitched, ``scan_out`` is tied low.
+stitched, ``scan_out`` is tied low. While ``scan_en`` is high the memories get
+no clock edge, so a scan shift leaves their contents alone. The registers
+hold whatever the shift left in them, so a scan test must be followed by a
+reset, and then, as after any reset, a window is loaded in full.
 
 Handshake
 ---------

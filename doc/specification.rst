@@ -505,6 +505,14 @@ not, so both ratios fall slightly at the faster clock, and the 851 ps grade is
 the one that binds. Release 2.0 measured 10.7% idle and 31.2% loading at
 851 ps (TT).
 
+The shares count standard cells only. The memories' own clock power, which
+their views charge on every clock edge, is cut by the memory clock gates
+(section "Memories"). A memory then draws clock power only in the cycles that
+read or write it, and at idle only its leakage. In every window of the
+workload each memory's clock edges must equal the cycles in which its chip
+enable is high, with none in the idle window, and ``make views-power``
+checks that at both grades.
+
 Choice of grade
 ~~~~~~~~~~~~~~~
 

@@ -7,8 +7,8 @@ corner. Placement runs use ideal clocks and estimated wires, routed runs
 extracted wires. A record of each run follows the table. ``signoff.csv`` holds
 the figures of the last full sign-off run of each configuration and is
 written by ``signoff run signoff/khojak_pcg_1250.toml --record`` and
-``signoff run signoff/khojak_pcg.toml --record`` (release 3.0's two grades, the
-second replacing release 2.0's rows), ``signoff run
+``signoff run signoff/khojak_pcg.toml --record`` (release 3.1's two grades,
+which replaced release 3.0's rows), ``signoff run
 signoff/khojak_pcg_eco.toml --record`` (release 1.1, whose configuration stays
 at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
 (release 2.1, whose configuration stays at commit 858c052). Runs from release
@@ -287,6 +287,56 @@ at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
      -
      - same final DEF as the release
      - Release 3.0
+   * - release 3.1, first gated layouts (LVT chains, one correction)
+     - 673f42b and the flow in the working tree
+     - GDS
+     - +28.6 and +25.4 flow final
+     - 0
+     -
+     -
+     - 0
+     - 61.8 to 61.9% utilization
+     - Release 3.1
+   * - release 3.1, full sign-off at 800 ps, then --record on both configurations
+     - 2719346
+     - GDS, views, full sign-off at 800 ps (28 passed, record failed on release 3.0's figures), record runs of both grades
+     - +25.0 at 800 ps, +76.0 at 851 ps (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 39 tracks after the first global route, 27 after repairs
+     - 0
+     - 13,132, 61.6% utilization
+     - Release 3.1
+   * - CI on clean clones of two earlier release candidates
+     - 4d7aaba, 46bb585
+     - the flow at 800 ps to the GDS and views
+     - 4d7aaba: unit-ports failed (the port unit bench's harness lacked the wrappers' new scan_en); 46bb585: 38 of 39, memory-clocks-fails failed (a race on the stage stamps with the view steps)
+     -
+     -
+     -
+     -
+     - same final DEF as the release
+     - Release 3.1
+   * - release 3.1, make signoff on a clean clone
+     - 23eadbe
+     - GDS, views, full sign-off of both grades (SIGNOFF PASS, record check passed); power step still running when recorded
+     - +25.0 at 800 ps, +76.0 at 851 ps (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 39 tracks, as above
+     - 0
+     - 13,132, 61.6% utilization
+     - Release 3.1
+   * - CI on a clean clone of the release commit
+     - 23eadbe
+     - the flow at 800 ps to the GDS and views, early checks of both grades
+     - 39 of 39 steps passed (55 min, beside the release run)
+     -
+     -
+     -
+     -
+     - same final DEF as the release
+     - Release 3.1
 
 Records
 -------
@@ -319,3 +369,6 @@ Records
   its outline, and the fixes that brought it within 62%.
 * Release 3.0: the grade closed class by class, the flow rows, the sign-off
   of both grades, and the figures against release 2.1's.
+* Release 3.1: the memory clock gates, the chains that keep the memories'
+  lead, the clock edges by memory and window, the power against release
+  3.0's at both grades, and the sign-off of both configurations.
