@@ -34,6 +34,7 @@ module pcg_dot_divide (
     localparam [3:0] NOT_FINITE = 4'd3;
     localparam [3:0] ZERO_CURVATURE = 4'd4;
     localparam [3:0] BREAKDOWN = 4'd5;
+    localparam [3:0] PRECISION_LIMIT = 4'd6;
 
     localparam [31:0] NEGATIVE_ZERO = 32'h8000_0000;
 
@@ -197,12 +198,19 @@ module pcg_dot_divide (
     wire delta_converged = (sum[30:0] <= threshold[30:0]);
     wire delta_at_cap = (iterations_next == cfg_cap);
 
+    // A delta' below 2^-100 (exponent field under 27) ends the solve with PRECISION_LIMIT.
+    // Further down, the products of r . z and p . q start to flush and the recurrence
+    // grows again, so a threshold below the floor would let a converged x diverge.
+    wire delta_below_floor = (sum[30:23] < 8'd27);
+
     wire rz_stop_not_finite = rz_done & sum_top;
     wire rz_stop_breakdown = rz_done & ~sum_top & sum_negative;
     wire rz_tests_passed = rz_done & ~sum_top & ~sum_negative;
     wire later_converged = later_delta & rz_tests_passed & delta_converged;
-    wire later_cap = later_delta & rz_tests_passed & ~delta_converged & delta_at_cap;
-    wire beta_start = later_delta & rz_tests_passed & ~delta_converged & ~delta_at_cap;
+    wire later_continues = later_delta & rz_tests_passed & ~delta_converged;
+    wire later_floor = later_continues & delta_below_floor;
+    wire later_cap = later_continues & ~delta_below_floor & delta_at_cap;
+    wire beta_start = later_continues & ~delta_below_floor & ~delta_at_cap;
     wire threshold_start = first_delta & rz_tests_passed;
 
     wire pq_stop_not_finite = pq_done & sum_top;
@@ -358,6 +366,9 @@ module pcg_dot_divide (
             end else if (later_converged | first_converged) begin
                 stop_valid <= 1'b1;
                 stop_code <= CONVERGED;
+            end else if (later_floor) begin
+                stop_valid <= 1'b1;
+                stop_code <= PRECISION_LIMIT;
             end else if (later_cap | first_cap) begin
                 stop_valid <= 1'b1;
                 stop_code <= ITERATION_CAP;

@@ -630,8 +630,9 @@ module pcg_sequencer #(
     // A zero p . q after at least one completed iteration ends the solve with
     // PRECISION_LIMIT (6) in place of ZERO_CURVATURE (4). first_iteration is set with
     // the go of iteration 0 and cleared with the go of every later one, so it tells the
-    // two apart when the stop comes. Codes 3 and 5 have bit 0 set and pass unchanged.
-    // The same form serves both stop arms, since a delta stop never carries code 4.
+    // two apart when the stop comes. Codes 3 and 5 have bit 0 set and pass unchanged, and
+    // so does code 6 from the delta floor. The same form serves both stop arms, since a
+    // delta stop never carries code 4.
     wire       precision_limit = stop_code[2] & ~stop_code[0] & ~first_iteration;
     wire [3:0] stop_status = {stop_code[3:2], stop_code[1] | precision_limit, stop_code[0]};
 
