@@ -15,8 +15,9 @@ set memories [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_64x2
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
-# Shift mode holds scan_en high. Every flop then loads SI, and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# No case analysis holds scan_en here, so that its paths to the scan flops' SE pins, the
+# register gates' test enables and the memory gates' enables are timed at the shift period
+# against the 3 ns budget, setup and hold. Each flop's D and SI inputs are then both timed.
 
 # Every port at 3 ns, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
