@@ -37,6 +37,9 @@ CANONICAL_NAN = 0x7FC00000
 ONE = 0x3F800000
 
 SMALLEST_NORMAL = 2.0 ** -126
+
+# delta' below 2^-100 ends the solve with PRECISION_LIMIT
+DELTA_FLOOR_EXPONENT = 27
 OVERFLOW_LIMIT = 2.0 ** 128
 
 _pattern = struct.Struct("<I")
@@ -321,6 +324,8 @@ def check_delta(delta, threshold, n, cap):
         return BREAKDOWN
     if fle(delta, threshold):
         return CONVERGED
+    if n > 0 and exponent_field(delta) < DELTA_FLOOR_EXPONENT:
+        return PRECISION_LIMIT
     if n == cap:
         return ITERATION_CAP
     return None
