@@ -325,24 +325,105 @@ def test_tiny_rhs_flushes_delta():
 
 
 def test_zero_tolerance_runs_to_cap():
+    # b scaled by 2^48 keeps delta' above the floor for all 50 iterations
     window = make_window()
-    result = m.solve(changed(window, tol=m.POSITIVE_ZERO, cap=50, rhs=scaled(window, 2.0 ** 32)))
+    result = m.solve(changed(window, tol=m.POSITIVE_ZERO, cap=50, rhs=scaled(window, 2.0 ** 48)))
     assert (result.status, result.iterations) == (m.ITERATION_CAP, 50)
-    assert not m.is_zero(result.delta)
+    assert m.exponent_field(result.delta) >= m.DELTA_FLOOR_EXPONENT
 
 
-def test_zero_tolerance_ends_on_underflow():
-    # at unit scale the recursive residual decays until p . q flushes to zero
+def test_zero_tolerance_ends_at_floor():
+    # at unit scale delta' decays by about a decade an iteration until it passes 2^-100
     window = changed(make_window(), tol=m.POSITIVE_ZERO, cap=50)
     result = m.solve(window)
     assert result.status == m.PRECISION_LIMIT
     assert 1 <= result.iterations < 50
-    assert m.to_float(result.delta) < 1e-30
+    assert m.exponent_field(result.delta) < m.DELTA_FLOOR_EXPONENT
+    assert not m.is_zero(result.delta)
 
-    # x and delta are those of the last completed update
+    # one iteration fewer stops at the cap above the floor, and the x there is close
+    before = m.solve(changed(window, cap=result.iterations - 1))
+    assert before.status == m.ITERATION_CAP
+    assert m.exponent_field(before.delta) >= m.DELTA_FLOOR_EXPONENT
+    s, b = reduced_system(window)
+    exact = np.linalg.solve(s, b)
+    assert np.linalg.norm(solution(result) - exact) <= 1e-5 * np.linalg.norm(exact)
+
+    # the floor comes before the cap
     capped = m.solve(changed(window, cap=result.iterations))
-    assert capped.status == m.ITERATION_CAP
+    assert capped.status == m.PRECISION_LIMIT
     assert (capped.x, capped.delta) == (result.x, result.delta)
+
+
+def test_floor_keeps_converged_solution():
+    # C = 1, L = 2, O = 3 at unit scale: with no floor, delta' falls to about 1e-37 and
+    # then grows until it overflows in iteration 164
+    def patterns(text):
+        return [int(word, 16) for word in text.split()]
+
+    window = m.Window(
+        tol=m.POSITIVE_ZERO,
+        cap=65535,
+        camera_blocks=[patterns("400cd7f7 3e02da25 3f0dd57c bf4fe242 be0d4fa6 bfc4a411 404227d4 3f074d53 "
+                                "3fa9024c be78978a c021fa71 40c3ea26 bd8e19bf bfdb939e beef5b7c 407cf15c "
+                                "bf20ccf4 c044d08c 41286a02 3f196ea6 41273841")],
+        camera_inverses=[patterns("3f33ffca 3c2b130e bd362497 3e936f57 3c0e466d 3e40a417 3ee0f5d8 bd0eeeca "
+                                  "bda77d28 bba3d6ce 3da928f4 3e360c68 3b907fce 3ce79268 bbf11cf7 3eeedc47 "
+                                  "3caf5e4b 3e229376 3dce6690 3af26e2e 3e422b67")],
+        landmark_inverses=[patterns("3eded5e5 bda753b0 bcc36ee0 3e6cf710 bda42ab6 3df636ed"),
+                           patterns("3ee1803f bcc7bac2 be2a37c5 3f0e0800 bec45336 3f21c77e")],
+        couplings=[
+            [patterns(row) for row in ("bf7155e3 bdc07ad3 3ccbf071", "3f0f8285 3f1d9511 3eab6b54",
+                                       "bfc1bb08 bfdca50c bf714c42", "3f4d9e39 be672fff be595b0a",
+                                       "3e866c39 400364a8 3fa12c8c", "3f7e5cc9 3ea91fdc 3df21fa7")],
+            [patterns(row) for row in ("3e3fb57d 3f982457 3fb3cf23", "3e1094fe 3edead34 3fb27a3b",
+                                       "3e690623 bf32bb71 4050cf8c", "be013144 be2c7c39 bfb3eed4",
+                                       "bec9cc78 c0381fe6 c02bdf8e", "bd803c1a c0023a77 3f37e81c")],
+            [patterns(row) for row in ("bdf6a181 be4891ec be49fa19", "bfa10181 bff2eb9c bff7a7e4",
+                                       "bf3486fa bf80fbb8 bf84bd62", "bfe153e9 bfbd7761 bfdb1c59",
+                                       "bf9490f5 3fc9e8c6 3f846117", "40530ab3 404df536 40655d0e")],
+        ],
+        rhs=[patterns("3ba1e2c5 be8cf12b bea9f2f1 3ec3f545 bfe241b7 beceed12")],
+        observations=[(0, False), (0, True), (0, True)],
+    )
+    result = m.solve(window)
+    assert (result.status, result.iterations) == (m.PRECISION_LIMIT, 12)
+    assert result.delta_0 == 0x3EE4904D
+    assert result.x == [patterns("3d0e076f be1fbcf6 be8d2f1e 3dad67de be6bb8af bdbb1815")]
+
+
+def test_delta_floor_order():
+    floor = (m.DELTA_FLOOR_EXPONENT << 23)
+    below = floor - 1
+    # delta_0 is never held to the floor
+    assert m.check_delta(below, m.POSITIVE_ZERO, 0, 5) is None
+    # a delta' exactly at 2^-100 goes on, one ulp below stops
+    assert m.check_delta(floor, m.POSITIVE_ZERO, 1, 5) is None
+    assert m.check_delta(below, m.POSITIVE_ZERO, 1, 5) == m.PRECISION_LIMIT
+    # the threshold comes first, then the floor, then the cap
+    assert m.check_delta(below, below, 3, 5) == m.CONVERGED
+    assert m.check_delta(m.POSITIVE_ZERO, m.POSITIVE_ZERO, 3, 5) == m.CONVERGED
+    assert m.check_delta(below, m.POSITIVE_ZERO, 5, 5) == m.PRECISION_LIMIT
+    assert m.check_delta(floor, m.POSITIVE_ZERO, 5, 5) == m.ITERATION_CAP
+    assert m.check_delta(bits(-1.0) & 0xFF800000 | 0x00100000, m.POSITIVE_ZERO, 1, 5) == m.BREAKDOWN
+
+
+def test_threshold_above_floor_keeps_results():
+    # with the threshold at or above 2^-100 the floor never decides
+    for seed, tol, scale in ((1, 1e-4, 1.0), (2, 1e-6, 2.0 ** -20), (3, 2.0 ** -40, 1.0), (4, 1e-3, 2.0 ** -40)):
+        window = make_window(seed=seed, tol=tol, cap=200)
+        window = changed(window, rhs=scaled(window, scale))
+        result = m.solve(window)
+        threshold = m.fmul(m.fmul(window.tol, window.tol), result.delta_0)
+        assert m.exponent_field(threshold) >= m.DELTA_FLOOR_EXPONENT
+        saved = m.DELTA_FLOOR_EXPONENT
+        try:
+            m.DELTA_FLOOR_EXPONENT = 0
+            unfloored = m.solve(window)
+        finally:
+            m.DELTA_FLOOR_EXPONENT = saved
+        assert result == unfloored
+        assert result.status == m.CONVERGED
 
 
 def test_cap_zero_returns_zero_solution():
@@ -396,10 +477,12 @@ def test_zero_curvature_code_follows_iteration_count():
 
 
 def test_flushed_curvature_after_first_iteration():
-    # one update leaves only r[1], just below 2^-60, so p . q of the second direction flushes
-    window = decoupled(np.diag([1.0, 2.0 ** -20, 1, 1, 1, 1]), np.eye(6), [1.0, 2.0 ** -60, 0, 0, 0, 0])
+    # one update leaves only r[1] = 2^-48, so delta' = 2^-96 stays above the floor, while
+    # p . q of the second direction (2^-96 x 2^-40) flushes
+    window = decoupled(np.diag([1.0, 2.0 ** -40, 1, 1, 1, 1]), np.eye(6), [1.0, 2.0 ** -48, 0, 0, 0, 0])
     result = m.solve(changed(window, tol=m.POSITIVE_ZERO))
     assert (result.status, result.iterations) == (m.PRECISION_LIMIT, 1)
+    assert m.exponent_field(result.delta) >= m.DELTA_FLOOR_EXPONENT
     assert result.x == m.solve(changed(window, tol=m.POSITIVE_ZERO, cap=1)).x
     assert result.x[0][0] == bits(1.0)
     status = m.result_beats(result)[-1][1]
