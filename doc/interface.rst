@@ -99,8 +99,10 @@ received before it. The start packet ends the window's loading, after which
 the block forgets the configuration and the data packets it received, so the
 next window begins with a configuration packet and all five data packets
 again. A configuration whose counts or tolerance lie outside these
-ranges (a NaN or negative ``tol`` included, while -0 counts as zero) is
-recorded as an error, which is reported at the start packet.
+ranges (a NaN or negative ``tol`` included) is recorded as an error, which is
+reported at the start packet. A ``tol`` of -0 counts as zero, and a subnormal
+``tol`` as a zero of its sign, so a negative subnormal such as 0x80000001 is
+accepted like -0.
 
 Data packets
 ~~~~~~~~~~~~
@@ -159,13 +161,20 @@ the expected number of payload beats, ignores the rest of the packet until
 ``ld_last``, and reports the error at the next start packet. A later
 configuration packet clears the error.
 
+A start packet longer than one beat acts at its last beat, where ``ld_ready``
+drops, and reports its own packet error there, so the window returns
+``CONFIG_ERROR`` with bit 5 set. A configuration packet longer than one beat is
+applied from its header, and its extra beats are a packet error that it does
+not clear.
+
 Result packets
 --------------
 
 The solution packet comes first, with one beat for each configured camera in
 camera order, and ``res_last`` on the beat of camera C-1. The status packet
 follows as a single beat with ``res_last`` high. After a configuration error
-only the status packet is sent.
+only the status packet is sent. Bits of a result beat that no table names are
+zero.
 
 Solution beat:
 
@@ -187,17 +196,20 @@ Bits     Field
 31:16    iterations completed
 63:32    delta_0, the starting r . z
 95:64    the last delta computed (delta_0 after zero iterations)
-127:96   solve cycles, from the start beat to the first cycle of
-         the solution packet
-159:128  cycles of the longest iteration
+127:96   solve cycles, the rising edges after the one that takes
+         the start beat, up to and including the one that raises
+         ``res_valid`` with the first solution beat
+159:128  cycles of the longest iteration, the longest span from
+         one r . z result to the next over completed iterations
+         (0 if none completed)
 167:160  lane count (the ``LANES`` parameter)
 255:248  0x02
 =======  ========================================================
 
 The cycle fields and the lane count are not part of the bit-exact result.
 After a configuration error the fields other than the code, the check field
-and the lane count are zero. Bits 15:13 are zero, and so is the check field
-with every other status code. Release 1.0 leaves bits 15:4 zero.
+and the lane count are zero. The check field is zero with every other status
+code. Release 1.0 leaves bits 15:4 zero.
 
 Check field
 ~~~~~~~~~~~
@@ -227,11 +239,19 @@ A data packet counts as received when all of its payload beats arrived after
 the configuration with ``ld_last`` on the last one. Without a configuration
 no data packet counts, so bits 6 to 10 are all set. Bits 11 and 12 are set
 only while bit 10 is clear, and judge the payload beats of the last
-observation-list packet that the port wrote. A later copy of the list that
-ends early is therefore judged as well, and sets bit 11 beside the packet
-error. For example, a window that misses only its right-hand side returns the
-status word 0x0202 in bits 15:0, and a window loaded in full whose list has a
-camera index of 20 with C = 16 returns 0x1002.
+observation-list packet that wrote any. A later copy of the list that ends
+early is therefore judged on its own beats, and sets bit 11 beside the packet
+error. A list packet that ends on its header is a packet error as well, but
+it writes no entry, so bits 11 and 12 still judge the list before it. For
+example, a window that misses only its right-hand side returns the status word
+0x0202 in bits 15:0, and a window loaded in full whose list has a camera index
+of 20 with C = 16 returns 0x1002.
+
+After a configuration with a field out of range, bit 4 is set and every packet
+still ends at ``ld_last``. If only ``tol`` is out of range, bits 5 to 12 judge
+the window as after a valid configuration. If a count is out of range, bits 5
+to 12 are not specified, because the expected packet lengths derive from that
+count.
 
 Status codes
 ~~~~~~~~~~~~

@@ -342,6 +342,12 @@ pipeline fill, ready-bit waits and scatter stalls. Seven and eight lanes are
 not legal: one observation a cycle from the coupling memory already makes
 gather and scatter 6,144 cycles, over the 6,125 allowed at eight lanes.
 
+An iteration of a smaller window must stay within the same budget. From the
+start beat to the first solution beat (the solve cycles of the status beat), a
+solve of n completed iterations must take at most (n + 1) budgets. The setup
+of z and delta_0 and an iteration that stops before its r . z are not counted
+in n.
+
 Clocking, reset, gating and scan
 --------------------------------
 
