@@ -265,23 +265,24 @@ Code  Name                 Meaning
 3     ``NOT_FINITE``       a delta, p . q, alpha or beta was a NaN or infinite
 4     ``ZERO_CURVATURE``   p . q was zero in the first iteration
 5     ``BREAKDOWN``        a delta or p . q was below zero
-6     ``PRECISION_LIMIT``  p . q was zero after at least one completed
-                           iteration (from release 2.1)
+6     ``PRECISION_LIMIT``  delta' fell below 2^-100 with the threshold below
+                           it, or p . q was zero after at least one
+                           completed iteration
 ====  ===================  ====================================================
 
 The order of the tests and what the solution holds when each one ends the
 solve are given in the specification, section "Stop rule".
 
 ``PRECISION_LIMIT`` ends a solve that has converged as far as binary32 allows.
-With tol = 0, or any tol below 2^-63, no threshold stops the solve, so a
-well-conditioned window iterates until p . q underflows to zero. The solution
-then holds x of the last completed iteration, and the status beat carries that
-iteration's count and delta. A system that turns singular in a later direction
-ends the same way, so the state-update engine should take the result as
-converged when the last delta over delta_0 is at or below the ratio it would
-accept. ``ZERO_CURVATURE`` comes only after zero iterations, where x is zero
-and the window has failed. Release 2.0 and earlier return ``ZERO_CURVATURE`` in
-both cases.
+With tol = 0, with any tol below 2^-63, or whenever (tol x tol) x delta_0 lies
+below 2^-100, the threshold cannot stop the solve before the dot products
+start to flush, so a well-conditioned window iterates until delta' falls below
+2^-100. The solution then holds x of the last completed iteration, and the
+status beat carries that iteration's count and delta'. A system that turns
+singular in a later direction ends the same way, with a zero p . q, so the
+state-update engine should take the result as converged when the last delta
+over delta_0 is at or below the ratio it would accept. ``ZERO_CURVATURE`` comes
+only after zero iterations, where x is zero and the window has failed.
 
 Reset
 -----

@@ -136,7 +136,9 @@ tested in this order:
 2. a value below zero (sign set and magnitude not zero) ends it with
    ``BREAKDOWN``;
 3. delta <= threshold ends it with ``CONVERGED``;
-4. n equal to the iteration cap ends it with ``ITERATION_CAP`` (n is 0 for
+4. a delta' below 2^-100 (exponent field below 27) ends it with
+   ``PRECISION_LIMIT``, which delta_0 is never held to;
+5. n equal to the iteration cap ends it with ``ITERATION_CAP`` (n is 0 for
    delta_0).
 
 pq is tested before the divide: a NaN or infinity gives ``NOT_FINITE``, a zero
@@ -154,19 +156,29 @@ delta_0. An indefinite M_i^-1, which rounding can produce for a nearly singular
 camera block, shows as a negative delta and ends with ``BREAKDOWN`` rather than
 as convergence.
 
-The threshold is zero when tol = 0, when tol lies below 2^-63 (so that
-tol x tol flushes) and when (tol x tol) x delta_0 flushes. Such a solve runs
-to the cap unless a dot product underflows first. If delta' flushes to zero,
-the solve ends with ``CONVERGED``. If every product of p . q flushes, p . q is
-the same +0 that a singular system gives, and the datapath can't tell the two
-apart, so the block decides by the iteration count. After at least one
-completed update the solve ends with ``PRECISION_LIMIT`` (from release 2.1).
-x is then that of the last completed update, which is as far as binary32 takes
-the solve, and the status carries that update's n and delta'. For example, a
-well-conditioned window at unit scale with tol = 0 loses about a decade of
-delta an iteration, so after some 40 iterations p . q underflows while delta'
-lies near 10^-38 of delta_0, and x has stopped changing long before. A zero
-p . q in the first iteration ends with ``ZERO_CURVATURE`` and x = 0.
+The floor of test 4 decides only when the threshold lies below 2^-100, which
+happens when tol = 0, when tol lies below 2^-63 (so that tol x tol flushes),
+and when (tol x tol) x delta_0 flushes or is merely small. Below the floor the
+products of r . z and p . q start to flush, the step sizes lose their
+accuracy, and the recurrence grows again instead of falling, until a value
+overflows. With r . z at 2^-100 its terms lie near 2^-108, so a product has to
+fall some 2^18 below the mean before it flushes. When the floor ends the solve,
+x is that of the last completed update, which is as far as binary32 takes the
+solve, and the status carries that update's n and delta'. A window whose
+threshold lies at or above 2^-100 is never stopped by the floor, because test 3
+passes first. If every product of p . q flushes while delta' is still above the
+floor, p . q is the same +0 that a singular system gives, and the block decides
+by the iteration count: after at least one completed update the solve ends with
+``PRECISION_LIMIT`` as well, and in the first iteration with
+``ZERO_CURVATURE`` and x = 0.
+
+For example, a window of one camera, two landmarks and three observations at
+unit scale, with tol = 0 and delta_0 = 0.446 (0x3EE4904D), reaches delta' =
+1.5e-33 (0x08FE29E2) in iteration 12, below the floor. The solve ends there
+with ``PRECISION_LIMIT`` and an x that has not changed since iteration 7, whose
+preconditioned residual, computed in double precision from the window's data,
+is 1.6e-14 of delta_0. Without the floor, delta' would reach 1.3e-37 two
+iterations later, then grow, and overflow in iteration 164.
 
 Memories
 --------
