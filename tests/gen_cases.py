@@ -44,7 +44,7 @@ def spread_counts(rng, landmarks, observations):
     return [1 + int(n) for n in rng.multinomial(observations - landmarks, np.full(landmarks, 1.0 / landmarks))]
 
 
-def random_window(seed, cameras, counts, tol, cap):
+def random_window(seed, cameras, counts, tol, cap, damping=DAMPING):
     rng = np.random.default_rng(seed)
     landmarks = len(counts)
     camera_hessians = np.zeros((cameras, 6, 6))
@@ -63,8 +63,8 @@ def random_window(seed, cameras, counts, tol, cap):
             couplings.append([binary32(coupling[r]) for r in range(6)])
             observations.append((camera, n == count - 1))
 
-    camera_hessians += DAMPING * np.eye(6)
-    landmark_hessians += DAMPING * np.eye(3)
+    camera_hessians += damping * np.eye(6)
+    landmark_hessians += damping * np.eye(3)
 
     return model.Window(
         tol=single(tol),
@@ -103,6 +103,59 @@ def small_window():
 def medium_window():
     rng = np.random.default_rng(13)
     return random_window(14, 16, spread_counts(rng, 64, 256), 0.01, 20)
+
+
+# With unit damping and tol = 0 these seeds run on past convergence until
+# delta' overflows, unless the delta floor ends them
+UNIT_SCALE_SEEDS = (13, 26, 104, 134)
+
+
+def unit_scale_window(seed):
+    rng = np.random.default_rng(seed)
+    cameras = int(rng.integers(1, 5))
+    landmarks = int(rng.integers(1, 9))
+    observations = int(rng.integers(landmarks, 3 * landmarks + 1))
+    return random_window(seed, cameras, spread_counts(rng, landmarks, observations), 0, 65535, damping=1.0)
+
+
+# Fixed window
+
+def patterns(text):
+    return [int(word, 16) for word in text.split()]
+
+
+def rows_of(text):
+    return [patterns(row) for row in text.split("/")]
+
+
+# The reduced system is well conditioned (eigenvalues of S from 1.01 to 7.12).
+# x stands still from iteration 7, and delta' passes 2^-100 in iteration 12.
+DIVERGING_TAIL_X = patterns("3d0e076f be1fbcf6 be8d2f1e 3dad67de be6bb8af bdbb1815")
+
+
+def diverging_tail_window():
+    return model.Window(
+        tol=0,
+        cap=65535,
+        camera_blocks=[patterns("400cd7f7 3e02da25 3f0dd57c bf4fe242 be0d4fa6 bfc4a411 404227d4 3f074d53 3fa9024c "
+                                "be78978a c021fa71 40c3ea26 bd8e19bf bfdb939e beef5b7c 407cf15c bf20ccf4 c044d08c "
+                                "41286a02 3f196ea6 41273841")],
+        camera_inverses=[patterns("3f33ffca 3c2b130e bd362497 3e936f57 3c0e466d 3e40a417 3ee0f5d8 bd0eeeca "
+                                  "bda77d28 bba3d6ce 3da928f4 3e360c68 3b907fce 3ce79268 bbf11cf7 3eeedc47 "
+                                  "3caf5e4b 3e229376 3dce6690 3af26e2e 3e422b67")],
+        landmark_inverses=[patterns("3eded5e5 bda753b0 bcc36ee0 3e6cf710 bda42ab6 3df636ed"),
+                           patterns("3ee1803f bcc7bac2 be2a37c5 3f0e0800 bec45336 3f21c77e")],
+        couplings=[
+            rows_of("bf7155e3 bdc07ad3 3ccbf071 / 3f0f8285 3f1d9511 3eab6b54 / bfc1bb08 bfdca50c bf714c42 / "
+                    "3f4d9e39 be672fff be595b0a / 3e866c39 400364a8 3fa12c8c / 3f7e5cc9 3ea91fdc 3df21fa7"),
+            rows_of("3e3fb57d 3f982457 3fb3cf23 / 3e1094fe 3edead34 3fb27a3b / 3e690623 bf32bb71 4050cf8c / "
+                    "be013144 be2c7c39 bfb3eed4 / bec9cc78 c0381fe6 c02bdf8e / bd803c1a c0023a77 3f37e81c"),
+            rows_of("bdf6a181 be4891ec be49fa19 / bfa10181 bff2eb9c bff7a7e4 / bf3486fa bf80fbb8 bf84bd62 / "
+                    "bfe153e9 bfbd7761 bfdb1c59 / bf9490f5 3fc9e8c6 3f846117 / 40530ab3 404df536 40655d0e"),
+        ],
+        rhs=[patterns("3ba1e2c5 be8cf12b bea9f2f1 3ec3f545 bfe241b7 beceed12")],
+        observations=[(0, False), (0, True), (0, True)],
+    )
 
 
 # Hand-made windows
@@ -162,9 +215,34 @@ def x_range_windows(tiny):
 
 
 def beta_underflow_window(tiny):
-    """After one iteration only r[1] = -2^-63 is left, so beta = 2^-126 / 4 flushes to zero."""
-    return with_changes(decoupled(tiny, np.diag([1, 2, 1, 1, 1, 1]), np.eye(6), [2.0, 2.0 ** -63, 0, 0, 0, 0]),
+    """After one iteration only r[1] = -2^-48 is left, so delta' = 2^-96 and beta = 2^-128 flushes to zero."""
+    return with_changes(decoupled(tiny, np.diag([1, 2, 1, 1, 1, 1]), np.eye(6), [2.0 ** 16, 2.0 ** -48, 0, 0, 0, 0]),
                         tol=0)
+
+
+def floor_edge_window(tiny):
+    """delta' = 2^-100 exactly after iteration 1, then 225/361 x 2^-100 after iteration 2."""
+    # alpha = 1 clears r[0] and leaves r[1] = r[2] = -2^-51 with M^-1 = 2 on both
+    return with_changes(decoupled(tiny, np.diag([1, 1, 8.5, 1, 1, 1]), np.diag([1, 2, 2, 1, 1, 1]),
+                                  [1.0, 2.0 ** -51, 2.0 ** -55, 0, 0, 0]),
+                        tol=0)
+
+
+def flushed_curvature_window(small):
+    """delta' = 2^-95 after iteration 1, then every product of p . q flushes."""
+    return with_changes(decoupled(small, np.diag([1, 2.0 ** -40, 1, 1, 1, 1]), np.eye(6),
+                                  [1.0, 2.0 ** -48, 0, 0, 0, 0]),
+                        tol=single(2.0 ** -64), cap=50)
+
+
+def solve_with_floor(window, exponent):
+    """Solve with another delta floor, where 0 leaves a flushed delta' or p . q as the only end near underflow."""
+    floor = model.DELTA_FLOOR_EXPONENT
+    model.DELTA_FLOOR_EXPONENT = exponent
+    try:
+        return model.solve(window)
+    finally:
+        model.DELTA_FLOOR_EXPONENT = floor
 
 
 # Case writing
@@ -308,13 +386,18 @@ def main():
     medium_rhs_tiny = scaled_rhs(medium, 2.0 ** -70)
 
     # Without the scaling, the recursive residual decays by about a decade per
-    # iteration, p . q flushes to zero in iteration 44 and the solve ends with
-    # PRECISION_LIMIT. Scaling b by 2^32 keeps all 50 iterations clear of underflow.
-    medium_rhs_large = scaled_rhs(medium, 2.0 ** 32)
+    # iteration and delta' passes the 2^-100 floor in iteration 36. Scaling b by
+    # 2^48 raises delta by 2^96, which keeps all 50 iterations far above the floor.
+    medium_rhs_large = scaled_rhs(medium, 2.0 ** 48)
     unit_scale = with_changes(medium, tol=0, cap=50)
 
     # tol x tol = 2^-128 flushes, so the threshold is zero as with tol = 0
     flushed_tol = with_changes(small, tol=single(2.0 ** -64), cap=50)
+    flushed_curvature = flushed_curvature_window(small)
+
+    diverging_tail = diverging_tail_window()
+    unit_scale_drawn = [unit_scale_window(seed) for seed in UNIT_SCALE_SEEDS]
+    floor_edge = floor_edge_window(tiny)
 
     negative = with_changes(tiny, rhs=[[model.ONE] + [0] * 5],
                             camera_inverses=[[single(-1.0)] + tiny.camera_inverses[0][1:]])
@@ -351,7 +434,7 @@ def main():
          [good(with_changes(medium, rhs=[[0] * 6 for _ in medium.rhs]))]),
         ("rhs_tiny", "medium with b scaled by 2^-70, so r . z flushes to zero and the solve converges at once",
          [good(with_changes(medium, rhs=medium_rhs_tiny))]),
-        ("tol_zero_cap50", "medium with tol = 0, cap 50 and b scaled by 2^32, runs until the cap",
+        ("tol_zero_cap50", "medium with tol = 0, cap 50 and b scaled by 2^48, runs until the cap",
          [good(with_changes(medium, tol=0, cap=50, rhs=medium_rhs_large))]),
         ("cap_zero", "medium with cap 0, returns x = 0",
          [good(with_changes(medium, cap=0))]),
@@ -363,10 +446,20 @@ def main():
          [good(flat)]),
         ("negative_curvature", "three_landmarks with B = -I, M^-1 = I and no coupling, so p . q < 0 is BREAKDOWN",
          [good(concave)]),
-        ("tol_zero_unit_scale", "medium with tol = 0 and cap 50 at unit scale, ended by an underflowed p . q",
+        ("tol_zero_unit_scale", "medium with tol = 0 and cap 50 at unit scale, ended by delta' below 2^-100",
          [good(unit_scale)]),
-        ("tol_flushed_small", "three_landmarks with tol = 2^-64, whose square flushes, ended by an underflowed p . q",
-         [good(flushed_tol)]),
+        ("tol_flushed_small", "tol = 2^-64, whose square flushes: three_landmarks ended by delta' below 2^-100, "
+         "then a decoupled window ended by an underflowed p . q",
+         [good(flushed_tol), good(flushed_curvature)]),
+        ("tol_zero_floor", "tol = 0 on a well-conditioned window (C = 1, L = 2, O = 3) whose delta' passes "
+         "2^-100 after 12 iterations and would overflow after 164",
+         [good(diverging_tail)]),
+        ("tol_zero_drawn", "four windows drawn with unit damping and tol = 0, each ended by delta' below 2^-100 "
+         "before the recurrence overflows",
+         [good(window) for window in unit_scale_drawn]),
+        ("delta_floor", "delta' of exactly 2^-100 after iteration 1 lets the solve go on, and 0.62 x 2^-100 "
+         "after iteration 2 ends it with PRECISION_LIMIT",
+         [good(floor_edge)]),
         ("not_finite_data", "tiny_1x1x1 with an infinity in b, M^-1, E (a NaN) or B, then an overflowing r . z",
          [good(window) for window in not_finite_windows(tiny)]),
         ("not_finite_step", "alpha overflows in the first iteration, then beta after the first iteration",
@@ -454,8 +547,11 @@ def main():
         "negative_delta": [("BREAKDOWN", [0])],
         "zero_curvature": [("ZERO_CURVATURE", [0])],
         "negative_curvature": [("BREAKDOWN", [0])],
-        "tol_zero_unit_scale": [("PRECISION_LIMIT", [43])],
-        "tol_flushed_small": [("PRECISION_LIMIT", [35])],
+        "tol_zero_unit_scale": [("PRECISION_LIMIT", [36])],
+        "tol_flushed_small": [("PRECISION_LIMIT", [31]), ("PRECISION_LIMIT", [1])],
+        "tol_zero_floor": [("PRECISION_LIMIT", [12])],
+        "tol_zero_drawn": [("PRECISION_LIMIT", range(10, 41))] * len(UNIT_SCALE_SEEDS),
+        "delta_floor": [("PRECISION_LIMIT", [2])],
         "not_finite_data": [("NOT_FINITE", [0])] * 5,
         "not_finite_step": [("NOT_FINITE", [0]), ("NOT_FINITE", [1])],
         "x_range": [("CONVERGED", [1])] * 2,
@@ -515,20 +611,45 @@ def main():
     first = model.solve(with_changes(beta_underflow_window(tiny), cap=1))
     if model.is_zero(first.delta) or not model.is_zero(model.fdiv(first.delta, first.delta_0)):
         failures.append("beta_underflow does not flush beta")
+    if first.status != model.ITERATION_CAP:
+        failures.append("beta_underflow ends with delta' below 2^-100 after the first iteration")
 
-    # a p . q that underflows leaves x and delta as the last update made them
-    flushed = {}
-    for name, window, iterations in (("tol_zero_unit_scale", unit_scale, 43), ("tol_flushed_small", flushed_tol, 35)):
-        result = flushed[name] = model.solve(window)
-        capped = model.solve(with_changes(window, cap=iterations))
-        if (capped.status, capped.x, capped.delta) != (model.ITERATION_CAP, result.x, result.delta):
-            failures.append("%s does not return the x and delta of iteration %d" % (name, iterations))
-        if model.to_float(result.delta) > 2.0 ** -100 * model.to_float(result.delta_0):
-            failures.append("%s stops before delta falls below 2^-100 x delta_0" % name)
-    if model.solve(with_changes(unit_scale, cap=23)).x != flushed["tol_zero_unit_scale"].x:
+    # The floor returns the delta' that ended the solve, a flushed p . q the delta before it
+    floor = model.DELTA_FLOOR_EXPONENT
+    ended = [("tol_zero_unit_scale", unit_scale, True), ("tol_flushed_small window 1", flushed_tol, True),
+             ("tol_flushed_small window 2", flushed_curvature, False), ("tol_zero_floor", diverging_tail, True),
+             ("delta_floor", floor_edge, True)]
+    ended += [("tol_zero_drawn window %d" % (n + 1), window, True) for n, window in enumerate(unit_scale_drawn)]
+    results = {}
+    for name, window, by_floor in ended:
+        result = results[name] = model.solve(window)
+        if (model.exponent_field(result.delta) < floor) != by_floor:
+            failures.append("%s is not ended by %s" % (name, "the delta floor" if by_floor else "a flushed p . q"))
+    if model.solve(with_changes(unit_scale, cap=23)).x != results["tol_zero_unit_scale"].x:
         failures.append("tol_zero_unit_scale changes x after iteration 23")
     if not model.is_zero(model.fmul(flushed_tol.tol, flushed_tol.tol)):
         failures.append("tol_flushed_small does not flush tol x tol")
+    if results["tol_zero_floor"].x[0] != DIVERGING_TAIL_X:
+        failures.append("tol_zero_floor does not return the x it holds from iteration 7")
+
+    # without the floor these windows overflow
+    for name, window in [("tol_zero_floor", diverging_tail)] + [
+            ("tol_zero_drawn window %d" % (n + 1), window) for n, window in enumerate(unit_scale_drawn)]:
+        unbounded = solve_with_floor(window, 0)
+        if unbounded.status != model.NOT_FINITE:
+            failures.append("%s ends with %s after %d iterations without the delta floor"
+                            % (name, model.STATUS_NAMES[unbounded.status], unbounded.iterations))
+
+    # A floor one binade higher, or <= in place of <, stops delta_floor after
+    # iteration 1, and one binade lower lets it run on
+    if model.solve(with_changes(floor_edge, cap=1)).delta != model.from_float(2.0 ** -100):
+        failures.append("delta_floor does not reach delta' = 2^-100 after iteration 1")
+    if model.exponent_field(results["delta_floor"].delta) != floor - 1:
+        failures.append("delta_floor does not end with delta' in the binade below 2^-100")
+    for exponent in (floor - 1, floor + 1):
+        moved = solve_with_floor(floor_edge, exponent)
+        if (moved.status, moved.iterations) == (model.PRECISION_LIMIT, 2):
+            failures.append("delta_floor ends alike with the floor at exponent field %d" % exponent)
 
     print("%.1f s" % (time.time() - started))
     for failure in failures:
