@@ -75,9 +75,11 @@ background unit-lanes env LANES_BUILD_DIR="$root/$build/unit/lanes" bash tests/u
 background unit-ports make -C tests/unit/ports BUILD_DIR="$root/$build/unit/ports"
 collect
 
-# Own checks on the RTL: a run at two lanes, the four-state reset check and the landmark pass
+# Own checks on the RTL: a run at two lanes, the cases outside the bench's scenarios, the
+# four-state reset check and the landmark pass
 outside=$(mktemp -d "${TMPDIR:-/tmp}/khojak-tests.XXXXXX")
 background bench-lanes2 bash tests/run_bench_lanes.sh 2 "$outside/lanes2"
+background bench-cases bash tests/run_bench_cases.sh "$outside/cases" tol_zero_floor tol_zero_drawn delta_floor
 background four-state bash tools/four_state.sh "$outside/four_state"
 background pass-cycles bash tests/pass_cycles/run.sh "$outside/pass_cycles"
 background assertions bash tests/assertions/run.sh "$outside/assertions"
