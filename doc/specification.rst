@@ -497,18 +497,25 @@ scan_en in the layout flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scan_en`` is static in functional mode, and sign-off holds it low there by
-case analysis. The flow leaves it free so that it gets a buffer tree and hold
-repair. Timed against the functional budget of 340 ps, that tree was release
-2.0's worst placed path (-17.1 ps at 851 ps) and would come to about -68 ps at
-800 ps, and repair would spend area on a path that no sign-off mode times.
+case analysis. The shift mode leaves it free, so sign-off times every path
+from ``scan_en`` (the scan flops' SE pins, the register gates' test enables
+and the memory gates' enables) at the 10,000 ps shift period against the
+3,000 ps budget, for setup and hold at SS and FF. Each flop's D and SI inputs
+are then both timed at the shift period.
+
+The flow leaves ``scan_en`` free as well, so that it gets a buffer tree and
+hold repair. Timed against the functional budget of 340 ps, that tree was
+release 2.0's worst placed path (-17.1 ps at 851 ps) and would come to about
+-68 ps at 800 ps, and repair would spend area on a path that is only ever
+exercised at the shift clock.
 
 The flow therefore times ``scan_en`` for setup against the shift budget. Its
 input delay is 3,000 ps, and a multicycle setup of floor(10,000 / 800) = 12
 functional periods puts the check at 9,600 ps. The path then has
 9,600 - 3,000 = 6,600 ps, which is never looser than the 10,000 - 3,000 =
 7,000 ps that the shift mode signs off. The hold check stays at the launch
-edge (a multicycle hold of 11), so hold repair still sees every path from
-``scan_en``.
+edge (a multicycle hold of 11), so hold repair sees every path from
+``scan_en``, as sign-off's shift mode does.
 
 Power
 ~~~~~
