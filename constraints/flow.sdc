@@ -2,7 +2,7 @@
 
 # No case analysis holds scan_en here. The shift paths into the scan inputs are then timed
 # at the core clock and get hold repair, and scan_en gets a buffer tree. Sign-off reads
-# func.sdc and shift.sdc, which hold scan_en in each mode.
+# func.sdc, which holds scan_en low, and shift.sdc, which leaves it free at the shift clock.
 set constraints [file dirname [info script]]
 source [file join $constraints grade_1250.sdc]
 source [file join $constraints func_clock.sdc]
