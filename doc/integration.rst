@@ -12,12 +12,12 @@ engine, and the clock and scan pins sit together in the middle of the south
 edge. Signals inside the block use M1 to M7, and the main supply straps run on
 M8 and M9. The ports and packets are defined in the interface document.
 
-The figures below belong to the layout of release 3.1. Every figure comes from
-the build of commit 2719346, whose flow inputs are those of the release commit
-23eadbe, except the figures marked as release 3.0's, which come from release
-3.0's layout built again from its commit 653b22d. The release run (``make
-signoff`` on a clean clone of 23eadbe) built the same final DEF. A figure that depends on the clock is given at both grades.
-The last column of each table names the run that gave the figure:
+The figures below belong to the layout of release 3.2. Every figure comes from
+one build of the flow inputs of commit 20c4d9c, which are those of the release
+commit RELEASE_COMMIT, except the figures marked as release 3.1's, which are
+quoted from release 3.1's notes. A figure that depends on the clock is given
+at both grades. The last column of each table names the run that gave the
+figure:
 
 .. list-table::
    :header-rows: 1
@@ -26,30 +26,32 @@ The last column of each table names the run that gave the figure:
    * - Run
      - What was run
    * - layout
-     - the final DEF of release 3.1 (SHA-256
-       20503b3a4881bde74ebee4d757acd8782a0ea83354b6ae896f1eca9848fb4168),
+     - the final DEF of release 3.2 (SHA-256
+       f8fe6a0b6e6f5cabfb23df3a774dc300383eb8091c4e54982a31e93f38d5853b),
        built by the flow at 8 threads
    * - views
      - the hand-off views of that build (``make views``)
    * - read-back
      - ``make check-views`` on those views, which compares the models with
        flat timing by the router's timer and by OpenSTA
+   * - abstract
+     - ``make compare-abstract`` on the LEF and the final DEF, against release
+       2.0's reference
+   * - floorplan
+     - ``make check-floorplan`` on the final DEF
    * - sign-off
-     - the sign-off command's full run on that layout in the configuration
-       ``khojak_pcg_1250`` (800 ps), as ``make signoff`` runs it, and its
-       record runs in the configurations ``khojak_pcg`` (851 ps) and
-       ``khojak_pcg_1250``, which run only the groups that give the recorded
-       figures
+     - the sign-off command's full runs on that layout in the configurations
+       ``khojak_pcg`` (851 ps) and ``khojak_pcg_1250`` (800 ps), both with
+       ``--record``
    * - insertion
      - ``make measure-insertion`` on the final DEF, with the slow and fast
        extracted wires of its hand-off views
    * - memory clocks
      - ``scripts/memory_clocks.tcl``, as ``make memory-clocks`` runs it, on
-       the final DEF with the wires of its hand-off views, and on release
-       3.0's final DEF with its own
+       the final DEF with the wires of its hand-off views
    * - power windows
      - ``make measure-power GRADE=1175`` and ``make measure-power
-       GRADE=1250`` on the final DEF, as ``make signoff`` runs them
+       GRADE=1250`` on the final DEF, as ``make views-power`` runs them
    * - memory edges
      - ``scripts/memory_edges.py`` on the work folders of those two power
        runs, with the enabled cycles of the 851 ps run taken from the 800 ps
@@ -57,58 +59,64 @@ The last column of each table names the run that gave the figure:
    * - scan list
      - ``scripts/scan_chains.py check`` on the final netlist and chain list of
        the same layout, as ``tools/scan_shift.sh`` runs it
-   * - release 3.0
-     - release 3.0's figures as its own notes gave them, and ``make
-       measure-power`` at both grades and ``scripts/memory_edges.py`` at
-       800 ps on its final DEF (SHA-256 28786641...), built again from
-       653b22d
+   * - release 3.1
+     - release 3.1's figures as its own notes gave them, from its final DEF
+       (SHA-256 20503b3a...)
 
-The full sign-off run at 800 ps passed 28 groups. Its record check failed
-only because the record still held release 3.0's power (130.8 mW) and timed
-endpoints (73,078), against this layout's 75.8 mW and 69,246, and record runs
-of both configurations then wrote this layout's figures. The IR and clock
-groups at 851 ps were run alone on the same layout. The release run of 23eadbe then ran both configurations in full, and both passed (SIGNOFF PASS, 28 groups each, with the record check).
+Both full sign-off runs passed all 28 groups that apply (SIGNOFF PASS). They
+ran with ``--record``, so each wrote its 25 figures to the record instead of
+comparing them with release 3.1's. Against that record the timed endpoints rose
+from 69,246 to 89,433 and the exceptions fell from 2 to 1, because the shift
+mode no longer holds ``scan_en`` by case analysis. Both configurations time the
+same layout, so every figure that does not depend on the clock, the whole
+shift mode included, came out the same in both.
 
 A rebuilt layout changes the tables and the worked example under Port budgets.
 The budgets and rules in the text are the specification's.
 
-Release 3.1
+Release 3.2
 -----------
 
-Release 3.1 gates the clock of each of the 18 memories. Each memory wrapper
-has its own clock gate, enabled exactly by the wrapper's chip enable and shut
-in scan shift, so a memory sees a clock edge only in a cycle that reads or
-writes it (specification, section "Memories"). Release 3.0's memories hung on
-the register tree ungated, and the memories' views charge every clock edge, so
-they drew 59.2 to 62.9 mW in every window, idle included. The layout is new.
-The function, the ports, the budgets and both grades are release 3.0's. For
-the chip this means:
+Release 3.2 is a new layout of the block with two changes against release
+3.1, a floor in the stop rule and a shift-mode sign-off that times
+``scan_en``. The abstract, the outline, the pins, the places of the memories,
+the flow and its settings are release 3.1's, as are the budgets and both
+grades. For the chip this means:
 
 * A new GDS, netlist, pair of SPEF files, pair of Liberty models and set of
   hand-off SDC files, which the chip takes together. The set is made as in
-  release 3.0, with one functional SDC for each grade and corner and one
+  release 3.1, with one functional SDC for each grade and corner and one
   scan-shift SDC for each corner (see Views).
-* The abstract is release 3.0's. ``make compare-abstract`` checks the LEF and
+* The abstract is unchanged. ``make compare-abstract`` checks the LEF and
   final DEF against release 2.0's reference and finds 0 differences in the
   outline (348.84 by 234.09 um), in the 555 pins with their 585 shapes and in
-  the places of the 18 memories. The LEF is the same file as release 3.0's,
-  and the supply straps on M5 to M9 are unchanged.
-* The mean clock arrival at the port registers is 298.9 ps at SS and 184.8 ps
-  at FF, 4.2 ps and 0.9 ps later than release 3.0's 294.7 ps and 183.9 ps. The
-  chip must balance the neighbours' port registers to the new figures, because
-  the port budgets count from them. The port delays of the hand-off SDC follow
-  the new tree. At SS an input's ``-max`` delay on the load budget moves from
-  630.681 ps to 649.269 ps and its ``-min`` delay from 253.148 ps to
-  269.236 ps (see Views).
-* In scan shift the memory gates stay shut, so the memories get no clock edge
-  and a shift leaves their contents and read data alone. In a capture cycle a
-  memory is clocked when its chip enable is high, as in function. The
-  memories are still on no scan chain.
-* A memory draws clock power only in the cycles that read or write it. No
-  memory gets a clock edge in the idle window, and in the full-load and loading
-  windows each one gets an edge in exactly the cycles in which its chip enable
-  is high, at both grades (see Power). The power of each grade at TT, at its
-  own clock, against release 3.0's in parentheses, is:
+  the places of the 18 memories.
+* The mean clock arrival at the port registers is 315.5 ps at SS and
+  199.6 ps at FF, 16.6 ps and 14.8 ps later than release 3.1's 298.9 ps and
+  184.8 ps. The chip must balance the neighbours' port registers to the new
+  figures, because the port budgets count from them. The port delays of the
+  hand-off SDC follow the new tree. At SS an input's ``-max`` delay on the
+  load budget moves from 649.269 ps to 668.371 ps and its ``-min`` delay from
+  269.236 ps to 283.088 ps (see Views).
+* Neither the sign-off's shift constraints nor the hand-off scan-shift SDC
+  hold ``scan_en`` at 1 any longer. The paths from ``scan_en`` to every scan
+  flop's SE pin, to the register gates' test enables and to the enables of
+  the 18 memory gates are now timed at the 10 ns shift period against the
+  3 ns budget, setup and hold at SS and FF, and the worst shift setup path
+  starts at ``scan_en`` (see Scan). The functional mode still holds
+  ``scan_en`` low.
+* After at least one completed iteration, a delta' that passes the NaN,
+  negative and threshold tests but lies below 2^-100 now ends the solve with
+  ``PRECISION_LIMIT`` (status 6), before the cap test (interface document,
+  section "Status codes", and specification, section "Stop rule"). Only a
+  window whose threshold (tol x tol) x delta_0 lies below 2^-100 can end
+  differently from release 3.1, that is one with tol = 0, with tol below
+  2^-63 or with a very small delta_0. A window with tol = 0 now returns
+  ``PRECISION_LIMIT`` with its converged x, where release 3.1 could let the
+  solve run on until a value overflowed and return ``NOT_FINITE``. The ports,
+  the packets and every cycle count are release 3.1's.
+* The power of each grade at TT, at its own clock, against release 3.1's in
+  parentheses, is:
 
   .. list-table::
      :header-rows: 1
@@ -121,31 +129,44 @@ the chip this means:
        - 800 ps, standard cells
        - Run
      * - full load
-       - 38.027 mW (89.492 mW)
-       - 29.549 mW (30.214 mW)
-       - 40.297 mW (95.040 mW)
-       - 31.426 mW (32.131 mW)
-       - power windows, release 3.0
+       - 38.652 mW (38.027 mW)
+       - 30.174 mW (29.549 mW)
+       - 40.960 mW (40.297 mW)
+       - 32.088 mW (31.426 mW)
+       - power windows, release 3.1
      * - loading
-       - 15.576 mW (68.566 mW)
-       - 9.548 mW (9.323 mW)
-       - 16.411 mW (72.779 mW)
-       - 10.146 mW (9.907 mW)
-       - power windows, release 3.0
+       - 15.335 mW (15.576 mW)
+       - 9.307 mW (9.548 mW)
+       - 16.152 mW (16.411 mW)
+       - 9.887 mW (10.146 mW)
+       - power windows, release 3.1
      * - idle
-       - 5.745 mW (62.406 mW)
-       - 3.425 mW (3.188 mW)
-       - 5.953 mW (66.226 mW)
-       - 3.633 mW (3.381 mW)
-       - power windows, release 3.0
+       - 5.598 mW (5.745 mW)
+       - 3.278 mW (3.425 mW)
+       - 5.794 mW (5.953 mW)
+       - 3.474 mW (3.633 mW)
+       - power windows, release 3.1
 
-  The block counts the memories' typical views, so its figures are estimates.
-  At both grades it draws 58% less at full load, 77% less while loading and
-  91% less at idle, where the memories draw only their leakage. The
-  standard cells' shares of full load rose by one to one and a half points
-  (see Power) and stay within their limits.
-* The layout carries 72 spare clusters, one more than release 3.0, and no
+  The memories draw what they drew in release 3.1, because each one gets the
+  same clock edges. At 851 ps the standard cells draw 2.1% more at full load,
+  2.5% less while loading and 4.3% less at idle, and the 800 ps grade moves
+  alike, so the loading and idle shares of full load fell (see Power).
+* The layout carries 68 spare clusters, four fewer than release 3.1, and no
   change uses them (see Spare cells).
+
+Release 3.1
+-----------
+
+Release 3.1 gated the clock of each of the 18 memories. Each memory wrapper
+has its own clock gate, enabled exactly by the wrapper's chip enable and shut
+in scan shift, so a memory sees a clock edge only in a cycle that reads or
+writes it (specification, section "Memories"). Release 3.0's memories hung on
+the register tree ungated and drew 59.2 to 62.9 mW in every window, idle
+included, so release 3.1's block drew 58% less than release 3.0 at full load,
+77% less while loading and 91% less at idle, at both grades. It was a new
+layout on release 3.0's abstract, with release 3.0's function, ports, budgets
+and grades. Its shift SDC held ``scan_en`` at 1, so no sign-off mode timed
+the paths from ``scan_en``. Run record Release 3.1 gives its figures.
 
 Release 3.0
 -----------
@@ -157,8 +178,7 @@ functional hand-off SDC for each grade and corner. It carried release 2.1's
 status code 6 in the RTL, kept release 2.0's abstract, moved the M5 strap
 pairs to a pitch of 5.7 um, and clocked its memories from the register tree
 without gates. Commit 653b22d builds it with ``make signoff``. Run record
-Release 3.0 gives its figures, and these notes quote them only where release
-3.1 is compared with it.
+Release 3.0 gives its figures.
 
 Release 2.1
 -----------
@@ -266,85 +286,87 @@ arrival at every register.
      - FF
      - Run
    * - flops, minimum to maximum
-     - 283.8 to 316.8 ps
-     - 169.9 to 190.9 ps
+     - 304.8 to 331.0 ps
+     - 183.4 to 203.7 ps
      - insertion
    * - flops, mean
-     - 301.2 ps
-     - 178.6 ps
+     - 318.8 ps
+     - 192.8 ps
      - insertion
    * - memories behind their gates, minimum to maximum
-     - 246.7 to 275.7 ps
-     - 143.9 to 161.2 ps
+     - 265.7 to 285.1 ps
+     - 159.2 to 168.5 ps
      - insertion
    * - latest sink with the constraints' 5% late OCV derate
-     - 332.6 ps
+     - 347.6 ps
      - not measured
      - insertion
    * - mean arrival at the port registers, the reference of the port budgets
-     - 298.9 ps
-     - 184.8 ps
+     - 315.5 ps
+     - 199.6 ps
      - sign-off
    * - skew of the 560 port registers, as the largest distance of an arrival
        from their mean (limit 40 ps at 800 ps)
-     - 8.2 ps
-     - 6.1 ps
+     - 9.4 ps
+     - 7.4 ps
      - sign-off
    * - ``clk`` in the Liberty models, earliest and latest clock tree path at
        the least input slew
-     - 231.6 to 310.3 ps
-     - 141.2 to 194.0 ps
+     - 249.7 to 324.1 ps
+     - 156.4 to 206.2 ps
      - read-back
 
-At TT the mean arrival at the port registers is 225.1 ps. The sign-off's
-clock checks gave the same port register skew, 8.2 ps, at both grades,
-against limits of 40 ps at 800 ps and 42.6 ps at 851 ps. The insertion script finds 527 registers on
-``ld_*`` and ``res_*`` and measures their spread from the earliest to the
-latest, 14.3 ps at SS. That is another measure of the same registers and not
-the one the limit applies to.
+At TT the mean arrival at the port registers is 240.5 ps and their skew
+7.6 ps. Both configurations gave the same arrivals and skews, against limits
+of 40 ps at 800 ps and 42.6 ps at 851 ps. The insertion script finds 527
+registers on ``ld_*`` and ``res_*`` and measures their spread from the
+earliest to the latest, 14.6 ps at SS. That is another measure of the same
+registers and not the one the limit applies to.
 
 The memory clocks are measured with the constraints' derates, late at SS and
-early at FF, against the mean arrival of the 16,154 registers (316.3 ps at SS
-and 169.6 ps at FF, against release 3.0's 314.0 ps and 169.8 ps). The memory
-pins keep release 3.0's lead on the registers, and the strong buffer at each
-pin gives them less than half of release 3.0's clock slew.
+early at FF, against the mean arrival of the 16,154 registers (334.7 ps at SS
+and 183.1 ps at FF, against release 3.1's 316.3 ps and 169.6 ps). The memory
+branches moved later with the register tree, and their lead on the registers
+at SS now lies closer to the 40 ps aim. The worst hold margin at a memory
+input is smaller than release 3.1's and lies at ``wd_in[31]`` of
+``u_vector_0``.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - Memory clock pins, all 18
+     - Release 3.2
      - Release 3.1
-     - Release 3.0
      - Run
    * - arrival at SS, late derate
+     - 279.0 to 299.4 ps
      - 259.1 to 289.5 ps
-     - 257.3 to 286.1 ps
-     - memory clocks
+     - memory clocks, release 3.1
    * - arrival at FF, early derate
+     - 151.2 to 160.1 ps
      - 136.7 to 153.1 ps
-     - 139.0 to 156.3 ps
-     - memory clocks
+     - memory clocks, release 3.1
    * - lead on the mean register arrival at SS (aim 40 ps)
+     - 35.3 to 55.7 ps
      - 26.8 to 57.2 ps
-     - 27.8 to 56.7 ps
-     - memory clocks
+     - memory clocks, release 3.1
    * - lead on the mean register arrival at FF
+     - 23.1 to 31.9 ps
      - 16.5 to 32.9 ps
-     - 13.5 to 30.8 ps
-     - memory clocks
+     - memory clocks, release 3.1
    * - clock slew at TT (limit 60 ps)
+     - 17.0 to 18.5 ps
      - 16.9 to 18.4 ps
-     - 34.3 to 42.3 ps
-     - memory clocks
+     - memory clocks, release 3.1
    * - setup slack of the gate's enable at SS
+     - +105.4 to +169.9 ps
      - +85.2 to +174.5 ps
-     - no gate
-     - memory clocks
+     - memory clocks, release 3.1
    * - worst hold slack on each memory's inputs at FF
+     - +12.5 to +46.9 ps
      - +18.9 to +40.4 ps
-     - +20.8 to +48.5 ps
-     - memory clocks
+     - memory clocks, release 3.1
 
 The chip's tree should reach the neighbours' port registers at the block's
 mean arrival, because the port budgets below count from it.
@@ -353,8 +375,8 @@ The Liberty models give the insertion delay as tables over the slew at the
 ``clk`` pin, without an outside driver and without the OCV derates, so their
 first entry, at a slew of zero, lies below the measured figures. Those drive
 the pin with the constraints' BUFx4 cell, which gives it a slew and adds its
-own delay, so the latest flop at SS measures 316.8 ps against the model's
-310.3 ps. When the chip is timed with the model, its timer reads the
+own delay, so the latest flop at SS measures 331.0 ps against the model's
+324.1 ps. When the chip is timed with the model, its timer reads the
 tables at the slew of the chip's own clock net, and nothing needs correcting.
 When the chip's tree is balanced to a fixed latency, use the measured figures,
 because the specification's 380 ps limit is counted the same way, and the mean
@@ -393,34 +415,34 @@ budgets are the same at both grades, so the block's share is 51 ps smaller at
        851 ps or 12 at 800 ps
      - 3 ns
      -
-   * - every port in scan shift (10 ns)
+   * - every port in scan shift (10 ns), ``scan_en`` included
      - 3 ns
      - 3 ns
 
 The budgets count from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The constraints take as their reference the register
-whose arrival lies nearest that mean at every corner, so the budgets follow the
-built tree. Take the load stream at SS, where the mean arrival is 298.9 ps.
-Data launched by an edge at the ``clk`` pin must reach the ``ld`` pins within
-298.9 + 340 = 638.9 ps of that edge. The block has the rest of the cycle,
-511 ps at 851 ps or 460 ps at 800 ps, from the pin to its register, less the
-25 ps uncertainty and its own skew. In the other
-direction ``ld_ready`` must be at its pin within 511 ps (or 460 ps) of the mean
-arrival, again less the uncertainty, which leaves the linearization engine
-340 ps to its register. If the chip balances the neighbours' port registers to
-the same arrival, each side sees exactly its budget, and any offset of a
-neighbour's registers from the mean comes out of that neighbour's share. The
-result stream works the same way with 425 ps, because the state-update engine
-lies farther away, which leaves the block 426 ps at 851 ps and 375 ps at
-800 ps.
+whose arrival lies nearest that mean at every corner, so the budgets follow
+the built tree. Take the load stream at SS, where the mean arrival is
+315.5 ps. Data launched by an edge at the ``clk`` pin must reach the ``ld`` pins
+within 315.5 + 340 = 655.5 ps of that edge. The block has the rest of the
+cycle, 511 ps at 851 ps or 460 ps at 800 ps, from the pin to its register,
+less the 25 ps uncertainty and its own skew. In the other direction
+``ld_ready`` must be at its pin within 511 ps (or 460 ps) of the mean arrival,
+again less the uncertainty, which leaves the linearization engine 340 ps to
+its register. If the chip balances the neighbours' port registers to the same
+arrival, each side sees exactly its budget, and any offset of a neighbour's
+registers from the mean comes out of that neighbour's share. The result stream
+works the same way with 425 ps, because the state-update engine lies farther
+away, which leaves the block 426 ps at 851 ps and 375 ps at 800 ps.
 
-``scan_en`` is static in function, and the sign-off holds it low there. The
-hand-off SDC still times it, against the shift budget. Its input delay is
-3 ns, and its setup check moves out by the whole functional periods that fit in
-the 10 ns shift period, so the check falls at 9,361 ps at 851 ps and at
-9,600 ps at 800 ps. The hold check stays at the launch edge. The chip must keep
-this multicycle, because at SS the block's ``scan_en`` tree takes longer than
-a functional cycle (see Views).
+``scan_en`` is static in function, and the sign-off's functional mode holds
+it low. The functional hand-off SDC still times it, against the shift budget.
+Its input delay is 3 ns, and its setup check moves out by the whole functional
+periods that fit in the 10 ns shift period, so the check falls at 9,361 ps at
+851 ps and at 9,600 ps at 800 ps. The hold check stays at the launch edge. The
+chip must keep this multicycle, because at SS the block's ``scan_en`` tree
+takes longer than a functional cycle (see Views). In scan shift the sign-off
+and the shift SDC time it like every other input (see Scan).
 
 Every minimum delay is zero. An input may therefore change at the mean arrival
 itself, and an output changes no earlier than that. A neighbour whose registers
@@ -484,16 +506,49 @@ shift and keep their contents and read data. ``scan_en`` must be held low in
 functional operation. The Liberty models leave it free, as the flow does, so
 they carry its setup and hold arcs, and the functional hand-off SDC times them
 against the shift budget with the multicycle given under Port budgets. The
-sign-off holds it low in function, which only takes those arcs away.
+sign-off's functional mode holds it low, which only takes those arcs away.
+
+The shift mode is timed with ``scan_en`` free. Neither the sign-off's shift
+constraints nor the hand-off scan-shift SDC hold it by case analysis, so the
+paths from ``scan_en`` to every scan flop's SE pin, to the test enables of the
+register clock gates and to the enables of the 18 memory gates are timed at
+the 10 ns shift period against the 3 ns budget, setup and hold, at SS and FF.
+Every flop's D and SI inputs are then both timed at the shift period. The
+memory gates' enables are no longer constant in this timing, so the memories
+are clocked in it and the paths into their inputs are timed like those into
+the flops. If the chip's own shift mode holds ``scan_en`` at 1, these paths
+go untimed there, so it should leave ``scan_en`` free as the shift SDC does.
 
 The views deliver a stand-alone scan-shift SDC per corner,
 ``khojak_pcg_shift_slow.sdc`` and ``khojak_pcg_shift_fast.sdc``, for both
-grades. Each holds the 100 MHz shift clock with ``scan_en`` held at 1 and every
-port at its 3 ns budget as plain port delays relative to the ``clk`` port
-(3,309.292 ps ``-max`` and 269.303 ps ``-min`` for inputs at SS). It is
-written like the functional files and read back alone on the netlist without a
-warning. Because the memory gates are shut, shift timing reaches no memory
-input.
+grades. Each holds the 100 MHz shift clock, its uncertainties and derates, a
+load of 10 fF on every output, and every port, ``scan_en`` included, at its
+3 ns budget as plain port delays relative to the ``clk`` port. It is written
+like the functional files and read back alone on the netlist without a
+warning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 15 15 10
+
+   * - Port delay in the scan-shift SDC
+     - SS, -max
+     - SS, -min
+     - FF, -max
+     - FF, -min
+     - Run
+   * - every input, ``scan_en`` included
+     - 3,328.371 ps
+     - 283.088 ps
+     - 3,206.737 ps
+     - 180.037 ps
+     - views
+   * - every output
+     - 2,716.912 ps
+     - -328.371 ps
+     - 2,819.963 ps
+     - -206.737 ps
+     - views
 
 .. list-table::
    :header-rows: 1
@@ -509,15 +564,26 @@ input.
      - 1,010 flops on chains 0 to 9, 1,009 on chains 10 to 15
      - scan list
    * - flops on the chains
-     - 16,154, every functional flop of the block; the 72 spare flops are on
+     - 16,154, every functional flop of the block; the 68 spare flops are on
        no chain
      - scan list
    * - shift cycles to fill every chain
      - 1,010 (10.10 us at 100 MHz)
      - scan list
-   * - setup slack in scan shift at SS
-     - +6.6 ns
+   * - setup slack in scan shift at SS and FF
+     - +5.56 ns and +6.29 ns, both from ``scan_en``
      - sign-off
+   * - hold slack in scan shift at SS and FF, over every path, those from
+       ``scan_en`` included
+     - +20.9 ps and +6.5 ps
+     - sign-off
+
+The worst shift setup path runs from ``scan_en`` to the SE pin of
+``u_load_port.wr_camera_data[226]``. At SS the signal reaches the pin at the
+end of its 3 ns budget, takes 1.29 ns through the ``scan_en`` buffer tree and
+arrives 5.56 ns ahead of the required time. The shift mode's worst hold paths
+are the functional mode's, and at FF the worst one ends at the port register
+of ``ld_data[215]``.
 
 Each flop passes its inverted output to the next, so a bit is inverted at every
 flop it passes. Chains 0 to 9 have an even length and deliver their stream at
@@ -530,12 +596,13 @@ final netlist bit for bit.
 Spare cells
 -----------
 
-The layout carries 72 clusters of spare cells for later metal-only changes
-(specification, section "Spare cells"). Each cluster holds two NAND2, a NOR2,
-two inverters, a buffer, an AOI21 and an OAI21 (all LVT), an SDFH scan flop and
-a tie-low cell that ties every input of the cluster. The spares have no pins
+The layout carries 68 clusters of spare cells for later metal-only changes
+(specification, section "Spare cells"), as ``make check-floorplan`` counts
+them on the final DEF. Each cluster holds two NAND2, a NOR2, two inverters, a
+buffer, an AOI21 and an OAI21 (all LVT), an SDFH scan flop and a tie-low cell
+that ties every input of the cluster. The spares have no pins
 at the block's edge and no function, so the chip sees them only in the views.
-The netlist and the GDS hold them, and ``khojak_pcg_spares.tsv`` lists all 720
+The netlist and the GDS hold them, and ``khojak_pcg_spares.tsv`` lists all 680
 with their master, origin, orientation, cluster and dont_touch flag, and
 whether a metal-only change used them. The spare flops' clock pins are tied
 low, so they neither load the clock tree nor toggle, and they are on no scan
@@ -544,7 +611,7 @@ chain.
 A metal-only change keeps the base layers of this layout. It changes the GDS,
 the netlist, the SPEF and the Liberty models, and the chip takes them together
 as it does now. The abstract stays unless the change moves a pin, which a
-spare change is not meant to do. No change of release 3.1 uses a spare, so the
+spare change is not meant to do. No change of release 3.2 uses a spare, so the
 ``used`` column reads ``no`` for every cell.
 
 Power grid
@@ -601,10 +668,9 @@ the chip's supply to the cells. The block's share is what the sign-off measured
 from the M9 straps, at the workload's power at TT (0.7 V) and the grade's
 clock, with the memories counted at 3 mW for each of the nine 256x256 macros
 and 1.2 mW for each other. The rest is left to the chip's grid and bumps. At
-800 ps the worst point lies at a clock buffer on each rail, at x = 209.5 um and
-y = 65.6 um on VDD and at x = 227.9 um and y = 150.7 um on VSS. The drop at
-851 ps comes from the sign-off's IR group run alone at that grade on the same
-layout.
+both grades the worst point of each rail lies at the same clock buffer
+(``clkbuf_leaf_28_clk``), at x = 203.0 um and y = 166.1 um on VDD and
+y = 166.3 um on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -616,23 +682,23 @@ layout.
      - Limit
      - Run
    * - VDD, 851 ps
-     - 0.891% (6.24 mV)
-     - 2.11% (14.76 mV)
+     - 0.854% (5.98 mV)
+     - 2.15% (15.02 mV)
      - 3%
      - sign-off
    * - VSS, 851 ps
-     - 0.741% (5.19 mV)
-     - 2.26% (15.81 mV)
+     - 0.814% (5.70 mV)
+     - 2.19% (15.30 mV)
      - 3%
      - sign-off
    * - VDD, 800 ps
-     - 0.937% (6.56 mV)
-     - 2.06% (14.44 mV)
+     - 0.906% (6.34 mV)
+     - 2.09% (14.66 mV)
      - 3%
      - sign-off
    * - VSS, 800 ps
-     - 0.787% (5.51 mV)
-     - 2.21% (15.49 mV)
+     - 0.863% (6.04 mV)
+     - 2.14% (14.96 mV)
      - 3%
      - sign-off
 
@@ -658,19 +724,19 @@ total covers the whole block over the whole workload run.
      - Window
      - Run
    * - full load
-     - 29.549 mW, 100%
-     - 31.426 mW, 100%
+     - 30.174 mW, 100%
+     - 32.088 mW, 100%
      - the solve of the workload window, from its start packet to its first
        solution beat, 66,876 cycles
      - power windows
    * - loading
-     - 9.548 mW, 32.3% (limit 40%)
-     - 10.146 mW, 32.3% (limit 40%)
+     - 9.307 mW, 30.8% (limit 40%)
+     - 9.887 mW, 30.8% (limit 40%)
      - the load of that window, 3,046 cycles
      - power windows
    * - idle
-     - 3.425 mW, 11.6% (limit 15%)
-     - 3.633 mW, 11.6% (limit 15%)
+     - 3.278 mW, 10.9% (limit 15%)
+     - 3.474 mW, 10.8% (limit 15%)
      - 2,000 cycles after the status beat, clock running, no window
      - power windows
 
@@ -678,12 +744,13 @@ The faster clock raises every dynamic figure by about the ratio of the
 periods, and leakage stays, so both shares fall a little at 800 ps (by less
 than 0.1 point) and the 851 ps grade is the one that binds. Most of the idle
 figure is the clock tree, which keeps running. In the same windows it draws
-6.685 mW at full load, 3.556 mW while loading and 2.708 mW when idle at
-851 ps, and 7.108 mW, 3.779 mW and 2.877 mW at 800 ps. The other standard cells
-draw 0.717 mW when idle at 851 ps and 0.757 mW at 800 ps. Against release 3.0
-the cells' full load fell by 0.665 mW at 851 ps and 0.705 mW at 800 ps, while
-their idle power rose by 0.237 mW and 0.252 mW, nearly all of it in the clock
-tree, so both shares rose (idle from 10.6% and loading from 30.9% at 851 ps).
+5.905 mW at full load, 3.360 mW while loading and 2.512 mW when idle at
+851 ps, and 6.279 mW, 3.571 mW and 2.670 mW at 800 ps. The other standard cells
+draw 0.766 mW when idle at 851 ps and 0.804 mW at 800 ps. Against release 3.1
+at 851 ps the clock tree draws 0.780 mW less at full load and 0.196 mW less
+both while loading and at idle, and the other standard cells draw 1.405 mW
+more at full load, 0.045 mW less while loading and 0.049 mW more at idle. The
+loading and idle shares therefore fell, from 32.3% and 11.6% at 851 ps.
 
 In the same windows the memories' typical views give the following, and the
 block draws the sum of both:
@@ -700,21 +767,21 @@ block draws the sum of both:
      - Run
    * - full load
      - 8.478 mW
-     - 38.027 mW
+     - 38.652 mW
      - 8.871 mW
-     - 40.297 mW
+     - 40.960 mW
      - power windows
    * - loading
      - 6.029 mW
-     - 15.576 mW
+     - 15.335 mW
      - 6.265 mW
-     - 16.411 mW
+     - 16.152 mW
      - power windows
    * - idle
      - 2.320 mW
-     - 5.745 mW
+     - 5.598 mW
      - 2.320 mW
-     - 5.953 mW
+     - 5.794 mW
      - power windows
 
 The memories' idle figure is their leakage, because none of them gets a clock
@@ -767,11 +834,9 @@ chip enable is high, in every window and at both grades:
      - memory edges
 
 Each figure is both the count of clock edges and the count of enabled cycles.
-Release 3.0's memories got an edge in every cycle, 36,000 in all in the idle
-window.
 
 The sign-off's total splits as follows, at TT over the whole workload run of
-the testbench (6.15 uJ in 83.4 us at 851 ps, 5.94 uJ in 78.4 us at 800 ps):
+the testbench (6.19 uJ in 83.4 us at 851 ps, 5.99 uJ in 78.4 us at 800 ps):
 
 .. list-table::
    :header-rows: 1
@@ -782,33 +847,33 @@ the testbench (6.15 uJ in 83.4 us at 851 ps, 5.94 uJ in 78.4 us at 800 ps):
      - 800 ps
      - Run
    * - clock tree
-     - 6.29 mW
-     - 6.69 mW
+     - 5.57 mW
+     - 5.92 mW
      - sign-off
    * - registers
-     - 10.54 mW
-     - 11.21 mW
+     - 10.38 mW
+     - 11.04 mW
      - sign-off
    * - combinational logic
-     - 10.55 mW
-     - 11.22 mW
+     - 11.91 mW
+     - 12.66 mW
      - sign-off
    * - memories
-     - 46.32 mW
-     - 46.72 mW
+     - 46.37 mW
+     - 46.77 mW
      - sign-off
    * - whole block
-     - 73.70 mW
-     - 75.83 mW
+     - 74.22 mW
+     - 76.39 mW
      - sign-off
 
-By kind, the standard cells and the memories' typical views give 21.94 mW of
-internal power, 11.52 mW of switching power and 2.44 mW of leakage at 851 ps,
-and 23.33 mW, 12.25 mW and 2.44 mW at 800 ps. The sign-off adds the stated
+By kind, the standard cells and the memories' typical views give 21.78 mW of
+internal power, 12.18 mW of switching power and 2.47 mW of leakage at 851 ps,
+and 23.17 mW, 12.95 mW and 2.47 mW at 800 ps. The sign-off adds the stated
 3 mW or 1.2 mW a memory (37.8 mW in all) at both grades, so the memories'
-typical views give 8.52 mW at 851 ps and 8.92 mW at 800 ps. Over the
+typical views give 8.57 mW at 851 ps and 8.97 mW at 800 ps. Over the
 full-load window they give 8.48 mW at 851 ps and 8.87 mW at 800 ps. Release
-3.0's sign-off gave 125.37 mW at 851 ps and 130.80 mW at 800 ps.
+3.1's sign-off gave 73.70 mW at 851 ps and 75.83 mW at 800 ps.
 
 ``make views-power`` puts the three load cases beside the views, once for
 each speed grade at its own clock, in ``views/power/1175/`` and
@@ -825,7 +890,7 @@ idle window. The enabled cycles are the chip enable's time high over the
 period. At 851 ps the simulator's edges fall half a picosecond off that grid,
 so the counts of the 800 ps run are used there. It needs the power run of
 ``make measure-power`` at each grade (``GRADE=1175`` or ``GRADE=1250``, about
-35 minutes each), so it runs at the end of ``make signoff`` and not in ``make
+40 minutes each), so it runs at the end of ``make signoff`` and not in ``make
 views``.
 
 Estimates
@@ -840,9 +905,8 @@ figure that includes them is an estimate:
 * the memory clock branches behind their gates, whose last buffer drives the
   pin capacitance of the typical views;
 * the static IR drop, which counts the stated memory power;
-* the sign-off's total power and its memories (46.3 mW at 851 ps, 46.7 mW at
-  800 ps), and the memory power of the three windows with the block power
-  that includes it.
+* the sign-off's total power and its memories (see Power), and the memory
+  power of the three windows with the block power that includes it.
 
 The insertion delays to the flops, the port budgets, the pins, the grid, the
 three standard-cell power figures of each grade and the memory clock edge
@@ -851,7 +915,7 @@ counts do not rest on the memory views.
 Views
 -----
 
-``make views`` writes the hand-off set of release 3.1 into
+``make views`` writes the hand-off set of release 3.2 into
 ``build/khojak_pcg/views/``. Each corner is written in three sessions of its
 own, one for each grade and one for scan shift. A grade's session reads its
 grade file ahead of ``constraints/views.sdc``, which leaves the outside drivers
@@ -896,17 +960,18 @@ longer built by the head (see Release 2.1).
    * - ``logs/``
      - the sessions that wrote the views and read the SDC back
 
-The hand-off SDC holds the clock, its uncertainties, the OCV derates, the port
-budgets and the multicycle on ``scan_en``, without drivers or loads. The
-project's constraints count the budgets from the mean clock arrival at the
-registers through a helper of the sign-off installation, so the hand-off SDC
-gives them as plain port delays relative to the ``clk`` port instead. An input
-delay adds the reference register's late clock arrival for ``-max`` and its
-early one for ``-min``, and an output delay takes off the early arrival for
-``-max`` and the late one for ``-min``. Timed flat, the file gives the
-sign-off's port slacks, except that an output path loses the credit for the
-clock path it shares with the reference register. The views recipe reads each
-file alone into a fresh session on the final netlist and fails on any warning.
+A functional hand-off SDC holds the clock, its uncertainties, the OCV derates,
+the port budgets and the multicycle on ``scan_en``, without drivers or loads.
+The scan-shift files are described under Scan. The project's constraints count
+the budgets from the mean clock arrival at the registers through a helper of
+the sign-off installation, so the hand-off SDC gives them as plain port delays
+relative to the ``clk`` port instead. An input delay adds the reference
+register's late clock arrival for ``-max`` and its early one for ``-min``, and
+an output delay takes off the early arrival for ``-max`` and the late one for
+``-min``. Timed flat, the file gives the sign-off's port slacks, except that
+an output path loses the credit for the clock path it shares with the
+reference register. The views recipe reads each file alone into a fresh
+session on the final netlist and fails on any warning.
 
 The two grades' files differ only in the period and the multicycle on
 ``scan_en``, and their port delays are the same.
@@ -923,49 +988,49 @@ The two grades' files differ only in the period and the multicycle on
      - Run
    * - input, 340 ps budget (``ld_valid``, ``ld_data``, ``ld_last``,
        ``rst_n``, ``scan_in``)
-     - 649.269 ps
-     - 269.236 ps
-     - 531.106 ps
-     - 166.613 ps
+     - 668.371 ps
+     - 283.088 ps
+     - 546.737 ps
+     - 180.037 ps
      - views
    * - input, 425 ps budget (``res_ready``)
-     - 734.269 ps
-     - 269.236 ps
-     - 616.106 ps
-     - 166.613 ps
+     - 753.371 ps
+     - 283.088 ps
+     - 631.737 ps
+     - 180.037 ps
      - views
    * - input, 3 ns shift budget with the multicycle (``scan_en``)
-     - 3,309.269 ps
-     - 269.236 ps
-     - 3,191.106 ps
-     - 166.613 ps
+     - 3,328.371 ps
+     - 283.088 ps
+     - 3,206.737 ps
+     - 180.037 ps
      - views
    * - output, 340 ps budget (``ld_ready``)
-     - 70.764 ps
-     - -309.269 ps
-     - 173.387 ps
-     - -191.106 ps
+     - 56.912 ps
+     - -328.371 ps
+     - 159.963 ps
+     - -206.737 ps
      - views
    * - output, 425 ps budget (``res_*``, ``scan_out``)
-     - 155.764 ps
-     - -309.269 ps
-     - 258.387 ps
-     - -191.106 ps
+     - 141.912 ps
+     - -328.371 ps
+     - 244.963 ps
+     - -206.737 ps
      - views
 
-The models' setup arc from ``scan_en`` is 991.6 ps at SS and 455.3 ps at FF
-at the least input slew, because its buffer tree reaches every flop and clock
-gate. At SS that is more than a functional cycle, so the chip's timer must
-apply the hand-off SDC's multicycle with the model. The models also give
-``clk`` a minimum period of 780.8 ps at SS and 596.9 ps at FF, below both
-grades.
+The models' setup arc from ``scan_en`` is 1,093.6 ps at SS and 473.9 ps at FF
+at the least input slew (the later edge), because its buffer tree reaches
+every flop and clock gate. At SS that is more than a functional cycle, so the
+chip's timer must apply the hand-off SDC's multicycle with the model. The
+models also give ``clk`` a minimum period of 783.9 ps at SS and 574.1 ps at
+FF, below both grades.
 
 ``make check-views`` reads the views back as the chip level will. It checks
 that the GDS holds every cell and memory of the netlist, checks the abstract's
 pins and obstructions, times each Liberty model under a small top with the
 800 ps hand-off SDC, and compares every port's setup, hold and clock-to-output
 arcs with flat timing of the netlist and SPEF at SS and FF. An arc may differ
-by 5 ps, which is below the smallest hold margin at sign-off (+9.5 ps at FF).
+by 5 ps, which is below the smallest hold margin at sign-off (+6.5 ps at FF).
 The differences are written to ``build/khojak_pcg/check_views/differences.txt``.
 The comparison is made against the flat timing of the router's timer, which
 wrote the models, and repeated against OpenSTA for information only, because
@@ -984,10 +1049,10 @@ every port's arcs, ``scan_en``'s included, lie within the limit.
      - FF
      - Run
    * - against the router's timer (limit 5 ps)
-     - 1.28 ps
-     - 0.86 ps
+     - 0.71 ps
+     - 0.56 ps
      - read-back
    * - against OpenSTA, for information
-     - 1.40 ps
-     - 0.91 ps
+     - 1.45 ps
+     - 0.63 ps
      - read-back
