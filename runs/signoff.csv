@@ -11,19 +11,19 @@ khojak_pcg,bench_solve_end_ns,59512.6
 khojak_pcg,bench_solve_start_ns,2601.08
 khojak_pcg,bench_uneven_iteration_cycles,7470
 khojak_pcg,bench_workload_iteration_cycles,7396
-khojak_pcg,cell_area_um2,13132.5
+khojak_pcg,cell_area_um2,13270.2
 khojak_pcg,core_area_um2,79160.4
 khojak_pcg,die_area_um2,81660
 khojak_pcg,excepted_endpoints,0
-khojak_pcg,exceptions,2
-khojak_pcg,hold_slack_ns,0.009456
+khojak_pcg,exceptions,1
+khojak_pcg,hold_slack_ns,0.00652
 khojak_pcg,iteration_cycle_margin,530
 khojak_pcg,period_ns,0.851
-khojak_pcg,power_mw,73.6979
-khojak_pcg,setup_slack_ns,0.075994
-khojak_pcg,synth_cells,73126
-khojak_pcg,timed_endpoints,69246
-khojak_pcg,wire_length_um,1.29036e+06
+khojak_pcg,power_mw,74.2235
+khojak_pcg,setup_slack_ns,0.083009
+khojak_pcg,synth_cells,72936
+khojak_pcg,timed_endpoints,89433
+khojak_pcg,wire_length_um,1.28432e+06
 khojak_pcg_1250,bench_alternating_iteration_cycles,4180
 khojak_pcg_1250,bench_cycles,66876
 khojak_pcg_1250,bench_idle_end_ns,57662.8
@@ -36,19 +36,19 @@ khojak_pcg_1250,bench_solve_end_ns,55946
 khojak_pcg_1250,bench_solve_start_ns,2445.2
 khojak_pcg_1250,bench_uneven_iteration_cycles,7470
 khojak_pcg_1250,bench_workload_iteration_cycles,7396
-khojak_pcg_1250,cell_area_um2,13132.5
+khojak_pcg_1250,cell_area_um2,13270.2
 khojak_pcg_1250,core_area_um2,79160.4
 khojak_pcg_1250,die_area_um2,81660
 khojak_pcg_1250,excepted_endpoints,0
-khojak_pcg_1250,exceptions,2
-khojak_pcg_1250,hold_slack_ns,0.009456
+khojak_pcg_1250,exceptions,1
+khojak_pcg_1250,hold_slack_ns,0.00652
 khojak_pcg_1250,iteration_cycle_margin,530
 khojak_pcg_1250,period_ns,0.8
-khojak_pcg_1250,power_mw,75.8308
-khojak_pcg_1250,setup_slack_ns,0.024994
-khojak_pcg_1250,synth_cells,73126
-khojak_pcg_1250,timed_endpoints,69246
-khojak_pcg_1250,wire_length_um,1.29036e+06
+khojak_pcg_1250,power_mw,76.3884
+khojak_pcg_1250,setup_slack_ns,0.032009
+khojak_pcg_1250,synth_cells,72936
+khojak_pcg_1250,timed_endpoints,89433
+khojak_pcg_1250,wire_length_um,1.28432e+06
 khojak_pcg_eco,bench_alternating_iteration_cycles,4180
 khojak_pcg_eco,bench_cycles,66876
 khojak_pcg_eco,bench_idle_end_ns,61338.8
