@@ -126,15 +126,36 @@ named for it exists and passes. The last column says where that stands.
        least one completed iteration returns ``PRECISION_LIMIT``, which the
        state-update engine can take as converged, and ``ZERO_CURVATURE`` is
        left for a zero p . q in the first iteration.
-     - Cases ``tol_zero_unit_scale`` (43 iterations, x unchanged since
-       iteration 23) and ``tol_flushed_small`` (tol = 2^-64, whose square
-       flushes, 35 iterations) in bench run ``stop_rules``, bit-exact with the
-       model. Both end with ``PRECISION_LIMIT`` in release 2.1 and with
-       ``ZERO_CURVATURE`` before it. The case generator checks
-       that both return the x and delta of a solve capped at that iteration,
-       with delta below 2^-100 x delta_0.
+     - Cases ``tol_zero_unit_scale`` and ``tol_flushed_small`` (tol = 2^-64,
+       whose square flushes) in bench run ``stop_rules``, bit-exact with the
+       model. With the delta floor of R9c, the first ends at the floor after
+       36 iterations with x unchanged since iteration 23. The second holds
+       three_landmarks, which ends at the floor after 31 iterations, and a
+       decoupled window whose p . q flushes after one iteration with delta'
+       still at 2^-95, so ``PRECISION_LIMIT`` from a flushed p . q stays
+       tested.
      - closed: both cases pass, and an expected ``CONVERGED`` fails in the
        generator and in the bench
+   * - R9c
+     - Found after release 3.1: with tol = 0, a window of one camera, two
+       landmarks and three observations at unit scale (condition number 3.8)
+       holds its converged x from iteration 7, but delta' then falls to
+       1.3e-37, where products of the dot products flush, and grows again
+       until it overflows. The solve ends with ``NOT_FINITE`` after 164
+       iterations and x near 1e19. Windows drawn at unit damping often end
+       the same way.
+     - high
+     - A delta' below 2^-100 that passes the threshold test ends the solve
+       with ``PRECISION_LIMIT``, before the cap test. The compare sits beside
+       the threshold compare, so no cycle count changes, and a threshold at
+       or above 2^-100 decides as before.
+     - Cases ``tol_zero_floor`` (that window), ``tol_zero_drawn`` (four drawn
+       windows) and ``delta_floor`` (delta' exactly 2^-100 goes on, below it
+       stops) through ``tests/run_bench_cases.sh`` in CI; each fails on the
+       RTL without the floor, and the generator checks that the model without
+       it ends ``NOT_FINITE``. The model's tests of the floor's order.
+     - closed: the three cases pass on the RTL. They run on the RTL only,
+       because sign-off's netlist runs take the bench's own scenarios
    * - R10
      - A reset in the middle of a packet leaves both neighbours mid-packet.
      - medium
@@ -312,7 +333,11 @@ until the runs named for them have passed.
        constraints say why. Hold repair still sees it.
      - Placed slack within 40 ps at 800 ps, with ``scan_en`` no longer the
        worst path. The shift-mode sign-off of ``scan_en``.
-     - closed: placed slack -23.9 ps on the landmark buffer's adder, ``scan_en`` off the list; shift-mode sign-off +6.61 ns
+     - open: the shift mode's sign-off times ``scan_en`` in both configurations
+       (setup +5.56 ns at SS on a path from ``scan_en``, +6.29 ns at FF, and
+       every shift hold path at least +6.5 ps at FF); the placed slack of the
+       current layout is -82.25 ps on an x-multiplier path, outside 40 ps,
+       with ``scan_en`` off the list
    * - G5
      - The 1.25 GHz configuration's bench, power and IR drop run at 851 ps,
        because the design file gives ``clk`` 0.851 ns. The power check takes

@@ -258,3 +258,152 @@ What failed or went unchecked
 - Unchanged from earlier releases: DRC on 168 of 840 windows, LVS traced
   metal only, typical-only memory views, the same four mutant survivors, and
   about 73,000 cells against 85,000 planned.
+
+Targets
+-------
+
+The table of targets as the README gave it for this release (commit fc58788).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.25 GHz (800 ps)
+     - 1.175 GHz (851 ps)
+     - Run
+   * - Function
+     - bit for bit against the model
+     - every case of the bench matches on the RTL and on the synthesized and final netlists, at each grade's clock
+     - as at 800 ps
+     - sign-off: bench, gatesim
+   * - Status codes
+     - 4 after zero iterations, 6 after one or more
+     - ``zero_curvature`` ends with 4 after 0 iterations, ``tol_zero_unit_scale`` and ``tol_flushed_small`` with 6 after 43 and 35
+     - as at 800 ps
+     - sign-off: bench
+   * - Iteration over a full window
+     - 8,000 cycles at LANES 6
+     - 7,470 cycles (uneven window), 7,396 (workload window)
+     - the same cycles
+     - sign-off: bench
+   * - Step-size latency
+     - 40 cycles from a dot product's last product to its step size at the lanes
+     - 38 cycles (specification, section "Step sizes"); an assertion of the RTL holds the bound in every bench run
+     - the same cycles
+     - sign-off: bench
+   * - Setup at SS, 5% OCV, 25 ps uncertainty
+     - slack >= 0
+     - +25.0 ps (func), +6.61 ns (shift)
+     - +76.0 ps (func), +6.61 ns (shift)
+     - sign-off: slack
+   * - Hold at FF, 8 ps uncertainty
+     - slack >= 0
+     - +9.5 ps
+     - +9.5 ps
+     - sign-off: slack
+   * - Port budgets
+     - 340 ps load stream, 425 ps result stream, from the mean clock arrival at the port registers
+     - met; port register skew 8.2 ps (limit 40.0 ps); mean arrival 298.9 ps at SS and 184.8 ps at FF, 4.2 and 0.9 ps after release 3.0's 294.7 and 183.9 ps
+     - met; skew 8.2 ps (limit 42.6 ps)
+     - sign-off: clocks
+   * - Clock insertion delay
+     - at most 380 ps to every sink
+     - 246.7 to 316.8 ps at SS, 332.6 ps with the late derates; 143.9 to 190.9 ps at FF; the memories behind their gates 246.7 to 275.7 ps at SS
+     - the same tree
+     - ``make measure``
+   * - Memory clock pins
+     - 60 ps clock slew at TT
+     - 16.9 to 18.4 ps; leads on the mean register arrival 26.8 to 57.2 ps at SS (release 3.0: 27.8 to 56.7 ps)
+     - one layout
+     - ``make memory-clocks``
+   * - Memory clock edges
+     - none in the idle window; in the other windows, exactly the cycles with the chip enable high
+     - met for each of the 18 memories in all three windows (table in run record Release 3.1)
+     - met, the same counts
+     - ``make views-power``
+   * - Utilization
+     - 62% routed
+     - 61.6% (48,750 of 79,160 um2)
+     - one layout
+     - floorplan check
+   * - Abstract
+     - release 2.0's
+     - outline, 555 pins and 18 macro places: 0 differences
+     - one abstract
+     - ``make compare-abstract``
+   * - Scan shift at 100 MHz
+     - every functional flop on a chain
+     - 16 chains of 1,009 to 1,010 flops, pattern through every chain
+     - one layout
+     - ``tools/scan_shift.sh``, floorplan check
+   * - Spare cells
+     - at least 60 clusters with free gates; every logic cell within 22 um, 100 um in the pin channels
+     - 72 clusters; largest gap 18.9 um, 95.8 um in the channels
+     - one layout
+     - floorplan check
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.94% on VDD, 0.79% on VSS
+     - 0.89% on VDD, 0.74% on VSS
+     - sign-off: ir
+   * - SLVT share
+     - at most 28% of cells
+     - 8.4% of logic cells
+     - one layout
+     - ``make measure``
+   * - Flops behind clock gates
+     - at least 90%
+     - 97.4% (15,734 of 16,154 functional flops)
+     - one layout
+     - ``make measure``
+   * - Standard-cell power, idle
+     - at most 15% of full load at the grade's clock
+     - 11.6% (of 31.426 mW, TT)
+     - 11.6% (of 29.549 mW, TT)
+     - ``make views-power``
+   * - Standard-cell power, loading
+     - at most 40% of full load
+     - 32.3%
+     - 32.3%
+     - ``make views-power``
+   * - Block power by window (TT, cells and the memories' typical views)
+     - against release 3.0
+     - full load 40.3 mW (95.0), loading 16.4 mW (72.8), idle 5.95 mW (66.2)
+     - full load 38.0 mW (89.5), loading 15.6 mW (68.6), idle 5.75 mW (62.4)
+     - ``make views-power``
+   * - Block power on the workload (TT)
+     - for the IR analysis
+     - 75.8 mW (release 3.0: 130.8 mW)
+     - 73.7 mW (release 3.0: 125.4 mW)
+     - sign-off: power
+   * - Size
+     - about 85,000 cells
+     - 73,126 synthesized cells at LANES 6, the largest legal lane count
+     - one netlist
+     - sign-off: size
+   * - Coverage
+     - 90% of lines and branches
+     - 100% of lines and branches, with 10 points excluded for stated reasons
+     - as at 800 ps
+     - sign-off: coverage
+   * - Mutants
+     - sign-off bars (85% and 70%)
+     - 28 of 30 and 18 of 20; the same four survivors as release 3.0
+     - as at 800 ps
+     - sign-off: mutants
+   * - Equivalence
+     - final netlist equal to the RTL
+     - equivalent (4,804 points); a netlist with one gate changed fails at the macro input it drives
+     - one netlist
+     - ``make equivalence-final``, ``make equivalence-mutant``
+   * - Hand-off views
+     - Liberty arcs match flat timing; every SDC reads alone
+     - every arc class within 5 ps at SS and FF (largest 1.40 ps); the functional SDC of each grade and corner and the scan-shift SDC of each corner read alone without a warning
+     - one set of views, a functional SDC per grade
+     - ``make check-views``, ``make views``
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass; DRC on 168 of 840 windows, LVS traced metal to the cells' pins
+     - one layout
+     - sign-off: drc, lvs
