@@ -13,11 +13,12 @@ edge. Signals inside the block use M1 to M7, and the main supply straps run on
 M8 and M9. The ports and packets are defined in the interface document.
 
 The figures below belong to the layout of release 3.2. Every figure comes from
-one build of the flow inputs of commit 20c4d9c, which are those of the release
-commit RELEASE_COMMIT, except the figures marked as release 3.1's, which are
-quoted from release 3.1's notes. A figure that depends on the clock is given
-at both grades. The last column of each table names the run that gave the
-figure:
+one build of the flow inputs of commit 20c4d9c. The release commit a0cf8f3
+differs from them only in the comments of two constraint files, and its own
+build gave the same final DEF. The exceptions are the figures marked as release
+3.1's, which are quoted from release 3.1's notes. A figure that depends on the
+clock is given at both grades. The last column of each table names the run that
+gave the figure:
 
 .. list-table::
    :header-rows: 1

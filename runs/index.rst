@@ -7,8 +7,8 @@ corner. Placement runs use ideal clocks and estimated wires, routed runs
 extracted wires. A record of each run follows the table. ``signoff.csv`` holds
 the figures of the last full sign-off run of each configuration and is
 written by ``signoff run signoff/khojak_pcg_1250.toml --record`` and
-``signoff run signoff/khojak_pcg.toml --record`` (release 3.1's two grades,
-which replaced release 3.0's rows), ``signoff run
+``signoff run signoff/khojak_pcg.toml --record`` (release 3.2's two grades,
+which replaced release 3.1's rows), ``signoff run
 signoff/khojak_pcg_eco.toml --record`` (release 1.1, whose configuration stays
 at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
 (release 2.1, whose configuration stays at commit 858c052). Runs from release
@@ -337,6 +337,16 @@ at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
      -
      - same final DEF as the release
      - Release 3.1
+   * - release 3.2, the flow from synthesis, full sign-off of both grades with --record
+     - 20c4d9c
+     - GDS, views, full sign-off of both configurations side by side (SIGNOFF PASS, 28 passed each)
+     - +32.0 at 800 ps, +83.0 at 851 ps (sign-off); -82.25 placed, ideal clocks
+     - 0
+     - +6.5 (sign-off, FF)
+     - 76 tracks after the first global route, 48 after repairs
+     - 0
+     - 13,270, 61.8% utilization
+     - Release 3.2
 
 Records
 -------
@@ -372,3 +382,6 @@ Records
 * Release 3.1: the memory clock gates, the chains that keep the memories'
   lead, the clock edges by memory and window, the power against release
   3.0's at both grades, and the sign-off of both configurations.
+* Release 3.2: the delta floor of the stop rule and the cases that fail
+  without it, ``scan_en`` in the shift mode's sign-off, the new layout's flow
+  rows, and the sign-off of both configurations against release 3.1's figures.
