@@ -347,6 +347,16 @@ at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
      - 0
      - 13,270, 61.8% utilization
      - Release 3.2
+   * - CI on a clean clone of the release commit
+     - a0cf8f3
+     - the flow at 800 ps to the GDS and views, early checks of both grades, the delta-floor cases
+     - 39 of 40 steps passed (49 min); check-views failed on an environment without PYTHON_EXE and passed with it
+     -
+     -
+     -
+     -
+     - same final DEF as the release
+     - Release 3.2
 
 Records
 -------

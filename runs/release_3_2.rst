@@ -215,6 +215,11 @@ DEF (SHA-256 f8fe6a0b...). In the checkout, synthesis, the floorplan and the
 clock tree ran again on the changed comments and gave the same outputs, so no
 later stage ran.
 
+CI on the clean clone (``.ci/run``, empty HOME) passed 39 of 40 steps in 49
+minutes. ``check-views`` failed because that run's environment had been
+stripped of ``PYTHON_EXE``, the machine's Python with the klayout module; the
+same step passed in the clone with it set.
+
 Not checked, or weak
 --------------------
 
