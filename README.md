@@ -251,7 +251,7 @@ versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model self-test, unit benches, the lanes, four-state, landmark-pass and assertion runs, the sign-off command on the RTL (lock, design, bench, coverage and mutants at 851 ps; lock, design and bench at 800 ps), the project's checks on made-up inputs, the flow at full size at 800 ps to the GDS and the views with its slack, router DRC, floorplan and spare checks, the early checks of both configurations, the bad mappings and the partly connected spare, scan, equivalence and its negative test, the memory clock check and its negative run, the abstract, the view read-back and the measurement checks |
+| `make test` | the test command that CI runs: model self-test, unit benches, the lanes, the delta-floor cases, four-state, landmark-pass and assertion runs, the sign-off command on the RTL (lock, design, bench, coverage and mutants at 851 ps; lock, design and bench at 800 ps), the project's checks on made-up inputs, the flow at full size at 800 ps to the GDS and the views with its slack, router DRC, floorplan and spare checks, the early checks of both configurations, the bad mappings and the partly connected spare, scan, equivalence and its negative test, the memory clock check and its negative run, the abstract, the view read-back and the measurement checks |
 | `make signoff` | the whole sign-off from the checkout: the flow to the views, the `signoff` command on both configurations, and every project check, power at both grades included |
 | `make synth` ... `make gds` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`), each rebuilt only when its inputs change |
 | `make views`, `make views-power`, `make check-views`, `make compare-abstract` | the hand-off views, their power, their read-back against flat timing, and the abstract against release 2.0's (`runs/release_2_0_abstract.json`) |
@@ -265,6 +265,7 @@ versions and the steps they run.
 | `make metal-signoff` and the other `metal-` targets | a metal-only change on the final layout's masks, once it names its mapping, its start and its configuration (release 2.1 was built so) |
 | `make eco-signoff` and the other `eco-` targets | a functional ECO on the final database, once `ECO_PATCH` names its patch (release 1.1 was built so) |
 | `tb/run_bench.sh` | the top-level bench on the RTL, all runs |
+| `tests/run_bench_cases.sh DIR CASE...` | the top-level bench on named cases outside its own scenarios (`RTL_DIR=` for another RTL folder) |
 | `python3 tests/gen_cases.py` | regenerates the case files from the reference model |
 
 `build/` holds everything that is built; it may be a link to a cache folder.
