@@ -357,6 +357,16 @@ at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
      -
      - same final DEF as the release
      - Release 3.2
+   * - release 3.2, full sign-off of both grades against the record
+     - a0cf8f3
+     - full sign-off of both configurations without --record (SIGNOFF PASS, 29 passed each, record 27 of 27)
+     - +32.0 at 800 ps, +83.0 at 851 ps (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - as above
+     - 0
+     - 13,270, 61.8% utilization
+     - Release 3.2
 
 Records
 -------

@@ -215,6 +215,15 @@ DEF (SHA-256 f8fe6a0b...). In the checkout, synthesis, the floorplan and the
 clock tree ran again on the changed comments and gave the same outputs, so no
 later stage ran.
 
+Full runs of both configurations without ``--record``, on the checkout's
+build of a0cf8f3 and side by side at 7 threads each (about 90 minutes), then
+compared the layout with the recorded figures::
+
+    SIGNOFF PASS khojak_pcg_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS khojak_pcg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing 27 of 27 items in each.
+
 CI on the clean clone (``.ci/run``, empty HOME) passed 39 of 40 steps in 49
 minutes. ``check-views`` failed because that run's environment had been
 stripped of ``PYTHON_EXE``, the machine's Python with the klayout module; the

@@ -39,7 +39,10 @@ runs with `--record`, and every project script that `make signoff` runs
 passed: the floorplan check and its bad layout, the memory clock check and
 its negative run, scan shift, four-state, equivalence and its negative test,
 the view read-back, the abstract, gating, SLVT, insertion, the memory clocks,
-power at both grades and the memory edge count (run record Release 3.2). CI
+power at both grades and the memory edge count (run record Release 3.2). Full
+runs of both configurations on the head's build without `--record` then
+gave SIGNOFF PASS again, 29 groups each, with the record check passing (27 of
+27 items each). CI
 on a clean clone of a0cf8f3 (`.ci/run`, empty HOME) built the same final DEF
 and passed 39 of 40 steps in 49 minutes. The one failure, `check-views`, came
 from that run's environment, which had been stripped of `PYTHON_EXE` (the
@@ -192,9 +195,6 @@ Not checked in full, or weak:
 - The standard-cell idle and loading shares fell (10.8% and 30.8% at 800 ps,
   10.9% and 30.8% at 851 ps), partly because the cells' full-load power rose
   by 0.66 mW at 800 ps on the new netlist; the split was not traced.
-- The sign-off runs that gave the figures ran with `--record`, so their record
-  check wrote the figures rather than comparing them. No later full run of the
-  head compared against them.
 - No mutant of a memory gate's enable was in the sign-off's draw; the memory
   edge count stands in (release 3.1's record).
 - The DRC deck ran on a sample of the die's windows (168 of 840), as the
