@@ -273,16 +273,19 @@ Code  Name                 Meaning
 The order of the tests and what the solution holds when each one ends the
 solve are given in the specification, section "Stop rule".
 
-``PRECISION_LIMIT`` ends a solve that has converged as far as binary32 allows.
-With tol = 0, with any tol below 2^-63, or whenever (tol x tol) x delta_0 lies
-below 2^-100, the threshold cannot stop the solve before the dot products
-start to flush, so a well-conditioned window iterates until delta' falls below
-2^-100. The solution then holds x of the last completed iteration, and the
-status beat carries that iteration's count and delta'. A system that turns
-singular in a later direction ends the same way, with a zero p . q, so the
-state-update engine should take the result as converged when the last delta
-over delta_0 is at or below the ratio it would accept. ``ZERO_CURVATURE`` comes
-only after zero iterations, where x is zero and the window has failed.
+``PRECISION_LIMIT`` ends a solve at the floor of 2^-100 on delta', or on a
+zero p . q after at least one completed iteration. The floor lies well above
+the range where the products of the dot products flush. Whenever the threshold
+(tol x tol) x delta_0 lies below 2^-100 (tol = 0, tol below 2^-63, or delta_0
+below 2^-100 / (tol x tol), about 8e-19 at tol = 1e-6), the solve therefore
+ends at the floor before it reaches its threshold, even where binary32 could
+have reached it. The solution then holds x of the last completed iteration,
+and the status beat carries that iteration's count and delta'. A system that
+turns singular in a later direction ends the same way, with a zero p . q.
+The state-update engine should compare the last delta over delta_0 with the
+ratio it would accept and take the result as converged only when it is at or
+below it. ``ZERO_CURVATURE`` comes only after zero iterations, where x is zero
+and the window has failed.
 
 Reset
 -----

@@ -158,27 +158,46 @@ as convergence.
 
 The floor of test 4 decides only when the threshold lies below 2^-100, which
 happens when tol = 0, when tol lies below 2^-63 (so that tol x tol flushes),
-and when (tol x tol) x delta_0 flushes or is merely small. Below the floor the
-products of r . z and p . q start to flush, the step sizes lose their
-accuracy, and the recurrence grows again instead of falling, until a value
-overflows. With r . z at 2^-100 its terms lie near 2^-108, so a product has to
-fall some 2^18 below the mean before it flushes. When the floor ends the solve,
-x is that of the last completed update, which is as far as binary32 takes the
-solve, and the status carries that update's n and delta'. A window whose
-threshold lies at or above 2^-100 is never stopped by the floor, because test 3
-passes first. If every product of p . q flushes while delta' is still above the
-floor, p . q is the same +0 that a singular system gives, and the block decides
-by the iteration count: after at least one completed update the solve ends with
-``PRECISION_LIMIT`` as well, and in the first iteration with
-``ZERO_CURVATURE`` and x = 0.
+and when delta_0 lies below 2^-100 / (tol x tol), about 8e-19 at tol = 1e-6.
+Far below the floor, near the bottom of the range, the products of r . z and
+p . q flush, the step sizes lose their accuracy, and the recurrence can grow
+again instead of falling, until a value overflows. With r . z at 2^-100 its
+terms lie near 2^-108, so a product has to fall some 2^18 below the mean before
+it flushes. The floor is an absolute level, while the threshold scales with
+delta_0, so in every window whose threshold lies below 2^-100 the floor ends
+the solve first, even where binary32 could have gone on to the threshold.
+When the floor ends the solve, x is that of the last completed update, and the
+status carries that update's n and delta'. A window whose threshold lies at or
+above 2^-100 is never stopped by the floor, because test 3 passes first.
+Scaling b by 2^k scales x by 2^k and delta_0 and the threshold by 2^2k
+exactly, as long as no value flushes or overflows, so a power-of-two scale on
+b can lift a small window's threshold above the floor. If every product of
+p . q flushes while delta' is still above the floor, p . q is the same +0 that
+a singular system gives, and the block decides by the iteration count: after
+at least one completed update the solve ends with ``PRECISION_LIMIT`` as well,
+and in the first iteration with ``ZERO_CURVATURE`` and x = 0.
 
-For example, a window of one camera, two landmarks and three observations at
-unit scale, with tol = 0 and delta_0 = 0.446 (0x3EE4904D), reaches delta' =
-1.5e-33 (0x08FE29E2) in iteration 12, below the floor. The solve ends there
-with ``PRECISION_LIMIT`` and an x that has not changed since iteration 7, whose
-preconditioned residual, computed in double precision from the window's data,
-is 1.6e-14 of delta_0. Without the floor, delta' would reach 1.3e-37 two
-iterations later, then grow, and overflow in iteration 164.
+Two examples show both sides of the floor. A window of one camera, two
+landmarks and three observations at unit scale, with tol = 0 and delta_0 =
+0.446 (0x3EE4904D), reaches delta' = 1.5e-33 (0x08FE29E2) in iteration 12,
+below the floor. The solve ends there with ``PRECISION_LIMIT`` and an x that
+has not changed since iteration 7, whose preconditioned residual, computed in
+double precision from the window's data, is 1.6e-14 of delta_0. Without the
+floor, delta' would reach 1.3e-37 two iterations later, then grow, and
+overflow in iteration 164.
+
+In the second, one camera sees one landmark through one observation whose
+coupling block is zero, with B_0 = diag(1, 2, 4, 1, 1, 1), C_0^-1 and
+M_0^-1 the identity, b_0 = (2^-40, 2^-40, 2^-52, 0, 0, 0) and tol = 1e-6
+(0x358637BD). delta_0 is 1.7e-24 (0x18000000), so the threshold is near
+2^-119, a normal number. B has three distinct eigenvalues on this b, so the
+third iteration would reach the solution. The floor ends the solve after two
+iterations instead, with delta' = 4.4e-31 (0x0D0FFFE2), just below 2^-100, a
+delta over delta_0 of 2.7e-7, and x_0 = (0x2B7FFFFA, 0x2B000004, 0xA4FFFFD0,
+0, 0, 0), whose third entry has the wrong sign. Without the floor the solve
+converges in iteration 3 with the binary32 solution x_0 = (0x2B800000,
+0x2AFFFFFF, 0x24800000, 0, 0, 0). With b_0 at unit scale, (1, 1, 2^-12, 0, 0,
+0), the same window converges in iteration 3 with that x times 2^40.
 
 Memories
 --------

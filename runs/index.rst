@@ -367,6 +367,16 @@ at commit d1cafb0) and ``signoff run signoff/khojak_pcg_metal.toml --record``
      - 0
      - 13,270, 61.8% utilization
      - Release 3.2
+   * - delta floor against a threshold below 2^-100, model and RTL probe
+     - 8d490bf
+     - the model, and the RTL bench at 2, 5 and 6 lanes on one window
+     - (no layout)
+     -
+     -
+     -
+     -
+     -
+     - Delta floor and the threshold
 
 Records
 -------
@@ -405,3 +415,6 @@ Records
 * Release 3.2: the delta floor of the stop rule and the cases that fail
   without it, ``scan_en`` in the shift mode's sign-off, the new layout's flow
   rows, and the sign-off of both configurations against release 3.1's figures.
+* Delta floor and the threshold: a window whose threshold is a normal number
+  below 2^-100 stops at the floor before its threshold, in the model and the
+  RTL, and drawn windows of the same kind.

@@ -71,12 +71,18 @@ spare, on the head's own layout.
 Release 3.2 changes the stop rule. After at least one completed iteration, a
 delta' that has passed the threshold test but lies below 2^-100 now ends the
 solve with `PRECISION_LIMIT` (specification, section "Stop rule"). With tol =
-0, or any threshold below the floor, a well-conditioned window used to iterate
+0, or with a threshold that flushes, a well-conditioned window used to iterate
 on until products of the dot products flushed, and the recurrence could then
 grow until it overflowed: a window of one camera at unit scale held its
 converged x from iteration 7 and ended `NOT_FINITE` after 164 iterations with
 x near 1e19. It now ends after 12 iterations with that x. A window whose
 threshold lies at or above 2^-100 ends as before, and no cycle count changes.
+The floor is an absolute level, while the threshold scales with delta_0, so a
+window whose threshold is a normal number below 2^-100 now ends at the floor
+before its threshold, even where binary32 could have reached it. A window
+that needs its tolerance must keep delta_0 at or above 2^-100 / (tol x tol),
+for example by scaling b by a power of two (run record Delta floor and the
+threshold).
 The sign-off's shift mode also no longer holds `scan_en` by case analysis, so
 its paths to the scan enables and the clock gates' enables are timed at the
 shift period against the 3 ns budget, for setup and hold at SS and FF.
@@ -183,6 +189,12 @@ Not checked in full, or weak:
   with a script outside the project (run record Release 3.2). It is a rule of
   thumb: a window whose dot-product terms spread far wider than those drawn
   could still lose accuracy above it.
+- The floor ends every solve whose threshold lies below 2^-100 before that
+  threshold. Drawn windows of 4 to 8 cameras with b scaled by 2^-40 and
+  tol = 1e-6 end at the floor after 6 to 9 iterations with a delta over
+  delta_0 of 6.7e-9 to 1.2e-7, where without the floor they converge 3 to 6
+  iterations later at 9e-14 to 1.2e-12 (run record Delta floor and the
+  threshold). The documents state this as a limit of the block.
 - With the stop-rule cases now ending at the floor, no bench run reaches the
   adder's underflow arm (`fp32_add.v` line 268), so coverage fell from 100% to
   99.89% of lines.
