@@ -112,11 +112,13 @@ grades. For the chip this means:
   section "Status codes", and specification, section "Stop rule"). Only a
   window whose threshold (tol x tol) x delta_0 lies below 2^-100 can end
   differently from release 3.1, that is one with tol = 0, with tol below
-  2^-63 or with a very small delta_0. Such a window now ends at the floor
-  with ``PRECISION_LIMIT`` and x of the last completed iteration. With
-  tol = 0, release 3.1 could let the solve run on until a value overflowed
-  and return ``NOT_FINITE``. With a normal threshold below 2^-100, the floor
-  now ends the solve before its threshold even where binary32 could have
+  2^-63 or with a very small delta_0. In such a window the first delta'
+  below 2^-100 now ends the solve, with ``CONVERGED`` if it lies at or below
+  the threshold, and otherwise with ``PRECISION_LIMIT`` and x of the last
+  completed iteration. With tol = 0, release 3.1 could let the solve run on
+  until a value overflowed and return ``NOT_FINITE``. With a normal
+  threshold below 2^-100, the floor can now end the solve with
+  ``PRECISION_LIMIT`` before its threshold even where binary32 could have
   reached it, so a window that needs its tolerance must keep delta_0 at or
   above 2^-100 / (tol x tol). Scaling b by a power of two 2^k scales x by
   2^k and delta_0 and the threshold by 2^2k exactly, as long as no value

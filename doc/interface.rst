@@ -277,11 +277,13 @@ solve are given in the specification, section "Stop rule".
 zero p . q after at least one completed iteration. The floor lies well above
 the range where the products of the dot products flush. Whenever the threshold
 (tol x tol) x delta_0 lies below 2^-100 (tol = 0, tol below 2^-63, or delta_0
-below 2^-100 / (tol x tol), about 8e-19 at tol = 1e-6), the solve therefore
-ends at the floor before it reaches its threshold, even where binary32 could
-have reached it. The solution then holds x of the last completed iteration,
-and the status beat carries that iteration's count and delta'. A system that
-turns singular in a later direction ends the same way, with a zero p . q.
+below 2^-100 / (tol x tol), about 8e-19 at tol = 1e-6), the first delta' below
+2^-100 ends the solve. It ends with ``CONVERGED`` if that delta' lies at or
+below the threshold, and otherwise with ``PRECISION_LIMIT``, even where
+binary32 could have gone on to the threshold. After ``PRECISION_LIMIT`` the
+solution holds x of the last completed iteration, and the status beat carries
+that iteration's count and delta'. A system that turns singular in a later
+direction ends the same way, with a zero p . q.
 The state-update engine should compare the last delta over delta_0 with the
 ratio it would accept and take the result as converged only when it is at or
 below it. ``ZERO_CURVATURE`` comes only after zero iterations, where x is zero

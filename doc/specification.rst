@@ -164,8 +164,10 @@ p . q flush, the step sizes lose their accuracy, and the recurrence can grow
 again instead of falling, until a value overflows. With r . z at 2^-100 its
 terms lie near 2^-108, so a product has to fall some 2^18 below the mean before
 it flushes. The floor is an absolute level, while the threshold scales with
-delta_0, so in every window whose threshold lies below 2^-100 the floor ends
-the solve first, even where binary32 could have gone on to the threshold.
+delta_0, so in a window whose threshold lies below 2^-100 the first delta'
+below 2^-100 ends the solve, with ``CONVERGED`` only if it lies at or below the
+threshold, and otherwise with ``PRECISION_LIMIT``, even where binary32 could
+have gone on to the threshold.
 When the floor ends the solve, x is that of the last completed update, and the
 status carries that update's n and delta'. A window whose threshold lies at or
 above 2^-100 is never stopped by the floor, because test 3 passes first.
@@ -197,7 +199,12 @@ delta over delta_0 of 2.7e-7, and x_0 = (0x2B7FFFFA, 0x2B000004, 0xA4FFFFD0,
 0, 0, 0), whose third entry has the wrong sign. Without the floor the solve
 converges in iteration 3 with the binary32 solution x_0 = (0x2B800000,
 0x2AFFFFFF, 0x24800000, 0, 0, 0). With b_0 at unit scale, (1, 1, 2^-12, 0, 0,
-0), the same window converges in iteration 3 with that x times 2^40.
+0), the same window converges in iteration 3 with that x times 2^40. With
+b_0 doubled, (2^-39, 2^-39, 2^-51, 0, 0, 0), delta_0 is 2^-77 (0x19000000)
+and the threshold still lies below 2^-100, but delta' of iteration 2 is
+1.8e-30 (0x0E0FFFE2), above the floor. Iteration 3 reaches the solution with
+delta' = 0, and the solve ends with ``CONVERGED`` and x_0 = (0x2C000000,
+0x2B7FFFFF, 0x25000000, 0, 0, 0).
 
 Memories
 --------

@@ -5,13 +5,16 @@ Release 3.2's documents said that ``PRECISION_LIMIT`` from the delta floor
 ends a solve that has converged as far as binary32 allows. That holds for
 tol = 0 at unit scale, where the release's cases were drawn, but not for a
 window whose threshold (tol x tol) x delta_0 is a normal number below 2^-100.
-The floor is an absolute level and the threshold scales with delta_0, so such
-a window stops at the floor before its threshold even where binary32 could
-reach it. The stop rule stays as it is. The specification (section "Stop
-rule"), the interface document (section "Status codes"), the integration
-notes (section "Release 3.2") and the README now state it as a limit of the
-block, with the bound delta_0 >= 2^-100 / (tol x tol) for a window that needs
-its tolerance.
+The floor is an absolute level and the threshold scales with delta_0, so in a
+window whose threshold lies below 2^-100 the first delta' below 2^-100 ends
+the solve. The threshold test comes before the floor test, so the solve ends
+with ``CONVERGED`` if that delta' lies at or below the threshold, and
+otherwise with ``PRECISION_LIMIT`` before the threshold, even where binary32
+could reach it. The stop rule stays as it is. The specification (section
+"Stop rule"), the interface document (section "Status codes"), the
+integration notes (section "Release 3.2") and the README state it as a limit
+of the block, with the bound delta_0 >= 2^-100 / (tol x tol) for a window
+that needs its tolerance.
 
 One window
 ----------
@@ -61,6 +64,46 @@ True delta over delta_0            6.7e-9 to        9.1e-14 to
 =================================  ===============  =================
 
 Each window converges 3 to 6 iterations after the floor stops it.
+
+Windows that converge below the floor
+-------------------------------------
+
+This record's first text, and the documents with it, said that every window
+whose threshold lies below 2^-100 ends at the floor. That passes over the
+order of the tests: test 3 (``CONVERGED``) comes before test 4 (the floor),
+so a first delta' below 2^-100 that is also at or below the threshold ends
+the solve with ``CONVERGED``. The documents now state the test order's
+outcome. Six windows of one camera and one landmark with a zero coupling
+block, C_0^-1 and M_0^-1 the identity, were run in the model with a scratch
+script:
+
+- A: B_0 = diag(1, 2, 4, 1, 1, 1), b_0 = (2^-39, 2^-39, 2^-51, 0, 0, 0),
+  tol = 1e-6, cap 65,535 (the window above with b_0 doubled).
+- B: B_0 = diag(1, 2, 1, 1, 1, 1), b_0 = (1, 2^-50, 0, 0, 0, 0), tol = 0,
+  cap 10.
+- C: B with the second entry of b_0 one ulp less (0x267FFFFF).
+- D and E: B and C with tol = 2^-55 (0x24000000), a normal threshold of
+  2^-110.
+- F: B_0 the identity, b_0 = (1e-10, 1e-10, 0, 0, 0, 0), tol = 0, cap 10.
+
+======  ========  ===============  ==  ==========
+Window  delta_0   Status           n   Last delta
+======  ========  ===============  ==  ==========
+A       19000000  CONVERGED        3   0
+B       3F800000  CONVERGED        2   0
+C       3F800000  PRECISION_LIMIT  1   0D7FFFFE
+D       3F800000  CONVERGED        2   0
+E       3F800000  PRECISION_LIMIT  1   0D7FFFFE
+F       1EBCE509  CONVERGED        1   0
+======  ========  ===============  ==  ==========
+
+In A, delta' of iteration 2 is 0x0E0FFFE2 (1.8e-30), above the floor, and
+iteration 3 returns the binary32 solution x_0 = (2C000000, 2B7FFFFF,
+25000000). In B and D, delta' of iteration 1 is exactly 2^-100 (0D800000),
+which is not below the floor; in C and E it is 0D7FFFFE, below it. The
+delta' of an iteration before the last was read from a run of the same window
+with the cap set to that iteration. These windows ran in the model only, not
+on the RTL.
 
 Not checked
 -----------

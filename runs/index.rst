@@ -415,6 +415,8 @@ Records
 * Release 3.2: the delta floor of the stop rule and the cases that fail
   without it, ``scan_en`` in the shift mode's sign-off, the new layout's flow
   rows, and the sign-off of both configurations against release 3.1's figures.
-* Delta floor and the threshold: a window whose threshold is a normal number
-  below 2^-100 stops at the floor before its threshold, in the model and the
-  RTL, and drawn windows of the same kind.
+* Delta floor and the threshold: in a window whose threshold lies below
+  2^-100 the first delta' below 2^-100 ends the solve, with ``CONVERGED`` at
+  or below the threshold and otherwise with ``PRECISION_LIMIT`` before it; one
+  window that stops at the floor, in the model and the RTL, drawn windows of
+  the same kind, and windows that converge below the floor, in the model.

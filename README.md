@@ -77,9 +77,11 @@ grow until it overflowed: a window of one camera at unit scale held its
 converged x from iteration 7 and ended `NOT_FINITE` after 164 iterations with
 x near 1e19. It now ends after 12 iterations with that x. A window whose
 threshold lies at or above 2^-100 ends as before, and no cycle count changes.
-The floor is an absolute level, while the threshold scales with delta_0, so a
-window whose threshold is a normal number below 2^-100 now ends at the floor
-before its threshold, even where binary32 could have reached it. A window
+The floor is an absolute level, while the threshold scales with delta_0, so in
+a window whose threshold lies below 2^-100 the first delta' below 2^-100 ends
+the solve: with `CONVERGED` if it lies at or below the threshold, and
+otherwise with `PRECISION_LIMIT`, even where binary32 could have gone on to
+the threshold. A window
 that needs its tolerance must keep delta_0 at or above 2^-100 / (tol x tol),
 for example by scaling b by a power of two (run record Delta floor and the
 threshold).
@@ -189,8 +191,9 @@ Not checked in full, or weak:
   with a script outside the project (run record Release 3.2). It is a rule of
   thumb: a window whose dot-product terms spread far wider than those drawn
   could still lose accuracy above it.
-- The floor ends every solve whose threshold lies below 2^-100 before that
-  threshold. Drawn windows of 4 to 8 cameras with b scaled by 2^-40 and
+- In a window whose threshold lies below 2^-100, the floor ends the solve
+  with `PRECISION_LIMIT` whenever the first delta' below 2^-100 lies above the
+  threshold, even where binary32 could have gone on to it. Drawn windows of 4 to 8 cameras with b scaled by 2^-40 and
   tol = 1e-6 end at the floor after 6 to 9 iterations with a delta over
   delta_0 of 6.7e-9 to 1.2e-7, where without the floor they converge 3 to 6
   iterations later at 9e-14 to 1.2e-12 (run record Delta floor and the
